@@ -1,0 +1,331 @@
+Reference exchange plan
+=======================
+
+The reference exchange (``refx``) is one flat block in ASAP7 with a core clock of 1.0 GHz, a fabric clock of 800 MHz and twelve SRAM macros in four banks. It holds the reconstructed reference lines of the four decoder cores of a multiview decoder, returns hits at a fixed latency, holds reads whose rows are not finished, fetches misses over AXI4 and issues row jobs in view-dependency order. The ports, fields and rules are in the Reference exchange interface. This page gives the units, their pipeline, the hazards and how each is closed, the clocks and the floorplan. Stepping ``a0`` is the base; stepping ``b0`` is made from the routed ``a0`` by a metal-only change (see Second stepping).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Job
+   * - Core port (four)
+     - ``core_port``, ``block_walker``, ``return_path``, ``write_intake``
+     - takes block reads, walks them into pair operations, returns lines, pairs line writes and orders marks behind them
+   * - Progress gate
+     - ``progress_gate``, ``wait_queue`` (four)
+     - keeps rows done and the complete bit of each slot, parks reads, wakes them
+   * - Crossbar and banks
+     - ``bank_xbar``, ``bank_arbiter`` (four), ``bank`` (four), ``sram_data``, ``sram_tag``
+     - grants one operation a bank a cycle, carries it to the bank, looks up and replaces, returns data
+   * - Miss unit
+     - ``miss_unit``, ``axi_reader``, ``cdc_fifo``
+     - merges misses, fetches pairs over AXI4, presents fills
+   * - Scheduler
+     - ``scheduler``, ``consumer_table``
+     - issues row jobs, counts pending consumers and their slowest row
+   * - Configuration
+     - ``config_parser``, ``slot_table``, ``status_regs``
+     - strips headers, drops short packets, keeps the slot table and settings, answers status requests
+   * - Wrappers
+     - ``clock_gate``, ``sync_bit``, ``reset_sync``, ``sram_data``, ``sram_tag``
+     - the only modules that name kit cells, macros or synchronizer flip-flops
+
+``slot_table`` is split out of the parser because four units read it. Each module is in its own file under ``rtl/``.
+
+Address map inside the cache
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bits
+   * - bank
+     - ``{x[1] ^ y[1] ^ y[2] ^ slot[0] ^ plane[1], y[0] ^ slot[1] ^ plane[0]}``
+   * - set (6 bits)
+     - ``{x[4:2] ^ x[7:5] ^ slot[2:0], y[3:1] ^ y[6:4] ^ {plane, slot[3]}}``
+   * - data word address (8 bits)
+     - ``{set, way, x[0]}``; the two data macros hold the low and high 128 bits of every line
+   * - tag word
+     - set ``s`` at word ``s`` of the tag macro (words 64 to 127 unused); way 0 in bits 31:0, way 1 in bits 63:32
+
+The bank bit that varies along a row of pairs (``x[1]``) is XOR-ed only with row bits, and the bit that varies down a column (``y[0]``) only with slot and plane. Every window of two pairs by two line rows then covers the four banks, wherever it starts.
+
+.. list-table:: Way format (32 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - valid bit of the even and the odd line
+   * - 3:2
+     - generation
+   * - 7:4
+     - slot
+   * - 9:8
+     - plane
+   * - 17:10
+     - ``x[9:2]``
+   * - 28:18
+     - ``y``
+   * - 29
+     - recent (way 0 only: 1 when way 1 was used last; unused in way 1)
+   * - 31:30
+     - unused, written 0
+
+Hit pipeline
+------------
+
+Cycle 0 is the request transfer. A stage's logic evaluates in its cycle and is registered at its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 1
+     - request register; first pair; bottom line adder and needed CTB row
+     - port
+   * - 2
+     - gate check against the slot's rows done and complete bit; park in the wait queue, or load the offer register
+     - port and gate
+   * - 3
+     - bank grant among reads, writes, the fill and the sweep; round-robin update; operation bus register
+     - center
+   * - 4
+     - operation bus to the bank; tag macro address
+     - crossbar
+   * - 5
+     - tag read, two-way compare, victim choice, data macro address; tag write for a write or fill
+     - bank
+   * - 6
+     - data read of the first line; bank output register
+     - bank
+   * - 7
+     - return bus to the center; return select; return register
+     - crossbar and port
+   * - 8
+     - line on ``cpN_ret_data``
+     - port
+
+The hit latency is 8 cycles, 2 inside the requirement of 10. The return register sits in the port's quadrant next to its pins, because the output budget leaves 600 ps of the cycle for clock-to-output and the wire to the pin.
+
+Bank occupancy and grants
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation names one pair and a line mask. It holds its bank for one cycle per line, and a write, fill or sweep holds it for two cycles whatever its mask, because the tag read-modify-write needs the tag port twice. In each held cycle the bank uses at most one tag access and one data access, with the data access one cycle behind the tag access. A following operation is granted no earlier than the cycle after the held ones, so no bypass is needed: a tag write at the end of cycle 5 is always ahead of the next tag read (end of cycle 6 at the earliest), and a line written at the end of cycle 6 is ahead of the next data read.
+
+.. list-table:: Bank resources, operation granted in cycle 3
+   :header-rows: 1
+
+   * - Operation
+     - Held cycles
+     - Tag macro
+     - Data macros
+     - Operation bus
+   * - read, one line
+     - 3
+     - read at end of 4
+     - read at end of 5
+     - address in 3
+   * - read, two lines
+     - 3, 4
+     - read at end of 4
+     - read at end of 5 and 6
+     - address in 3
+   * - write, fill (one or two lines)
+     - 3, 4
+     - read at end of 4, write at end of 5
+     - write at end of 5 and 6
+     - address and line 0 in 3, line 1 in 4
+   * - sweep
+     - 3, 4
+     - read at end of 4, write at end of 5
+     - none
+     - set in 3
+
+Each bank has one arbiter in the center. Its requesters are the four ports' read offers, the four write intakes' head operations, the fill and the bank's sweep, served round robin. A request is eligible when the bank is not held, and:
+
+* a read when the miss unit holds a free entry for this bank (``read_allow``), and when its port's return slots are free;
+* a fill when the return slots of every port that it serves are free.
+
+Return slots
+~~~~~~~~~~~~
+
+A granted read returns its lines 5 and 6 cycles after its grant, and a fill forwards its lines at the same offsets, with no buffer on the way. Each port therefore keeps a claim register of its return slots for the next 7 cycles. A grant in cycle ``G`` claims slot ``G + 5`` for the first line and ``G + 6`` for the second, and a request is eligible only if its slots are free. A port thus never gets two lines in one cycle. A port offers at most one read a cycle. A fill is presented one cycle before it can be granted, and the ports that it serves offer nothing while it is presented, so it is granted as soon as the bank and the claims allow. A missed line keeps its claimed slot and leaves it empty.
+
+The claim check closes the case in which a hit to one bank and a fill to another serve one port in adjacent cycles: the second grant finds its slot taken and waits.
+
+Core port
+~~~~~~~~~
+
+Every accepted request enters the wait queue with its needed row. The queue issues the oldest entry that may proceed to the block walker, one a cycle. An entry that may proceed in the cycle of its arrival bypasses the queue, which gives the 8-cycle latency. The walker turns a request into pair operations, row by row, each with its line mask and the indexes of its lines, into an operation buffer of four entries. The offer register takes an entry whose bank is not held and whose return slots are free, so that one busy bank does not stall the others. The return path keeps, for each of the 16 tags, the number of lines still due, and sets ``last`` on the line that brings it to zero.
+
+The write intake holds four lines and marks in arrival order. Two lines at its head that form a pair become one two-line write operation; a lone line becomes a one-line write operation. Operations of one intake are granted in order. A mark at the head goes to the gate once every earlier operation has been granted, and is then removed.
+
+Progress gate
+~~~~~~~~~~~~~
+
+The gate keeps, for each slot, rows done (7 bits) and the complete bit, which is set when rows done reaches the height. A description clears both for its slot. Up to four marks a cycle are applied, each taking the larger of its rows and the present value. Every wait queue entry compares its needed row with its slot's rows done every cycle, so one mark can release entries on all four ports at once. An entry proceeds when its slot is complete or rows done is greater than its needed row.
+
+The needed row is formed by one adder, ``y + height + carry``, with the carry tied low in ``a0``. The adder is its own cell group, kept whole in synthesis so that ``b0`` can tie the carry high by a metal change.
+
+Misses and fills
+~~~~~~~~~~~~~~~~
+
+The miss table has 16 entries, four for each bank, and entry ``4b + k`` reads on AXI ID ``4b + k``. A pair maps to one bank, so every merge stays within that bank's four entries. Before a read is granted it must have a free entry reserved for it. The reservation returns when the read hits or merges, and becomes the read's entry when it misses. A granted read therefore always finds an entry, and no read is retried or stalls its bank. A fill needs no reservation, so it can always free an entry.
+
+An entry records the pair, its generation, and one waiter for each port (tag, line mask and the two line indexes). A miss merges into an entry for the same pair whose fill has not yet been presented and that has no waiter for the same port; otherwise it takes its reserved entry, even if another entry already reads the same pair. Such a duplicate fill finds the pair cached and writes the same data again.
+
+The fabric side issues each entry's read as a two-beat burst, and the beats return through a crossing FIFO. Beat 0 waits in a buffer of the entry until beat 1 arrives, because beats of different IDs may interleave. The fill is then presented with both lines. It is marked not to allocate when its response was not OKAY, when its slot has no pending consumer, or when the slot's generation differs from the entry's. The last two conditions form the unreferenced signal, which also drives ``late_fill`` in ``b0``.
+
+Replacement and sweep
+~~~~~~~~~~~~~~~~~~~~~
+
+A write or fill takes, in order, the way that holds its pair, an empty way, the less recently used unprotected way, or nothing (see the interface's Replacement). Protection needs, for each slot, whether it has pending consumers, its current generation, and the slowest consumer's rows done less the search margin. The consumer table computes these, and they are broadcast to the four banks as a 160-bit table. A stale value may only protect more: a new consumer sets its references' rows to 0 in the same cycle as its description.
+
+A description of any slot starts a sweep in every bank. The sweep reads each of the bank's 64 sets and empties each way whose generation is not its slot's current one, one set per grant. The 2-bit generation therefore never wraps onto a live line, as long as a slot is not described four times within one sweep (2,048 cycles at worst, at one grant in 16 cycles per set with every requester busy).
+
+Scheduler and consumer table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each view has a current picture: its slot, height, references and the next row to issue. Row ``r`` goes out when each reference that is the current picture of another view has already issued row ``r``, or has issued all its rows. A description for a view waits until the view's current picture has issued its last row. The consumer table keeps, for each slot, the set of pending consumers that reference it. A consumer is pending from its description until its own slot is complete. The count and the minimum rows done over the pending consumers of each slot are recomputed every cycle, registered.
+
+Configuration parser
+~~~~~~~~~~~~~~~~~~~~
+
+The parser counts bytes through the 6-byte header and shifts the payload down by 6 bytes, carrying 6 bytes from each beat into the next, so the payload words are aligned whatever beat the header ends in. The payload, at most 26 bytes, is gathered in a register and acted on at ``cfg_last`` if it is long enough for its type. A shorter packet leaves no trace. A status word waits in the output register of ``status_regs``, which holds it unchanged until it is taken, and the parser takes no further beat while a packet's action cannot complete.
+
+Seam between the units
+----------------------
+
+These signals join the hit path (ports, gate, arbiters, banks) to the miss unit, scheduler and configuration. All are in the core domain. A pulse is high for one cycle.
+
+.. list-table:: From configuration, scheduler and miss unit to the hit path
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``slot_gen``
+     - 32
+     - current generation of each slot, slot ``s`` in bits ``2s+1:2s``
+   * - ``slot_height``
+     - 112
+     - height in CTB rows of each slot, slot ``s`` in bits ``7s+6:7s``
+   * - ``slot_desc``, ``slot_desc_slot``
+     - 1, 4
+     - pulse: a description takes effect this cycle, for this slot
+   * - ``prot_live``
+     - 16
+     - slot has a pending consumer
+   * - ``prot_row``
+     - 112
+     - slowest consumer's rows done less the margin, floored at 0
+   * - ``read_allow``
+     - 4
+     - bank ``b`` may grant a read this cycle
+   * - ``fill_valid``
+     - 1
+     - a fill is presented
+   * - ``fill_bank``, ``fill_slot``, ``fill_gen``, ``fill_plane``, ``fill_x``, ``fill_y``
+     - 2, 4, 2, 2, 9, 11
+     - its bank and pair (``fill_x`` is ``x[9:1]``)
+   * - ``fill_alloc``
+     - 1
+     - the fill may be cached
+   * - ``fill_line0``, ``fill_line1``
+     - 256, 256
+     - the even and the odd line; ``fill_line1`` stays valid in the cycle after the grant
+   * - ``fill_wait_valid``, ``fill_wait_tag``, ``fill_wait_mask``, ``fill_wait_index0``, ``fill_wait_index1``
+     - 4, 16, 8, 20, 20
+     - the waiter of each port, port ``p`` in the ``p``-th field
+
+.. list-table:: From the hit path
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``fill_grant``
+     - 1
+     - pulse: the presented fill is granted; it is withdrawn in the next cycle
+   * - ``read_grant``
+     - 4
+     - pulse per bank: a read was granted and took a reservation
+   * - ``read_done``
+     - 4
+     - pulse per bank: a read hit on all its lines, and its reservation returns
+   * - ``miss_valid``
+     - 4
+     - pulse per bank: a read missed on at least one line; its reservation goes to the miss unit
+   * - ``miss_slot``, ``miss_gen``, ``miss_plane``, ``miss_x``, ``miss_y``
+     - 16, 8, 8, 36, 44
+     - the missed pair, per bank
+   * - ``miss_mask``, ``miss_port``, ``miss_tag``, ``miss_index0``, ``miss_index1``
+     - 8, 8, 16, 20, 20
+     - missed lines and their requester, per bank
+   * - ``rows_done``, ``slot_complete``
+     - 112, 16
+     - the gate's state
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - func
+     - 1.0 ns
+     - everything but the fabric side of the miss unit
+   * - ``fab_clk``
+     - func
+     - 1.25 ns
+     - ``axi_reader`` and the fabric side of each ``cdc_fifo``
+   * - ``test_clk``
+     - shift
+     - 10.0 ns
+     - both clock ports
+
+The domains meet only in ``cdc_fifo`` (Gray pointers through ``sync_bit``), in ``sync_bit`` copies of the other domain's reset, and in ``reset_sync``. Flip-flops have synchronous resets, since no ASAP7 scan flip-flop has an asynchronous one. Wide registers loaded by an enable (write intake lines, fill buffers, return registers) are clocked through ``clock_gate`` instances whose test enable is ``scan_en``. Every flip-flop becomes a scan flip-flop after the floorplan. Chains 0 to 6 are in the core domain and chain 7 in the fabric domain, stitched by location after a first placement, and no chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The block sits between two pairs of cores: cores 0 and 1 on the north long edge, cores 2 and 3 on the south, the configuration stream on the west edge and AXI on the east. The outline is about 4:1, long axis east-west, set at RTL freeze from a starting utilization of 46% (synthesized cell area with scan flip-flops, plus macro area, over core area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Holds
+   * - west end
+     - parser, slot table, status; configuration pins
+   * - west macro group
+     - banks 0 and 1
+   * - center
+     - the four core ports by quadrant (0 north-west, 1 north-east, 2 south-west, 3 south-east), the gate, the arbiters and crossbar, the scheduler and consumer table, the miss table
+   * - east macro group
+     - banks 2 and 3
+   * - east end
+     - fabric side of the miss unit; AXI pins
+
+Each bank is a tile of its two data macros (16.72 x 84 um) facing each other across a channel that holds the bank logic, with the tag macro (16.72 x 21.6 um) in the middle of the channel. Every macro pin is on its west edge on M4, so macros stay upright, turned R0 or MY to face the channel. Each bank has one operation bus of about 290 wires and one return bus of about 300 from the center, plus the 160-bit protection table. Signal routing uses M1 to M7, and M8 and M9 carry power.
+
+Second stepping
+---------------
+
+``b0`` makes two changes from spares and metal alone.
+
+* The needed-row adder of each port takes its carry high, so a read that reaches into the last line row of a CTB row waits for the next row (a tie change on four adders, no gates).
+* A sticky ``late_fill`` bit in status word 0 is set by the fill's unreferenced signal when the fill is granted, and cleared by a status request with the clear bit. It takes one spare scan flip-flop and a few spare gates beside ``status_regs``.
