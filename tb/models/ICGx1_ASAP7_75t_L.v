@@ -7,7 +7,7 @@ module ICGx1_ASAP7_75t_L (
 
     reg open;
 
-    always @(*) begin
+    always_latch begin
         if (!CLK) begin
             open = ENA | SE;
         end

@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who took no part in it, each working concrete cases through it to find faults that can be shown. Every fault below was shown with a failing case, and the plan was changed for each except where a reason is given. The last column names the bench run or layout run that covers it. Bench runs are selected by ``+test=NAME``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Stepping b0 with a picture one CTB row high: a read of its bottom line row needs row 1, the last mark sets rows done to 1, and the read is parked forever.
+     - high
+     - A complete bit per slot, set when rows done reaches the height, releases every held read of the slot. The last mark of a picture comes only when its last row is final.
+     - ``gate`` (one-row picture, block on its bottom row), on a0 and with ``+stepping=b0``
+   * - R2
+     - A way covering a pair with a data address of set and way only: the second line of a fill overwrote the first.
+     - high
+     - 64 sets of two ways per bank, a valid bit per line, data address ``{set, way, x[0]}``.
+     - ``workload`` and ``misses`` check every returned line against memory; bank pipeline model
+   * - B1
+     - Two operations in flight per port with a two-line return buffer capped the aggregate at 1.78 lines a cycle.
+     - high
+     - No return buffer. A granted read returns at a fixed latency, and per-port return-slot claims decide eligibility.
+     - ``workload``, ``FIGURE return_lines_per_kcycle`` against 2,000
+   * - B2
+     - Bank grants at the banks needed every port's operation at every bank, about 3,200 wires across the west macro group against about 2,080 tracks.
+     - high
+     - Arbiters and crossbar in the center, one operation bus and one return bus per bank, scheduler and consumer table in the center.
+     - trial placement and global route, with the congestion map, in the run records
+   * - B3
+     - A lone line write costs two grant slots, so unpaired writes raise the bank load to 1.0.
+     - medium
+     - Interface rule: both lines of a pair on consecutive write beats; the intake pairs them.
+     - ``workload`` checks that the bench keeps the rule; ``unpaired`` shows the lower rate
+   * - O1
+     - Four-view HD fills the 1,024-line cache with protected lines in about 45 us, after which writes and fills pass uncached.
+     - high for real streams
+     - None. A protected line is never evicted, as the requirements state. The interface states the consequence, and throughput is specified for hits.
+     - ``misses`` (protected-full cache: no protected line lost, writes and fills pass uncached)
+   * - O2
+     - A fill forwarding to a port collides with two hits granted a cycle apart, and a line is lost.
+     - high
+     - Covered by B1's claims: a fill is eligible only when the slots of every port it serves are free.
+     - ``collide``; bank pipeline model
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One base and stride per slot: a Cb miss at the coordinates of a luma line fetched the luma bytes and cached them as Cb.
+     - high
+     - A base and stride per plane in the slot table and the picture description; the interface states the memory layout that the cores keep.
+     - ``misses`` (luma and chroma of the same coordinates)
+   * - S2
+     - A fill granted the cycle after a two-line hit of the same port in another bank: both return a line in one cycle.
+     - high
+     - Return-slot claims: the fill waits until every port it serves has its two slots free.
+     - ``collide``
+   * - S3
+     - After a fabric reset alone, a beat of a read issued before it arrived and was taken as data of a new read on the same ID.
+     - high
+     - The interface requires the fabric reset to reset the memory fabric's read path, and the bench's memory does so. The block drops beats while the fabric domain is in reset.
+     - ``resets``
+   * - S4
+     - After a core reset alone, the fabric side emptied the request FIFO while old beats were still due, discarding a new miss.
+     - high
+     - The crossing FIFOs are cleared only while a reset is held. After release, a new read waits in the request FIFO until the old beats of its ID have been dropped.
+     - ``resets`` (new miss in the first cycles after a core reset)
+   * - S5
+     - No rule for a granted read that misses while the miss table is full: a retry loses lines, and a stall deadlocks the bank.
+     - high
+     - Each granted read holds a reserved entry of its bank's four, returned on a hit or merge. Fills need none.
+     - ``misses`` (cold 4 x 8 block at odd x, 24 pair misses against 16 entries); message model
+   * - S6
+     - A fill whose slot was described again during the fetch found the new picture's count of 1, so b0's flag stayed clear and a0 cached a dead line.
+     - medium
+     - Each miss entry keeps its generation. A fill is unreferenced if its slot has no pending consumer or the generation has moved on; the same signal drives ``late_fill`` in b0.
+     - ``misses`` (slot described again during a fetch)

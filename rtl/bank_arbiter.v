@@ -1,0 +1,429 @@
+module bank_arbiter (
+    input  wire          clk,
+    input  wire          rst,
+    input  wire          scan_en,
+    input  wire          slot_desc,
+    input  wire          read_allow,
+    input  wire [3:0]    read_request,
+    input  wire [3:0]    write_request,
+    input  wire          fill_request,
+    input  wire [23:0]   offer_set,
+    input  wire [35:0]   offer_x,
+    input  wire [43:0]   offer_y,
+    input  wire [15:0]   offer_slot,
+    input  wire [7:0]    offer_plane,
+    input  wire [7:0]    offer_gen,
+    input  wire [7:0]    offer_mask,
+    input  wire [15:0]   offer_tag,
+    input  wire [19:0]   offer_index0,
+    input  wire [19:0]   offer_index1,
+    input  wire [23:0]   write_set,
+    input  wire [35:0]   write_x,
+    input  wire [43:0]   write_y,
+    input  wire [15:0]   write_slot,
+    input  wire [7:0]    write_plane,
+    input  wire [7:0]    write_gen,
+    input  wire [7:0]    write_mask,
+    input  wire [1023:0] write_line,
+    input  wire [1023:0] write_late_line,
+    input  wire [5:0]    fill_set,
+    input  wire [8:0]    fill_x,
+    input  wire [10:0]   fill_y,
+    input  wire [3:0]    fill_slot,
+    input  wire [1:0]    fill_plane,
+    input  wire [1:0]    fill_gen,
+    input  wire          fill_alloc,
+    input  wire [255:0]  fill_line,
+    input  wire [3:0]    fill_wait_valid,
+    input  wire [15:0]   fill_wait_tag,
+    input  wire [7:0]    fill_wait_mask,
+    input  wire [19:0]   fill_wait_index0,
+    input  wire [19:0]   fill_wait_index1,
+    output wire [3:0]    read_granted,
+    output wire [3:0]    write_granted,
+    output wire          fill_granted,
+    output reg           op_valid,
+    output reg  [1:0]    op_kind,
+    output reg           op_clear,
+    output reg           op_alloc,
+    output reg  [5:0]    op_set,
+    output wire [7:0]    op_x,
+    output reg  [10:0]   op_y,
+    output reg  [3:0]    op_slot,
+    output reg  [1:0]    op_plane,
+    output reg  [1:0]    op_gen,
+    output reg  [1:0]    op_mask,
+    output reg           op_line_valid,
+    output reg  [255:0]  op_line,
+    input  wire [1:0]    look_hit,
+    input  wire          bank_ret_valid,
+    output wire [3:0]    ret_port_valid,
+    output wire [15:0]   ret_port_tag,
+    output wire [19:0]   ret_port_index,
+    output wire          read_done,
+    output wire          miss_valid,
+    output wire [3:0]    miss_slot,
+    output wire [1:0]    miss_gen,
+    output wire [1:0]    miss_plane,
+    output wire [8:0]    miss_x,
+    output wire [10:0]   miss_y,
+    output wire [1:0]    miss_mask,
+    output wire [1:0]    miss_port,
+    output wire [3:0]    miss_tag,
+    output wire [4:0]    miss_index0,
+    output wire [4:0]    miss_index1
+);
+
+    localparam KIND_READ  = 2'd0;
+    localparam KIND_WRITE = 2'd1;
+    localparam KIND_FILL  = 2'd2;
+    localparam KIND_SWEEP = 2'd3;
+
+    integer i;
+
+    // sweep and clear after reset
+    reg       clearing;
+    reg [6:0] sweep_left;
+    reg [5:0] sweep_set;
+    reg       hold;
+
+    wire sweep_pending = sweep_left != 7'd0;
+
+    // eligibility
+    wire bank_open   = ~hold;
+    wire normal_open = bank_open & ~clearing;
+
+    wire [9:0] request;
+    assign request[3:0] = read_request & {4{normal_open & read_allow}};
+    assign request[7:4] = write_request & {4{normal_open}};
+    assign request[8]   = fill_request & normal_open;
+    assign request[9]   = sweep_pending & bank_open;
+
+    // round robin
+    reg  [9:0] priority_mask;
+    wire [9:0] upper = request & priority_mask;
+    wire [9:0] chosen_from = (|upper) ? upper : request;
+    reg  [9:0] grant;
+    reg  [9:0] above;
+    reg        seen;
+
+    always @(*) begin
+        seen = 1'b0;
+        for (i = 0; i < 10; i = i + 1) begin
+            grant[i] = chosen_from[i] & ~seen;
+            above[i] = seen;
+            seen = seen | chosen_from[i];
+        end
+    end
+
+    wire any_grant = |request;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            priority_mask <= 10'h3ff;
+        end else if (any_grant) begin
+            priority_mask <= above & ~grant;
+        end
+    end
+
+    assign read_granted  = grant[3:0];
+    assign write_granted = grant[7:4];
+    assign fill_granted  = grant[8];
+
+    wire sweep_granted = grant[9];
+    wire read_two_line = |(grant[3:0] & {&offer_mask[7:6], &offer_mask[5:4], &offer_mask[3:2], &offer_mask[1:0]});
+    wire long_grant    = (|grant[9:4]) | read_two_line;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            hold <= 1'b0;
+        end else begin
+            hold <= long_grant;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            clearing   <= 1'b1;
+            sweep_left <= 7'd64;
+            sweep_set  <= 6'd0;
+        end else begin
+            if (slot_desc) begin
+                sweep_left <= 7'd64;
+            end else if (sweep_granted) begin
+                sweep_left <= sweep_left - 7'd1;
+            end
+            if (sweep_granted) begin
+                sweep_set <= sweep_set + 6'd1;
+                clearing  <= clearing & (sweep_left != 7'd1);
+            end
+        end
+    end
+
+    // operation bus
+    reg [1:0]  next_kind;
+    reg [5:0]  next_set;
+    reg [8:0]  next_x;
+    reg [10:0] next_y;
+    reg [3:0]  next_slot;
+    reg [1:0]  next_plane;
+    reg [1:0]  next_gen;
+    reg [1:0]  next_mask;
+    reg [8:0]  op_x_full;
+
+    always @(*) begin
+        next_kind  = KIND_READ;
+        next_set   = 6'd0;
+        next_x     = 9'd0;
+        next_y     = 11'd0;
+        next_slot  = 4'd0;
+        next_plane = 2'd0;
+        next_gen   = 2'd0;
+        next_mask  = 2'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (grant[i]) begin
+                next_set   = next_set | offer_set[6*i +: 6];
+                next_x     = next_x | offer_x[9*i +: 9];
+                next_y     = next_y | offer_y[11*i +: 11];
+                next_slot  = next_slot | offer_slot[4*i +: 4];
+                next_plane = next_plane | offer_plane[2*i +: 2];
+                next_gen   = next_gen | offer_gen[2*i +: 2];
+                next_mask  = next_mask | offer_mask[2*i +: 2];
+            end
+            if (grant[4+i]) begin
+                next_set   = next_set | write_set[6*i +: 6];
+                next_x     = next_x | write_x[9*i +: 9];
+                next_y     = next_y | write_y[11*i +: 11];
+                next_slot  = next_slot | write_slot[4*i +: 4];
+                next_plane = next_plane | write_plane[2*i +: 2];
+                next_gen   = next_gen | write_gen[2*i +: 2];
+                next_mask  = next_mask | write_mask[2*i +: 2];
+            end
+        end
+        if (grant[8]) begin
+            next_set   = next_set | fill_set;
+            next_x     = next_x | fill_x;
+            next_y     = next_y | fill_y;
+            next_slot  = next_slot | fill_slot;
+            next_plane = next_plane | fill_plane;
+            next_gen   = next_gen | fill_gen;
+            next_mask  = 2'b11;
+        end
+        if (grant[9]) begin
+            next_set = sweep_set;
+        end
+        if (|grant[7:4]) begin
+            next_kind = KIND_WRITE;
+        end
+        if (grant[8]) begin
+            next_kind = KIND_FILL;
+        end
+        if (grant[9]) begin
+            next_kind = KIND_SWEEP;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            op_valid <= 1'b0;
+        end else begin
+            op_valid <= any_grant;
+        end
+    end
+
+    always @(posedge clk) begin
+        op_kind   <= next_kind;
+        op_clear  <= clearing;
+        op_alloc  <= ~grant[8] | fill_alloc;
+        op_set    <= next_set;
+        op_x_full <= next_x;
+        op_y      <= next_y;
+        op_slot   <= next_slot;
+        op_plane  <= next_plane;
+        op_gen    <= next_gen;
+        op_mask   <= next_mask;
+    end
+
+    assign op_x = op_x_full[8:1];
+
+    // line 0 in the grant cycle, line 1 in the next
+    reg  [4:0]   line_source;
+    wire         line_load = (|grant[8:4]) | (|line_source);
+    reg  [255:0] next_line;
+    wire         line_clk;
+
+    always @(*) begin
+        next_line = 256'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            next_line = next_line | ({256{grant[4+i]}} & write_line[256*i +: 256]);
+            next_line = next_line | ({256{line_source[i]}} & write_late_line[256*i +: 256]);
+        end
+        next_line = next_line | ({256{grant[8] | line_source[4]}} & fill_line);
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            line_source   <= 5'd0;
+            op_line_valid <= 1'b0;
+        end else begin
+            line_source   <= grant[8:4];
+            op_line_valid <= line_load;
+        end
+    end
+
+    clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (line_load),
+        .test_enable (scan_en),
+        .gated_clk   (line_clk)
+    );
+
+    always @(posedge line_clk) begin
+        op_line <= next_line;
+    end
+
+    // return context at grant
+    reg [3:0]  first_valid_next;
+    reg [3:0]  second_valid_next;
+    reg [15:0] tag_next;
+    reg [19:0] first_index_next;
+    reg [19:0] second_index_next;
+
+    always @(*) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            first_valid_next[i]  = grant[i] | (grant[8] & fill_wait_valid[i] & fill_wait_mask[2*i]);
+            second_valid_next[i] = (grant[i] & (&offer_mask[2*i +: 2])) | (grant[8] & fill_wait_valid[i] & fill_wait_mask[2*i+1]);
+            tag_next[4*i +: 4]   = grant[i] ? offer_tag[4*i +: 4] : fill_wait_tag[4*i +: 4];
+            first_index_next[5*i +: 5]  = grant[i] ? (offer_mask[2*i] ? offer_index0[5*i +: 5] : offer_index1[5*i +: 5]) : fill_wait_index0[5*i +: 5];
+            second_index_next[5*i +: 5] = grant[i] ? offer_index1[5*i +: 5] : fill_wait_index1[5*i +: 5];
+        end
+    end
+
+    // return context pipeline, first line used four cycles after grant
+    reg [3:0]  first_valid  [1:4];
+    reg [3:0]  second_valid [1:5];
+    reg [15:0] line_tag     [1:5];
+    reg [19:0] first_index  [1:4];
+    reg [19:0] second_index [1:5];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            for (i = 1; i <= 4; i = i + 1) begin
+                first_valid[i] <= 4'd0;
+            end
+            for (i = 1; i <= 5; i = i + 1) begin
+                second_valid[i] <= 4'd0;
+            end
+        end else begin
+            first_valid[1]  <= first_valid_next;
+            second_valid[1] <= second_valid_next;
+            for (i = 2; i <= 4; i = i + 1) begin
+                first_valid[i] <= first_valid[i-1];
+            end
+            for (i = 2; i <= 5; i = i + 1) begin
+                second_valid[i] <= second_valid[i-1];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        line_tag[1]     <= tag_next;
+        first_index[1]  <= first_index_next;
+        second_index[1] <= second_index_next;
+        for (i = 2; i <= 4; i = i + 1) begin
+            first_index[i] <= first_index[i-1];
+        end
+        for (i = 2; i <= 5; i = i + 1) begin
+            line_tag[i]     <= line_tag[i-1];
+            second_index[i] <= second_index[i-1];
+        end
+    end
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_port
+            wire from_first  = first_valid[4][p];
+            wire from_second = second_valid[5][p];
+            assign ret_port_valid[p]        = bank_ret_valid & (from_first | from_second);
+            assign ret_port_tag[4*p +: 4]   = ({4{from_first}} & line_tag[4][4*p +: 4]) | ({4{from_second}} & line_tag[5][4*p +: 4]);
+            assign ret_port_index[5*p +: 5] = ({5{from_first}} & first_index[4][5*p +: 5]) | ({5{from_second}} & second_index[5][5*p +: 5]);
+        end
+    endgenerate
+
+    // read context for the lookup result, three cycles after grant
+    reg        look_read   [1:3];
+    reg [1:0]  look_port   [1:3];
+    reg [3:0]  look_tag    [1:3];
+    reg [1:0]  look_mask   [1:3];
+    reg [4:0]  look_index0 [1:3];
+    reg [4:0]  look_index1 [1:3];
+    reg [3:0]  look_slot   [2:3];
+    reg [1:0]  look_gen    [2:3];
+    reg [1:0]  look_plane  [2:3];
+    reg [8:0]  look_x      [2:3];
+    reg [10:0] look_y      [2:3];
+
+    reg [1:0] granted_port;
+
+    always @(*) begin
+        granted_port = 2'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (grant[i]) begin
+                granted_port = granted_port | i[1:0];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            look_read[1] <= 1'b0;
+            look_read[2] <= 1'b0;
+            look_read[3] <= 1'b0;
+        end else begin
+            look_read[1] <= |grant[3:0];
+            look_read[2] <= look_read[1];
+            look_read[3] <= look_read[2];
+        end
+    end
+
+    always @(posedge clk) begin
+        look_port[1]   <= granted_port;
+        look_tag[1]    <= offer_tag[4*granted_port +: 4];
+        look_mask[1]   <= offer_mask[2*granted_port +: 2];
+        look_index0[1] <= offer_index0[5*granted_port +: 5];
+        look_index1[1] <= offer_index1[5*granted_port +: 5];
+        for (i = 2; i <= 3; i = i + 1) begin
+            look_port[i]   <= look_port[i-1];
+            look_tag[i]    <= look_tag[i-1];
+            look_mask[i]   <= look_mask[i-1];
+            look_index0[i] <= look_index0[i-1];
+            look_index1[i] <= look_index1[i-1];
+        end
+        look_slot[2]  <= op_slot;
+        look_gen[2]   <= op_gen;
+        look_plane[2] <= op_plane;
+        look_x[2]     <= op_x_full;
+        look_y[2]     <= op_y;
+        look_slot[3]  <= look_slot[2];
+        look_gen[3]   <= look_gen[2];
+        look_plane[3] <= look_plane[2];
+        look_x[3]     <= look_x[2];
+        look_y[3]     <= look_y[2];
+    end
+
+    wire [1:0] missing = look_mask[3] & ~look_hit;
+
+    assign read_done   = look_read[3] & ~(|missing);
+    assign miss_valid  = look_read[3] & (|missing);
+    assign miss_slot   = look_slot[3];
+    assign miss_gen    = look_gen[3];
+    assign miss_plane  = look_plane[3];
+    assign miss_x      = look_x[3];
+    assign miss_y      = look_y[3];
+    assign miss_mask   = missing;
+    assign miss_port   = look_port[3];
+    assign miss_tag    = look_tag[3];
+    assign miss_index0 = look_index0[3];
+    assign miss_index1 = look_index1[3];
+
+endmodule
