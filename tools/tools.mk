@@ -1,0 +1,36 @@
+# tool commands and options
+
+FLOW_THREADS ?= 4
+FLOW_BUILD ?= build/flow
+
+# cpus that every run is pinned to; empty leaves placement to the kernel
+FLOW_CPUS ?= 0-3
+FLOW_PIN = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# synthesis
+SYNTH_TOOL = gatesyn
+SYNTH_RUN = $(FLOW_PIN) $(SYNTH_TOOL) --run-record $(FLOW_BUILD)/synth/run.json tools/synth.tcl
+
+# layout (OpenROAD Tcl)
+ROUTER_TOOL = laypnr
+ROUTER_RUN = $(FLOW_PIN) $(ROUTER_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+ROUTER_SCRIPT = $(ROUTER_RUN) -log $(FLOW_BUILD)/$(notdir $(basename $(1))).log $(1)
+
+# pictures come from stock OpenROAD, which reads DEF only
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# simulation and equivalence
+SIM_TOOL = poppy
+SIM_RUN = $(SIM_TOOL) sim
+EQUIV_TOOL = eqcheck
+EQUIV_RUN = $(EQUIV_TOOL) --config
+
+# sign-off
+SIGNOFF = signoff
+
+export FLOW_THREADS FLOW_BUILD PLATFORM_DIR
+
+# a constraint that matches nothing is only a warning in the router, so its log is searched
+ROUTER_UNMATCHED = ! grep -E 'STA-0366|STA-0471|STA-0350|not found' $(FLOW_BUILD)/$(notdir $(basename $(1))).log
