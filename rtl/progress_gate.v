@@ -17,10 +17,12 @@ module progress_gate (
 
     // clamp each mark to its slot height
     reg [27:0] clamped_rows;
+    reg [3:0]  reaches_height;
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
-            if (mark_rows[7*i +: 7] > slot_height[7*mark_slot[4*i +: 4] +: 7]) begin
+            reaches_height[i] = mark_rows[7*i +: 7] >= slot_height[7*mark_slot[4*i +: 4] +: 7];
+            if (reaches_height[i]) begin
                 clamped_rows[7*i +: 7] = slot_height[7*mark_slot[4*i +: 4] +: 7];
             end else begin
                 clamped_rows[7*i +: 7] = mark_rows[7*i +: 7];
@@ -31,6 +33,7 @@ module progress_gate (
     reg [3:0]  staged_valid;
     reg [15:0] staged_slot;
     reg [27:0] staged_rows;
+    reg [3:0]  staged_full;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -43,6 +46,7 @@ module progress_gate (
     always @(posedge clk) begin
         staged_slot <= mark_slot;
         staged_rows <= clamped_rows;
+        staged_full <= reaches_height;
     end
 
     // order the staged marks once, for all slots
@@ -67,6 +71,7 @@ module progress_gate (
     reg [3:0]  wins;
     reg [6:0]  raised [0:15];
     reg [15:0] raise;
+    reg [15:0] fills;
 
     always @(*) begin
         for (s = 0; s < 16; s = s + 1) begin
@@ -74,6 +79,7 @@ module progress_gate (
                 match[i] = staged_valid[i] & (staged_slot[4*i +: 4] == s[3:0]);
             end
             raised[s] = 7'd0;
+            fills[s]  = 1'b0;
             for (i = 0; i < 4; i = i + 1) begin
                 wins[i] = match[i] & (staged_rows[7*i +: 7] > done[s]);
                 for (j = 0; j < 4; j = j + 1) begin
@@ -82,6 +88,7 @@ module progress_gate (
                     end
                 end
                 raised[s] = raised[s] | ({7{wins[i]}} & staged_rows[7*i +: 7]);
+                fills[s]  = fills[s] | (wins[i] & staged_full[i]);
             end
             raise[s] = |wins;
         end
@@ -102,19 +109,24 @@ module progress_gate (
                     if (raise[s]) begin
                         done[s] <= raised[s];
                     end
-                    complete[s] <= done[s] >= slot_height[7*s +: 7];
+                    if (fills[s]) begin
+                        complete[s] <= 1'b1;
+                    end
                 end
             end
         end
     end
 
+    // a slot being described reads as cleared in that cycle, as the slot
+    // table already shows the new picture
     genvar g;
     generate
         for (g = 0; g < 16; g = g + 1) begin : g_slot
-            assign rows_done[7*g +: 7] = done[g];
+            localparam [3:0] SLOT = g;
+            wire cleared = slot_desc & (slot_desc_slot == SLOT);
+            assign rows_done[7*g +: 7] = done[g] & {7{~cleared}};
+            assign slot_complete[g]    = complete[g] & ~cleared;
         end
     endgenerate
-
-    assign slot_complete = complete;
 
 endmodule

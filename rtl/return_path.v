@@ -9,7 +9,7 @@ module return_path (
     input  wire [15:0]   bus_tag,
     input  wire [19:0]   bus_index,
     input  wire [1023:0] bus_data,
-    output reg           ret_valid,
+    output wire          ret_valid,
     output reg  [3:0]    ret_tag,
     output reg  [4:0]    ret_index,
     output reg           ret_last,
@@ -61,15 +61,19 @@ module return_path (
     end
 
     // return register
+    reg  returning;
     wire ret_clk;
 
     always @(posedge clk) begin
         if (rst) begin
-            ret_valid <= 1'b0;
+            returning <= 1'b0;
         end else begin
-            ret_valid <= line_valid;
+            returning <= line_valid;
         end
     end
+
+    // low from the first cycle of reset, before the register clears
+    assign ret_valid = returning & ~rst;
 
     always @(posedge clk) begin
         ret_tag   <= line_tag;
