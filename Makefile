@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 CONFIG = signoff/refx.toml
 STEPPING ?= a0
