@@ -59,19 +59,22 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=1",
-      "+test=misses +seed=1",
-      "+test=gate +seed=1",
-      "+test=collide +seed=1",
-      "+test=scheduler +seed=1",
-      "+test=parser +seed=1",
-      "+test=resets +seed=1",
-      "+test=reset_sweep +seed=1",
-      "+test=unpaired +seed=1"
-    ]
+      "+test=latency +seed=2",
+      "+test=misses +seed=3",
+      "+test=misses +seed=4",
+      "+test=gate +seed=5",
+      "+test=collide +seed=6",
+      "+test=scheduler +seed=7",
+      "+test=parser +seed=8",
+      "+test=resets +seed=9",
+      "+test=reset_sweep +seed=10",
+      "+test=unpaired +seed=11",
+      "+test=resets +seed=12"
+    ],
+    "timescale": "1ns/100fs"
   },
   "spec": "doc/interface.rst",
   "model": "tb/refx_model.sv",
