@@ -28,7 +28,9 @@ module status_regs (
     wire status_take  = status_valid & status_ready;
     wire sticky_clear = status_take & status_clear & (status_index == 8'h00);
 
-    assign status_ready  = ~word_valid | cfg_sts_ready;
+    // the parser's ready must not depend on cfg_sts_ready: the two port
+    // budgets together leave too little of the cycle for that path
+    assign status_ready  = ~word_valid;
     assign cfg_sts_valid = word_valid & ~rst;
 
     // sticky flags
