@@ -168,7 +168,7 @@ Read requests
 
 A request asks for every line of the block. The line at column offset ``c`` and row offset ``r`` has index ``r * (width + 1) + c``. Each line is returned exactly once, with the request's tag and the line's index. Lines of one request return in any order, and requests complete in any order. ``cpN_ret_last`` is 1 on the line that completes its request, whichever index it has.
 
-A core must not reuse a tag until the last line of the earlier request with that tag has been returned. A request is accepted only when the port's wait queue has room, and ``cpN_req_ready`` is low while it is full. The queue holds ``WAIT_DEPTH`` requests, 12 in this build.
+A core must not reuse a tag until the last line of the earlier request with that tag has been returned. A request is accepted only when the port's wait queue has room, and ``cpN_req_ready`` is low while it is full. The queue holds ``WAIT_DEPTH`` requests, 8 in this build.
 
 Progress gate
 ~~~~~~~~~~~~~

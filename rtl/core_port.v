@@ -1,5 +1,5 @@
 module core_port #(
-    parameter WAIT_DEPTH = 12
+    parameter WAIT_DEPTH = 8
 ) (
     input  wire          clk,
     input  wire          rst,

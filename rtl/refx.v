@@ -1,5 +1,5 @@
 module refx #(
-    parameter WAIT_DEPTH = 12
+    parameter WAIT_DEPTH = 8
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

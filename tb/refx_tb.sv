@@ -159,6 +159,7 @@ module refx_tb;
   int port_count = 4;
   int tag_count = 16;
   int slot_count = 16;
+  int wait_depth = 8;
 
   // run settings
   string test_name;
@@ -1404,8 +1405,8 @@ module refx_tb;
     end
     wait_cycles(120);
     for (int p = 0; p < port_count; p++) begin
-      if (accepted_requests[p] - accepted[p] != 12)
-        tools.fail($sformatf("port %0d accepted %0d parked reads, expected a full queue of 12", p, accepted_requests[p] - accepted[p]));
+      if (accepted_requests[p] - accepted[p] != wait_depth)
+        tools.fail($sformatf("port %0d accepted %0d parked reads, expected a full queue of %0d", p, accepted_requests[p] - accepted[p], wait_depth));
       if (cp_req_ready[p] !== 1'b0)
         tools.fail($sformatf("port %0d: req_ready high with a full wait queue", p));
     end
