@@ -332,7 +332,7 @@ A packet with fewer than 6 bytes (truncated) or with no payload (header only) is
    * - 21:20, 23:22, 25:24
      - strides of luma, Cb and Cr in pairs, bits 9:0
 
-A description starts a new picture in its slot. The slot's generation advances by one (modulo 4), so no line of the slot's earlier picture hits again, and its rows done and complete bit are cleared. Each bank then sweeps its 64 sets and empties every way whose generation is not its slot's current one, within 2,048 cycles, so a slot must not be described more than three times in any 2,048 cycles. The picture is then a pending consumer of each valid reference (a slot listed twice counts once) until its own slot is complete. Its view's jobs start at row 0. A description for a view whose current picture still has jobs to issue waits, and ``cfg_ready`` stays low meanwhile. Firmware must not describe a new picture in a slot while a pending consumer still references the slot, or while a core may still read it.
+A description starts a new picture in its slot. The slot's generation advances by one (modulo 4), so no line of the slot's earlier picture hits again, and its rows done and complete bit are cleared. Each bank then sweeps its 64 sets and empties every way whose generation is not its slot's current one, within 2,048 cycles, so a slot must not be described more than three times in any 2,048 cycles. The picture is then a pending consumer of each valid reference (a slot listed twice counts once) until its own slot is complete. Its view's jobs start at row 0. A description for a view whose current picture still has jobs to issue waits, and ``cfg_ready`` stays low meanwhile. Firmware must not describe a new picture in a slot while a pending consumer still references the slot, or while an accepted read of the slot still has a line to return.
 
 .. list-table:: Settings payload
    :header-rows: 1

@@ -157,7 +157,7 @@ Each bank has one arbiter in the center. Its requesters are the four ports' read
 Return slots
 ~~~~~~~~~~~~
 
-A granted read returns its lines 5 and 6 cycles after its grant, and a fill forwards its lines at the same offsets, with no buffer on the way. Each port therefore keeps a claim register of its return slots for the next 7 cycles. A grant in cycle ``G`` claims slot ``G + 5`` for the first line and ``G + 6`` for the second, and a request is eligible only if its slots are free. A port thus never gets two lines in one cycle. A port offers at most one read a cycle. A fill is presented one cycle before it can be granted, and the ports that it serves offer nothing while it is presented, so it is granted as soon as the bank and the claims allow. A missed line keeps its claimed slot and leaves it empty.
+A granted read returns its lines 5 and 6 cycles after its grant, and a fill forwards its lines at the same offsets, with no buffer on the way. A grant in cycle ``G`` claims slot ``G + 5`` for the first line and ``G + 6`` for the second, and a request is eligible only if its slots are free. Since a port gets at most one grant a cycle, the only slot that a new grant can find taken is the second line of the previous cycle's grant, so each port keeps a single claim bit. A port thus never gets two lines in one cycle. A port offers at most one read a cycle. A fill is presented one cycle before it can be granted, and the ports that it serves offer nothing while it is presented, so it is granted as soon as the bank and the claims allow. A missed line keeps its claimed slot and leaves it empty.
 
 The claim check closes the case in which a hit to one bank and a fill to another serve one port in adjacent cycles: the second grant finds its slot taken and waits.
 
@@ -189,7 +189,7 @@ Replacement and sweep
 
 A write or fill takes, in order, the way that holds its pair, an empty way, the less recently used unprotected way, or nothing (see the interface's Replacement). Protection needs, for each slot, whether it has pending consumers, its current generation, and the slowest consumer's rows done less the search margin. The consumer table computes these, and they are broadcast to the four banks as a 160-bit table. A stale value may only protect more: a new consumer sets its references' rows to 0 in the same cycle as its description.
 
-A description of any slot starts a sweep in every bank. The sweep reads each of the bank's 64 sets and empties each way whose generation is not its slot's current one, one set per grant. The 2-bit generation therefore never wraps onto a live line, as long as a slot is not described four times within one sweep (2,048 cycles at worst, at one grant in 16 cycles per set with every requester busy).
+A description of any slot starts a sweep in every bank. The sweep reads each of the bank's 64 sets and empties each way whose generation is not its slot's current one, one set per grant. A description that arrives during a sweep extends it to 64 more sets from where it stands, so every set is visited within 64 sweep grants of each description. The 2-bit generation therefore never wraps onto a live line, as long as a slot is not described four times within one sweep. A sweep takes 1,280 cycles at worst (64 sets, each waiting for ten requesters that hold the bank for up to two cycles), inside the interface's limit of three descriptions in 2,048 cycles.
 
 Scheduler and consumer table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
