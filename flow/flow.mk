@@ -1,0 +1,70 @@
+FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
+FLOW_SDC = constraints/refx_func.sdc
+NETLIST = $(FLOW_BUILD)/synth/refx.v
+STATUS_PATTERN ?= u_status.*
+PLACE_DENSITY ?= 0.6
+export NETLIST STATUS_PATTERN PLACE_DENSITY
+
+.PHONY: synth floorplan place groute picture pin-order ci-flow check-floorplan check-floorplan-bad
+
+synth: $(NETLIST)
+floorplan: $(FLOW_BUILD)/5_scan.odb
+place: $(FLOW_BUILD)/9_place.odb
+groute: $(FLOW_BUILD)/10_global_route.odb
+
+$(NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl
+	mkdir -p $(FLOW_BUILD)/synth
+	$(SYNTH_RUN) $(FLOW_BUILD)/synth $(FLOW_SDC) $(FLOW_RTL) > $(FLOW_BUILD)/synth/log.txt 2>&1
+
+$(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/setup.tcl
+	$(call ROUTER_SCRIPT,flow/floorplan.tcl)
+
+$(FLOW_BUILD)/2_macros.odb: $(FLOW_BUILD)/1_floorplan.odb flow/macros.tcl
+	$(call ROUTER_SCRIPT,flow/macros.tcl)
+
+$(FLOW_BUILD)/3_pins.odb: $(FLOW_BUILD)/2_macros.odb flow/pins.tcl flow/pin_order.tcl
+	$(call ROUTER_SCRIPT,flow/pins.tcl)
+
+$(FLOW_BUILD)/4_power.odb: $(FLOW_BUILD)/3_pins.odb flow/power.tcl
+	$(call ROUTER_SCRIPT,flow/power.tcl)
+
+$(FLOW_BUILD)/5_scan.odb: $(FLOW_BUILD)/4_power.odb flow/scan_swap.tcl
+	$(call ROUTER_SCRIPT,flow/scan_swap.tcl)
+
+$(FLOW_BUILD)/6_global_place.odb: $(FLOW_BUILD)/5_scan.odb flow/global_place.tcl
+	$(call ROUTER_SCRIPT,flow/global_place.tcl)
+
+$(FLOW_BUILD)/7_spares.odb: $(FLOW_BUILD)/6_global_place.odb flow/spares.tcl
+	$(call ROUTER_SCRIPT,flow/spares.tcl)
+
+$(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/7_spares.odb flow/scan_stitch.tcl
+	$(call ROUTER_SCRIPT,flow/scan_stitch.tcl)
+
+$(FLOW_BUILD)/9_place.odb: $(FLOW_BUILD)/8_scan_stitch.odb flow/detail_place.tcl flow/report.tcl
+	$(call ROUTER_SCRIPT,flow/detail_place.tcl)
+
+$(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/9_place.odb flow/global_route.tcl flow/report.tcl
+	$(call ROUTER_SCRIPT,flow/global_route.tcl)
+
+# pictures and pin order for the documents and the neighbors
+picture: $(FLOW_BUILD)/9_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/9_place.def PICTURE=$(CURDIR)/doc/refx_placement.png $(PICTURE_RUN) flow/picture.tcl
+
+pin-order: $(FLOW_BUILD)/3_pins.odb
+	cp $(FLOW_BUILD)/refx_pins.csv doc/refx_pins.csv
+
+# checks of the flow in CI
+check-floorplan: $(FLOW_BUILD)/9_place.odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_BUILD)/9_place.def $(call ROUTER_SCRIPT,scripts/check_floorplan.tcl)
+
+ci-flow: $(FLOW_BUILD)/9_place.odb flow/ci_checks.tcl
+	CHECK_MODE=func $(call ROUTER_SCRIPT,flow/ci_checks.tcl)
+	$(call ROUTER_UNMATCHED,flow/ci_checks.tcl)
+	CHECK_MODE=shift $(call ROUTER_SCRIPT,flow/ci_checks.tcl)
+	$(call ROUTER_UNMATCHED,flow/ci_checks.tcl)
+	$(MAKE) check-floorplan check-floorplan-bad
+
+# the floorplan check must refuse a known bad floorplan
+check-floorplan-bad: scripts/check_floorplan.tcl
+	! CHECK_DEF=tests/cases/check_floorplan_bad/refx_bad.def \
+		$(call ROUTER_SCRIPT_LOG,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan_bad.log)
