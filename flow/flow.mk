@@ -51,7 +51,8 @@ picture: $(FLOW_BUILD)/9_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/9_place.def PICTURE=$(CURDIR)/doc/refx_placement.png $(PICTURE_RUN) flow/picture.tcl
 
 pin-order: $(FLOW_BUILD)/3_pins.odb
-	cp $(FLOW_BUILD)/refx_pins.csv doc/refx_pins.csv
+	{ echo '# pin order of refx, written by flow/pins.tcl and flow/pin_order.tcl (make pin-order)'; \
+		cat $(FLOW_BUILD)/refx_pins.csv; } > doc/refx_pins.csv
 
 # checks of the flow in CI
 check-floorplan: $(FLOW_BUILD)/9_place.odb scripts/check_floorplan.tcl
