@@ -8,7 +8,7 @@ include tools/tools.mk
 CONFIG = signoff/refx.toml
 STEPPING ?= a0
 
-.PHONY: all bench ci signoff clean
+.PHONY: all bench ci ci-function ci-early signoff clean
 
 all: signoff
 
@@ -19,5 +19,63 @@ build:
 bench: | build
 	$(SIGNOFF) run $(CONFIG) -D stepping=$(STEPPING) --only lock,design,bench --out build/signoff/bench
 
+# A sign-off run passes on its last line, and only on PASS or PARTIAL with exit 0, because OPEN also exits 0.
+define signoff_step
+	@mkdir -p build/signoff
+	@$(FLOW_PIN) $(SIGNOFF) run $(CONFIG) -D stepping=$(STEPPING) $(1) --out $(2) > $(2).log 2>&1; \
+	status=$$?; \
+	verdict=$$(tail -n 1 $(2).log); \
+	echo "$(notdir $(2)): $$verdict (exit $$status), see $(2).log"; \
+	[ $$status -eq 0 ] && echo "$$verdict" | grep -qE '^SIGNOFF (PASS|PARTIAL)$$'
+endef
+
+# coverage joins at RTL freeze (make ci CI_COVERAGE=1)
+CI_FUNCTION = lock,design,bench,mutants$(if $(CI_COVERAGE),$(comma)coverage)
+comma = ,
+SIGNOFF_JOBS ?= 3
+
+ci-function: | build
+	$(call signoff_step,--only $(CI_FUNCTION) -j $(SIGNOFF_JOBS),build/signoff/ci-function)
+
+ci-early: | build
+	@test -f $(FLOW_BUILD)/9_place.def || { echo "ci-early: FAIL: no placed design at $(FLOW_BUILD)/9_place.def"; exit 1; }
+	$(call signoff_step,--early $(FLOW_BUILD)/9_place.def,build/signoff/ci-early)
+
+# each step runs even after a failure, so that one CI run reports all of them
+CI_BUILD = build/ci
+CI_STEPS = ci-function ci-flow equiv ci-early check-cases
+
+ci: | build
+	@mkdir -p $(CI_BUILD)
+	@passed=0; \
+	failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); \
+	        result=passed; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        result=FAILED; \
+	    fi; \
+	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s, see $(CI_BUILD)/$$step.log"; \
+	    grep -hE '^[a-z_-]+: .*(FAIL|SIGNOFF|Verdict|PASS)' $(CI_BUILD)/$$step.log | tail -n 3 | sed 's/^/    /'; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 clean:
 	rm -rf build/flow build/signoff build/checks
+
+# hand-off views for chip integration: GDS, LEF, Liberty and SPEF by corner, netlist, constraints
+HANDOFF = build/handoff/$(STEPPING)
+export STEPPING
+HANDOFF_CORNERS = SS TT FF
+
+handoff: $(FLOW_BUILD)/$(STEPPING)/refx.gds
+	mkdir -p $(HANDOFF)
+	grep -v set_driving_cell constraints/refx_func.sdc > $(HANDOFF)/refx_view.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(call ROUTER_SCRIPT_LOG,flow/handoff.tcl,$(HANDOFF)/$$corner.log) || exit 1; \
+	done
+	cp $(FLOW_BUILD)/$(STEPPING)/refx.gds constraints/refx_func.sdc constraints/refx_shift.sdc doc/refx_pins.csv $(HANDOFF)/
