@@ -1,0 +1,74 @@
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set build $::env(FLOW_BUILD)
+
+# slow corner for setup, fast corner for hold
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_LVT_${tag}_nldm_2*.lib.gz]
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
+}
+
+read_db $build/12_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/refx_func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+unset_case_analysis [get_ports scan_en]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+set_placement_padding -global -left 1 -right 1
+set_routing_layers -signal M1-M7 -clock M4-M7
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source flow/report.tcl
+report_stage $build/12_1_eco_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/12_1_eco_before_electrical.txt
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair on the extracted routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 2
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} { incr changed }
+}
+set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $changed)}]
+puts "eco: $changed cells new or resized, $removed cells removed"
+
+# A route with nothing changed costs as much as a full one, so it runs only after edits.
+if {$changed || $removed} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+    check_placement -verbose
+    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/12_1_eco_drc.rpt -verbose 1
+    if {[check_antennas -report_file $build/12_1_eco_antenna.rpt] > 0} {
+        repair_antennas -jumper_only
+        detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/12_1_eco_drc.rpt -verbose 1
+        check_antennas -report_file $build/12_1_eco_antenna.rpt
+    }
+}
+
+write_db $build/12_1_eco.odb
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage $build/12_1_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/12_1_eco_electrical.txt
