@@ -228,6 +228,8 @@ module refx_tb;
   int arready_percent;
   int memory_error_percent;
   bit memory_hold;
+  bit memory_hold_beat1;
+  bit memory_beat0_first;
   bit core_flush;
   bit lone_writes_allowed;
   int status_entries [$];
@@ -715,6 +717,75 @@ module refx_tb;
     function void mark_complete(int port, int slot);
       mark(port, slot, model.height[slot]);
     endfunction
+
+    // cache address map
+    function int bank_of(int slot, int plane, int x, int y);
+      bit [9:0] column;
+      bit [10:0] row;
+      bit [3:0] picture;
+      bit [1:0] component;
+      column = x;
+      row = y;
+      picture = slot;
+      component = plane;
+      return {column[1] ^ row[1] ^ row[2] ^ picture[0] ^ component[1], row[0] ^ picture[1] ^ component[0]};
+    endfunction
+
+    function int set_of(int slot, int plane, int x, int y);
+      bit [9:0] column;
+      bit [10:0] row;
+      bit [3:0] picture;
+      bit [1:0] component;
+      column = x;
+      row = y;
+      picture = slot;
+      component = plane;
+      return {column[4:2] ^ column[7:5] ^ picture[2:0], row[3:1] ^ row[6:4] ^ {component, picture[3]}};
+    endfunction
+
+    // first pair of a window in one bank and set (any set for -1), skipping used sets
+    function void find_pair(int slot, int plane, int bank, int set, int x0, int x1, int y0, int y1,
+                            output int x, output int y, input int used [$] = {});
+      int key;
+      x = -1;
+      y = -1;
+      for (int row = y0; row <= y1; row++)
+        for (int column = x0 & ~1; column <= x1; column += 2) begin
+          key = 64 * bank_of(slot, plane, column, row) + set_of(slot, plane, column, row);
+          if (x < 0 && key / 64 == bank && (set < 0 || key % 64 == set) && !(key inside {used})) begin
+            x = column;
+            y = row;
+          end
+        end
+      if (x < 0)
+        fail($sformatf("bench found no pair of slot %0d plane %0d in bank %0d set %0d", slot, plane, bank, set));
+    endfunction
+
+    function int set_key(int slot, int plane, int x, int y);
+      return 64 * bank_of(slot, plane, x, y) + set_of(slot, plane, x, y);
+    endfunction
+
+    // released reads not yet returned
+    function int released_left();
+      int count = 0;
+      bit [47:0] word;
+      for (int p = 0; p < port_count; p++) begin
+        for (int t = 0; t < tag_count; t++)
+          if (outstanding[p][t] != null && outstanding[p][t].gate_open)
+            count++;
+        for (int k = 0; k < request_queue[p].size(); k++) begin
+          word = request_queue[p][k];
+          if (model.may_proceed(word[26:23], word[22:21], word[20:10], word[31:29]))
+            count++;
+        end
+        if (cp_req_valid[p]) begin
+          word = cp_req_data[p];
+          if (model.may_proceed(word[26:23], word[22:21], word[20:10], word[31:29]))
+            count++;
+        end
+      end
+      return count;
+    endfunction
   endclass
 
   bench_tools tools;
@@ -938,8 +1009,11 @@ module refx_tb;
       if (!presented) begin
         eligible.delete();
         foreach (memory_reads[i])
-          if (memory_reads[i].ready_cycle <= fab_cycle)
+          if (memory_reads[i].ready_cycle <= fab_cycle && !(memory_hold_beat1 && memory_reads[i].beat == 1))
             eligible.push_back(i);
+        // beat 0 of every read first, so that the fills then queue up behind each other
+        if (memory_beat0_first && eligible.find_first(k) with (memory_reads[k].beat == 0).size() > 0)
+          eligible = eligible.find(k) with (memory_reads[k].beat == 0);
         if (eligible.size() > 0 && !memory_hold && !tools.chance(memory_gap_percent)) begin
           memory_read entry;
           entry = memory_reads[eligible[tools.random_range(0, eligible.size() - 1)]];
@@ -1018,6 +1092,28 @@ module refx_tb;
       waited++;
       if (waited > limit)
         hang("memory reads were not taken");
+    end
+  endtask
+
+  task automatic wait_released(int limit = 1500);
+    int waited = 0;
+    while (tools.released_left() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        tools.report_outstanding();
+        hang($sformatf("%0d reads that the gate lets through still wait after %0d cycles", tools.released_left(), limit));
+      end
+    end
+  endtask
+
+  task automatic wait_views(int limit = 5000);
+    int waited = 0;
+    while (!(model.view_done(0) && model.view_done(1) && model.view_done(2) && model.view_done(3))) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit)
+        hang("views did not issue all their rows");
     end
   endtask
 
@@ -1195,6 +1291,25 @@ module refx_tb;
     if (ar_total != 0)
       tools.fail($sformatf("%0d memory reads for lines that were written to an empty cache", ar_total));
     $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // writes into every bank from every port while the slot is in generation 2
+    tools.describe(2, 2, 1, 16'h0000);
+    config_barrier(2);
+    tools.describe(2, 2, 1, 16'h0000, 1);
+    config_barrier(2);
+    tools.write_region(2, 0, 0, 7, 0, 3);
+    tools.write_region(2, 1, 0, 7, 0, 3);
+    wait_writes();
+    tools.mark(3, 2, 1);
+    wait_quiet();
+    for (int y = 0; y < 4; y++)
+      for (int x = 0; x < 8; x += 2) begin
+        tools.read(tools.random_range(0, 3), 2, 0, x, y, 2, 1);
+        tools.read(tools.random_range(0, 3), 2, 1, x, y, 2, 1);
+      end
+    wait_reads();
+    if (ar_total != 0)
+      tools.fail($sformatf("%0d pairs written in generation 2 of slot 2 were read from memory", ar_total));
   endtask
 
   // misses and fills
@@ -1323,16 +1438,22 @@ module refx_tb;
       wait_config();
     end
 
-    // generation moved on during a fetch
+    // a new picture in a slot whose reads and consumers are done
     tools.describe(6, 0, 2, 16'h0000);
     tools.describe(7, 1, 2, 16'h0040);
     config_barrier(7);
     tools.mark(0, 6, 2);
     wait_quiet();
-    memory_hold = 1;
     reads_before = ar_total;
     tools.read(1, 6, 0, 40, 3, 2, 1);
-    wait_ar(reads_before + 1);
+    tools.read(2, 6, 0, 44, 3, 2, 1);
+    wait_quiet();
+    tools.read(3, 6, 0, 44, 3, 1, 1);
+    wait_quiet();
+    if (ar_total != reads_before + 2)
+      tools.fail("a filled pair of a referenced picture was not cached");
+    tools.mark(1, 7, 2);
+    wait_quiet();
     tools.describe(6, 0, 2, 16'h0000, 1);
     config_barrier(6);
     tools.write_pair(2, 6, 0, 40, 3);
@@ -1340,15 +1461,16 @@ module refx_tb;
     tools.mark(2, 6, 2);
     wait_writes();
     wait_cycles(30);
-    memory_hold = 0;
-    wait_quiet();
     reads_before = ar_total;
     tools.read(3, 6, 0, 40, 3, 2, 1);
     wait_quiet();
     if (ar_total != reads_before)
       tools.fail("the written pair of a described picture was not cached");
-    tools.mark(1, 7, 2);
+    reads_before = ar_total;
+    tools.read(0, 6, 0, 44, 3, 2, 1);
     wait_quiet();
+    if (ar_total != reads_before + 1)
+      tools.fail("a pair cached for the earlier picture of slot 6 hit after the slot was described again");
 
     // a cold 4x8 block at odd x on every port
     tools.describe(9, 2, 3, 16'h0000);
@@ -1373,6 +1495,110 @@ module refx_tb;
     for (int s = 0; s < slot_count; s++)
       tools.status_request(16 + s);
     wait_config();
+    misses_in_one_bank();
+  endtask
+
+  // the four entries of one bank in use, then fills back to back
+  task automatic misses_in_one_bank();
+    int bank;
+    int used [$];
+    int miss_x [4];
+    int miss_y [4];
+    int hit_x [4];
+    int hit_y [4];
+    int reads_before;
+    int duplicates;
+    memory_latency_min = 1;
+    memory_latency_max = 1;
+    memory_gap_percent = 0;
+    arready_percent = 100;
+    request_gap_percent = 0;
+    write_gap_percent = 0;
+    tools.mark(0, 5, 2);
+    tools.describe(12, 0, 4, 16'h0000);
+    tools.describe(13, 1, 4, 16'h1000);
+    config_barrier(13);
+    bank = tools.random_range(0, 3);
+    for (int b = 0; b < 4; b++) begin
+      tools.find_pair(12, 0, b, -1, 2 * tools.random_range(0, 20), 79, 16 * tools.random_range(0, 2), 63, hit_x[b], hit_y[b], used);
+      used.push_back(tools.set_key(12, 0, hit_x[b], hit_y[b]));
+      tools.write_pair(b, 12, 0, hit_x[b], hit_y[b]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      tools.find_pair(12, 0, bank, -1, 2 * tools.random_range(0, 20), 79, 16 * tools.random_range(0, 2), 63, miss_x[k], miss_y[k], used);
+      used.push_back(tools.set_key(12, 0, miss_x[k], miss_y[k]));
+    end
+    wait_writes();
+    tools.mark(1, 12, 4);
+    wait_quiet();
+
+    memory_hold = 1;
+    memory_beat0_first = 1;
+    reads_before = ar_total;
+    for (int k = 0; k < 4; k++)
+      tools.read(k, 12, 0, miss_x[k], miss_y[k], 1, 1);
+    wait_ar(reads_before + 4);
+    for (int k = 0; k < 4; k++)
+      if (!ar_busy[4 * bank + k])
+        tools.fail($sformatf("four misses in bank %0d left its AXI ID %0d unused", bank, 4 * bank + k));
+    for (int p = 0; p < port_count; p++)
+      tools.read(p, 12, 0, hit_x[(bank + p) % 4], hit_y[(bank + p) % 4], 2, 1);
+    wait_cycles(100);
+    if (tools.requests_left() != 5 || ar_total != reads_before + 4) begin
+      tools.report_outstanding();
+      tools.fail($sformatf("with every entry of bank %0d in use, %0d reads left and %0d memory reads, expected the 5 reads of that bank and 4",
+                           bank, tools.requests_left(), ar_total - reads_before));
+    end
+    memory_hold = 0;
+    wait_reads();
+    memory_beat0_first = 0;
+    for (int k = 0; k < 4; k++)
+      tools.read((k + 1) % 4, 12, 0, miss_x[k] + 1, miss_y[k], 1, 1);
+    wait_reads();
+    if (ar_total != reads_before + 4)
+      tools.fail($sformatf("odd lines of four pairs filled back to back in bank %0d made %0d memory reads", bank, ar_total - reads_before - 4));
+
+    // two misses of one port on one pair take two entries
+    for (int p = 0; p < port_count; p++) begin
+      int x;
+      memory_hold = 1;
+      reads_before = ar_total;
+      x = 2 * tools.random_range(0, 19);
+      tools.read(p, 12, 1, x, 4 + p, 1, 1);
+      tools.read(p, 12, 1, x, 4 + p, 2, 1);
+      wait_ar(reads_before + 2);
+      wait_cycles(20);
+      if (tools.reads_of(12, 1, x, 4 + p) != 2)
+        tools.fail($sformatf("port %0d: two misses on one pair made %0d memory reads", p, tools.reads_of(12, 1, x, 4 + p)));
+      memory_hold = 0;
+      wait_reads();
+    end
+
+    // a read of another port granted as the fill of its pair is presented
+    duplicates = 0;
+    for (int delay = 0; delay < 24; delay++) begin
+      int x;
+      x = 2 * delay;
+      memory_hold = 1;
+      reads_before = ar_total;
+      tools.read(0, 12, 2, x, 20, 1, 1);
+      wait_ar(reads_before + 1);
+      wait_cycles(4);
+      memory_hold = 0;
+      wait_cycles(delay);
+      tools.read(1, 12, 2, x + 1, 20, 1, 1);
+      wait_reads();
+      if (tools.reads_of(12, 2, x, 20) == 2)
+        duplicates++;
+      else if (tools.reads_of(12, 2, x, 20) != 1)
+        tools.fail($sformatf("one pair read by two ports made %0d memory reads", tools.reads_of(12, 2, x, 20)));
+      tools.read(2, 12, 2, x, 20, 2, 1);
+      wait_reads();
+    end
+    $display("duplicate fetches %0d of 24", duplicates);
+    if (duplicates == 0)
+      tools.fail("no read was granted while the fill of its pair was presented");
+    wait_quiet();
   endtask
 
   // progress gate
@@ -1501,6 +1727,67 @@ module refx_tb;
     for (int s = 0; s < 4; s++)
       tools.status_request(16 + s);
     wait_config();
+
+    // marks of one slot from several ports in one cycle
+    tools.describe(5, 0, 98, 16'h0000);
+    config_barrier(5);
+    tools.mark(2, 5, 1);
+    tools.mark(3, 5, 2);
+    wait_writes();
+    wait_cycles(8);
+    config_barrier(5);
+    tools.mark(0, 5, 4);
+    tools.mark(1, 5, 3);
+    tools.mark(2, 5, 3);
+    tools.mark(3, 5, 4);
+    wait_writes();
+    wait_cycles(8);
+    config_barrier(5);
+    for (int order = 0; order < 24; order++) begin
+      int pool [$];
+      int place [4];
+      int rest;
+      int base;
+      int pick;
+      base = model.rows_done[5];
+      pool = {0, 1, 2, 3};
+      place = '{6, 2, 1, 1};
+      rest = order;
+      for (int p = 0; p < port_count; p++) begin
+        pick = rest / place[p];
+        rest = rest % place[p];
+        tools.mark(p, 5, base + 1 + pool[pick]);
+        pool.delete(pick);
+      end
+      wait_writes();
+      wait_cycles(8);
+      config_barrier(5);
+    end
+    if (!model.complete[5])
+      tools.fail("bench: the marks did not complete slot 5");
+
+    // reads that end on either side of a CTB row boundary
+    tools.describe(6, 1, 6, 16'h0000);
+    config_barrier(6);
+    for (int round = 0; round < 4; round++) begin
+      int plane;
+      int boundary;
+      int height;
+      plane = (round % 2 == 0) ? 0 : 1 + round / 2;
+      boundary = (plane == 0) ? 16 * (round + 1) : 8 * (round + 1);
+      for (int p = 0; p < port_count; p++)
+        for (int h = 0; h < 8; h++) begin
+          height = h + 1;
+          tools.read(p, 6, plane, tools.random_range(0, 20), ((h + p + round) % 2 == 0) ? boundary - height : boundary - h,
+                     tools.random_range(1, 2), height);
+        end
+      wait_cycles(60);
+      tools.mark(tools.random_range(0, 3), 6, round + 1);
+      wait_writes();
+      wait_released();
+    end
+    tools.mark_complete(0, 6);
+    wait_quiet();
   endtask
 
   // return collisions
@@ -1555,6 +1842,45 @@ module refx_tb;
     for (int y = 0; y < 16; y += 4)
       for (int x = 0; x < 16; x += 4)
         tools.read(tools.random_range(0, 3), 0, 0, x, y, 4, 4);
+    wait_quiet();
+
+    // each port streams hits to one bank while a fill for it comes from another
+    tools.describe(1, 1, 4, 16'h0001);
+    config_barrier(1);
+    for (int y = 0; y < 16; y += 4)
+      for (int x = 0; x < 16; x += 4)
+        tools.read(tools.random_range(0, 3), 0, 0, x, y, 4, 4);
+    wait_quiet();
+    memory_latency_min = 1;
+    memory_latency_max = 1;
+    memory_gap_percent = 0;
+    arready_percent = 100;
+    for (int round = 0; round < 16; round++) begin
+      int reads_before;
+      int miss_x [4];
+      int miss_bank [4];
+      int hit_x;
+      int hit_y;
+      memory_hold = 1;
+      reads_before = ar_total;
+      for (int p = 0; p < port_count; p++) begin
+        miss_x[p] = 2 * ((4 * round + p) % 24);
+        miss_bank[p] = tools.bank_of(0, 2, miss_x[p], (4 * round + p) / 24);
+        tools.read(p, 0, 2, miss_x[p], (4 * round + p) / 24, (round % 2) + 1, 1);
+      end
+      wait_ar(reads_before + 4);
+      for (int p = 0; p < port_count; p++)
+        for (int k = 0; k < 16; k++) begin
+          tools.find_pair(0, 0, (miss_bank[p] + 1 + (k + round) % 3) % 4, -1, 2 * tools.random_range(0, 4), 15, tools.random_range(0, 8), 15, hit_x, hit_y);
+          tools.read(p, 0, 0, hit_x + tools.random_range(0, 1), hit_y, 1, 1);
+        end
+      wait_cycles(round % 8);
+      memory_hold = 0;
+      wait_reads();
+      if (ar_total != reads_before + 4)
+        tools.fail($sformatf("hits during fills made %0d memory reads, expected 4", ar_total - reads_before));
+    end
+    tools.mark_complete(2, 1);
     wait_quiet();
   endtask
 
@@ -1643,6 +1969,106 @@ module refx_tb;
     for (int p = 0; p < port_count; p++)
       if (!model.view_done(p))
         tools.fail($sformatf("view %0d did not issue all its rows", p));
+
+    // every view waits for a stalled view whose picture it references
+    for (int s = 0; s < slot_count; s++)
+      if (model.described[s] && !model.complete[s])
+        tools.mark_complete(tools.random_range(0, 3), s);
+    wait_writes();
+    wait_cycles(2100);
+    cfg_gap_percent = 0;
+    for (int slow = 0; slow < 4; slow++) begin
+      int reference;
+      reference = 4 * slow;
+      job_ready_percent[slow] = 0;
+      tools.describe(reference, slow, 3, 16'h0000);
+      for (int k = 1; k < 4; k++)
+        tools.describe(reference + k, (slow + k) % 4, 3, 16'h1 << reference);
+      wait_config();
+      wait_cycles(60);
+      job_ready_percent[slow] = 50;
+      wait_views();
+      for (int k = 0; k < 4; k++)
+        tools.mark_complete(tools.random_range(0, 3), reference + k);
+      wait_writes();
+    end
+
+    // slowest pending consumer of each slot, consumers at different rows
+    tools.describe(12, 0, 4, 16'h0000);
+    tools.describe(0, 1, 16, 16'h0000);
+    tools.describe(3, 2, 4, 16'h0000);
+    tools.describe(6, 3, 4, 16'h0000);
+    tools.describe(4, 0, 2, 16'h0000);
+    tools.describe(10, 1, 64, 16'h1008);
+    tools.describe(13, 2, 64, 16'h1040);
+    tools.describe(8, 3, 64, 16'h0001);
+    tools.describe(15, 0, 64, 16'h0001);
+    tools.describe(5, 1, 64, 16'h0001);
+    tools.describe(1, 2, 64, 16'h0008);
+    tools.describe(14, 3, 64, 16'h0008);
+    tools.describe(9, 0, 64, 16'h0008);
+    tools.describe(2, 1, 64, 16'h0040);
+    tools.describe(11, 2, 64, 16'h0040);
+    wait_config();
+    tools.mark(0, 10, 20);
+    tools.mark(1, 13, 33);
+    tools.mark(2, 8, 30);
+    tools.mark(3, 15, 12);
+    tools.mark(0, 5, 40);
+    tools.mark(1, 1, 9);
+    tools.mark(2, 14, 4);
+    tools.mark(3, 9, 17);
+    tools.mark(0, 2, 7);
+    tools.mark(1, 11, 7);
+    wait_writes();
+    wait_cycles(20);
+    for (int s = 0; s < slot_count; s++)
+      tools.status_request(16 + s);
+    wait_config();
+
+    // slot 0 has its slowest consumer on row 12, so with margin 1 a write
+    // replaces its row 0 pair and keeps the row 11 pair of the same set
+    begin
+      int port;
+      int key;
+      int low_x;
+      int low_y;
+      int high_x;
+      int high_y;
+      int other_x;
+      int other_y;
+      low_x = 2 * tools.random_range(0, 39);
+      low_y = tools.random_range(0, 15);
+      key = tools.set_key(0, 0, low_x, low_y);
+      tools.find_pair(0, 0, key / 64, key % 64, 0, 79, 176, 191, high_x, high_y);
+      tools.find_pair(4, 0, key / 64, key % 64, 0, 79, 0, 15, other_x, other_y);
+      if (model.is_protected(0, 0, low_y) || !model.is_protected(0, 0, high_y))
+        tools.fail("bench: rows 0 and 11 of slot 0 are not split by the protection");
+      port = tools.random_range(0, 3);
+      tools.write_pair(port, 0, 0, low_x, low_y);
+      tools.write_pair(port, 0, 0, high_x, high_y);
+      tools.write_pair(port, 4, 0, other_x, other_y);
+      wait_writes();
+      tools.mark_complete(port, 0);
+      tools.mark_complete(port, 4);
+      wait_writes();
+      wait_cycles(10);
+      tools.read(tools.random_range(0, 3), 0, 0, high_x, high_y, 2, 1);
+      wait_reads();
+      tools.read(tools.random_range(0, 3), 4, 0, other_x, other_y, 2, 1);
+      wait_reads();
+      tools.read(tools.random_range(0, 3), 0, 0, low_x, low_y, 2, 1);
+      wait_reads();
+      if (tools.reads_of(0, 0, high_x, high_y) != 0)
+        tools.fail($sformatf("protected pair x %0d y %0d of slot 0 was replaced", high_x, high_y));
+      if (tools.reads_of(4, 0, other_x, other_y) != 0 || tools.reads_of(0, 0, low_x, low_y) != 1)
+        tools.fail($sformatf("a write did not replace the unprotected pair x %0d y %0d of slot 0 (its set holds row 11 and row 0)",
+                             low_x, low_y));
+    end
+    for (int s = 0; s < slot_count; s++)
+      if (model.described[s] && !model.complete[s])
+        tools.mark_complete(tools.random_range(0, 3), s);
+    wait_quiet();
   endtask
 
   // configuration parser and status
@@ -1950,6 +2376,76 @@ module refx_tb;
         tools.read(p, 4 + round, 0, 2 * tools.random_range(0, 20), tools.random_range(0, 20), 3, 3);
       wait_quiet();
     end
+    resets_between_beats();
+  endtask
+
+  // reads held on AXI past a core reset, and a fabric reset between beats
+  task automatic resets_between_beats();
+    int bank;
+    int used [$];
+    int x [4];
+    int y [4];
+    int pair_reads [4];
+    int reads_before;
+    int waited;
+    memory_latency_min = 1;
+    memory_latency_max = 1;
+    memory_gap_percent = 0;
+    arready_percent = 100;
+    pulse_reset(1, 0, tools.minimum_reset_ns());
+    setup_slot(0, 0, 1);
+    bank = tools.random_range(0, 3);
+    for (int k = 0; k < 4; k++) begin
+      tools.find_pair(0, 0, bank, -1, 2 * tools.random_range(0, 30), 79, tools.random_range(0, 16), 31, x[k], y[k], used);
+      used.push_back(tools.set_key(0, 0, x[k], y[k]));
+    end
+    memory_hold = 1;
+    reads_before = ar_total;
+    for (int k = 0; k < 4; k++)
+      tools.read(k, 0, 0, x[k], y[k], 2, 1);
+    wait_ar(reads_before + 4);
+    wait_cycles(10);
+    pulse_reset(1, 0, tools.minimum_reset_ns());
+    setup_slot(0, 0, 1);
+    reads_before = ar_total;
+    tools.find_pair(0, 0, bank, -1, 2 * tools.random_range(0, 30), 79, 0, 31, x[0], y[0]);
+    pair_reads[0] = tools.reads_of(0, 0, x[0], y[0]);
+    tools.read(tools.random_range(0, 3), 0, 0, x[0], y[0], 2, 1);
+    wait_cycles(100);
+    if (ar_total != reads_before || tools.requests_left() != 1)
+      tools.fail($sformatf("a miss of bank %0d after a core reset was read or returned while every ID of the bank still owed beats", bank));
+    memory_hold = 0;
+    wait_quiet();
+    if (tools.reads_of(0, 0, x[0], y[0]) != pair_reads[0] + 1)
+      tools.fail("a miss raised right after a core reset was not read from memory once");
+
+    // a fabric reset after beat 0 of two reads
+    used.delete();
+    used.push_back(tools.set_key(0, 0, x[0], y[0]));
+    memory_hold_beat1 = 1;
+    reads_before = ar_total;
+    for (int k = 0; k < 2; k++) begin
+      tools.find_pair(0, 0, tools.random_range(0, 3), -1, 2 * tools.random_range(0, 30), 79, 0, 31, x[k], y[k], used);
+      used.push_back(tools.set_key(0, 0, x[k], y[k]));
+      pair_reads[k] = tools.reads_of(0, 0, x[k], y[k]);
+      tools.read(2 + k, 0, 0, x[k], y[k], 2, 1);
+    end
+    wait_ar(reads_before + 2);
+    waited = 0;
+    while (memory_reads.size() != 2 || memory_reads[0].beat != 1 || memory_reads[1].beat != 1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 500)
+        hang("beat 0 of two reads was not taken");
+    end
+    wait_cycles(tools.random_range(0, 6));
+    pulse_reset(0, 1, tools.minimum_reset_ns());
+    memory_hold_beat1 = 0;
+    wait_quiet();
+    for (int k = 0; k < 2; k++)
+      if (tools.reads_of(0, 0, x[k], y[k]) != pair_reads[k] + 2)
+        tools.fail($sformatf("a read cut by a fabric reset between its beats was read %0d times",
+                             tools.reads_of(0, 0, x[k], y[k]) - pair_reads[k]));
   endtask
 
   // reset edge swept across one crossing
@@ -2040,6 +2536,8 @@ module refx_tb;
     core_reset_seen = 0;
     traffic_on = 0;
     memory_hold = 0;
+    memory_hold_beat1 = 0;
+    memory_beat0_first = 0;
     lone_writes_allowed = 0;
     request_gap_percent = 0;
     write_gap_percent = 0;
