@@ -7,6 +7,9 @@ FLOW_BUILD ?= build/flow
 FLOW_CPUS ?= 0-3
 FLOW_PIN = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
 
+# CI starts from an empty environment
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # synthesis
@@ -17,6 +20,7 @@ SYNTH_RUN = $(FLOW_PIN) $(SYNTH_TOOL) --run-record $(FLOW_BUILD)/synth/run.json 
 ROUTER_TOOL = laypnr
 ROUTER_RUN = $(FLOW_PIN) $(ROUTER_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 ROUTER_SCRIPT = $(ROUTER_RUN) -log $(FLOW_BUILD)/$(notdir $(basename $(1))).log $(1)
+ROUTER_SCRIPT_LOG = $(ROUTER_RUN) -log $(2) $(1)
 
 # pictures come from stock OpenROAD, which reads DEF only
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
@@ -24,13 +28,17 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(
 # simulation and equivalence
 SIM_TOOL = poppy
 SIM_RUN = $(SIM_TOOL) sim
+SIM_FILES = $(SIM_RUN) -f $(1) --top $(2) --seed $(3)
+SIM_SOURCES = $(SIM_RUN) $(1) --top $(2) --seed $(3)
 EQUIV_TOOL = eqcheck
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
 # sign-off
 SIGNOFF = signoff
 
-export FLOW_THREADS FLOW_BUILD PLATFORM_DIR
+export FLOW_THREADS FLOW_BUILD FLOW_HOME PDK_ROOT PLATFORM_DIR
 
 # a constraint that matches nothing is only a warning in the router, so its log is searched
 ROUTER_UNMATCHED = ! grep -E 'STA-0366|STA-0471|STA-0350|not found' $(FLOW_BUILD)/$(notdir $(basename $(1))).log
+
+include tools/equiv.mk
