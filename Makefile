@@ -2,13 +2,14 @@
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/back.mk
 -include model/model.mk
 -include scripts/checks.mk
 
 CONFIG = signoff/refx.toml
 STEPPING ?= a0
 
-.PHONY: all bench ci ci-function ci-early signoff clean
+.PHONY: all bench ci ci-function ci-early signoff handoff clean
 
 all: signoff
 
@@ -26,7 +27,7 @@ define signoff_step
 	status=$$?; \
 	verdict=$$(tail -n 1 $(2).log); \
 	echo "$(notdir $(2)): $$verdict (exit $$status), see $(2).log"; \
-	[ $$status -eq 0 ] && echo "$$verdict" | grep -qE '^SIGNOFF (PASS|PARTIAL)$$'
+	[ $$status -eq 0 ] && echo "$$verdict" | grep -qE '^SIGNOFF (PASS|PARTIAL)( |$$)'
 endef
 
 # coverage joins at RTL freeze (make ci CI_COVERAGE=1)
@@ -59,7 +60,7 @@ ci: | build
 	        result=FAILED; \
 	    fi; \
 	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s, see $(CI_BUILD)/$$step.log"; \
-	    grep -hE '^[a-z_-]+: .*(FAIL|SIGNOFF|Verdict|PASS)' $(CI_BUILD)/$$step.log | tail -n 3 | sed 's/^/    /'; \
+	    [ $$result = passed ] || tail -n 5 $(CI_BUILD)/$$step.log | sed 's/^/    /'; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -24,12 +24,12 @@ check-scan-shift:
 	mkdir -p $(SCAN_SHIFT_BUILD)
 	@test -f $(CHECK_DEF) || { echo "scan_shift: FAIL: no layout at $(CHECK_DEF)"; exit 1; }
 	CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(CHECK_LEFS)" CHECK_NETLIST=$(SCAN_SHIFT_BUILD)/refx.v \
-	    $(CHECK_TIMEOUT) $(ROUTER_RUN) -log $(SCAN_SHIFT_BUILD)/netlist.log scripts/scan_shift.tcl > /dev/null 2>&1 \
+	    $(CHECK_TIMEOUT) $(call ROUTER_SCRIPT_LOG,scripts/scan_shift.tcl,$(SCAN_SHIFT_BUILD)/netlist.log) > /dev/null 2>&1 \
 	    || { echo "scan_shift: FAIL: no netlist from $(CHECK_DEF), see $(SCAN_SHIFT_BUILD)/netlist.log"; exit 1; }
 	$(CHECK_PYTHON) scripts/scan_shift.py prepare --def $(CHECK_DEF) --lef $(CHECK_LEFS) \
 	    --netlist $(SCAN_SHIFT_BUILD)/refx.v --bench scripts/scan_shift.sv \
 	    --kit-models $(PLATFORM_DIR)/verilog/stdcell --model $(CHECK_MODELS) --out $(SCAN_SHIFT_BUILD)
-	$(CHECK_TIMEOUT) $(FLOW_PIN) $(SIM_RUN) -f $(SCAN_SHIFT_BUILD)/files.f --top scan_shift --seed 1 \
+	$(CHECK_TIMEOUT) $(FLOW_PIN) $(call SIM_FILES,$(SCAN_SHIFT_BUILD)/files.f,scan_shift,1) \
 	    > $(SCAN_SHIFT_BUILD)/sim.log 2>&1 \
 	    || { echo "scan_shift: FAIL: the simulation stopped, see $(SCAN_SHIFT_BUILD)/sim.log"; exit 1; }
 	$(CHECK_PYTHON) scripts/scan_shift.py judge --out $(SCAN_SHIFT_BUILD) --log $(SCAN_SHIFT_BUILD)/sim.log
@@ -40,7 +40,7 @@ CHECK_RTL ?= $(sort $(wildcard rtl/*.v))
 check-xprop:
 	rm -rf $(XPROP_BUILD)
 	mkdir -p $(XPROP_BUILD)
-	$(CHECK_TIMEOUT) $(FLOW_PIN) $(SIM_RUN) scripts/xprop.sv $(CHECK_MODELS) $(CHECK_RTL) --top xprop --seed 1 \
+	$(CHECK_TIMEOUT) $(FLOW_PIN) $(call SIM_SOURCES,scripts/xprop.sv $(CHECK_MODELS) $(CHECK_RTL),xprop,1) \
 	    > $(XPROP_BUILD)/sim.log 2>&1; \
 	status=$$?; \
 	grep -o 'xprop: .*' $(XPROP_BUILD)/sim.log; \
