@@ -42,25 +42,30 @@ ci-early: | build
 	@test -f $(FLOW_BUILD)/9_place.def || { echo "ci-early: FAIL: no placed design at $(FLOW_BUILD)/9_place.def"; exit 1; }
 	$(call signoff_step,--early $(FLOW_BUILD)/9_place.def,build/signoff/ci-early)
 
-# each step runs even after a failure, so that one CI run reports all of them
+# Each step runs even after a failure, so that one CI run reports all of them. The function checks need
+# nothing that the flow builds, so they run beside it on cores of their own.
 CI_BUILD = build/ci
-CI_STEPS = ci-function ci-flow equiv ci-early check-cases
+CI_STEPS = ci-flow equiv ci-early check-cases
+CI_FUNCTION_CPUS ?= 8-14
 
 ci: | build
 	@mkdir -p $(CI_BUILD)
-	@passed=0; \
-	failed=0; \
+	@rm -f $(CI_BUILD)/*.result
+	@( start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory ci-function FLOW_CPUS=$(CI_FUNCTION_CPUS) SIGNOFF_JOBS=6 > $(CI_BUILD)/ci-function.log 2>&1; then result=passed; else result=FAILED; fi; \
+	   echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/ci-function.result ) & \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); \
-	        result=passed; \
-	    else \
-	        failed=$$((failed + 1)); \
-	        result=FAILED; \
-	    fi; \
-	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s, see $(CI_BUILD)/$$step.log"; \
-	    [ $$result = passed ] || tail -n 5 $(CI_BUILD)/$$step.log | sed 's/^/    /'; \
+	    if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/$$step.result; \
+	done; \
+	wait; \
+	passed=0; \
+	failed=0; \
+	for step in ci-function $(CI_STEPS); do \
+	    read result seconds < $(CI_BUILD)/$$step.result || { result=FAILED; seconds=0; }; \
+	    echo "ci: $$step $$result in $$seconds s, see $(CI_BUILD)/$$step.log"; \
+	    if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); tail -n 5 $(CI_BUILD)/$$step.log | sed 's/^/    /'; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
