@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/back.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 CONFIG = signoff/refx.toml
 STEPPING ?= a0

@@ -1,3 +1,5 @@
+design = "design.json"
+
 [files]
 synth = "build/flow/synth/refx.v"
 def = "build/flow/a0/refx.def"

@@ -1,5 +1,4 @@
 include = ["signoff/refx.limits.toml", "signoff/$stepping.toml"]
-design = "design.json"
 
 [vars]
 stepping = "a0"

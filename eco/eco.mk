@@ -1,0 +1,54 @@
+include tools/eco.mk
+
+.PHONY: b0-rtl b0-bench b0-synth b0-layout b0-equiv b0-xor
+
+b0-rtl: $(B0_BUILD)/rtl/.patched
+b0-synth: $(B0_BUILD)/synth/refx.v
+b0-layout: $(B0_FINAL)/refx.gds
+
+B0_TARGETS = b0-bench b0-equiv b0-xor $(B0_BUILD)/synth/refx.v $(B0_FINAL)/refx.odb $(B0_FINAL)/refx.gds
+$(B0_TARGETS): private FLOW_CPUS = $(B0_CPUS)
+$(B0_TARGETS): private FLOW_THREADS = $(B0_THREADS)
+
+# the frozen RTL with the b0 patch, in a copy
+$(B0_BUILD)/rtl/.patched: $(sort $(wildcard rtl/*.v)) eco/b0.patch
+	rm -rf $(B0_BUILD)/rtl
+	mkdir -p $(B0_BUILD)
+	cp -r rtl $(B0_BUILD)/rtl
+	patch -p1 --no-backup-if-mismatch -d $(B0_BUILD) < eco/b0.patch
+	touch $@
+
+b0-bench: $(B0_BUILD)/rtl/.patched
+	$(b0_bench)
+
+$(B0_BUILD)/synth/refx.v: private FLOW_BUILD = $(B0_BUILD)
+$(B0_BUILD)/synth/refx.v: $(B0_BUILD)/rtl/.patched $(FLOW_SDC) tools/synth.tcl
+	$(b0_synth)
+
+# Spares are picked and nets found on the a0 netlist, then the router rewires and reroutes the a0 database.
+$(B0_FINAL)/edits.tcl: $(FLOW_BUILD)/a0/refx.odb $(FLOW_BUILD)/a0/refx.v $(NETLIST) eco/b0_edits.py
+	mkdir -p $(B0_FINAL)
+	python3 eco/b0_edits.py --netlist $(FLOW_BUILD)/a0/refx.v --def $(FLOW_BUILD)/a0/refx.def \
+	    --reference $(NETLIST) --lib-dir $(PLATFORM_DIR)/lib/NLDM --tcl $@ --report $(B0_FINAL)/edits.txt
+
+$(B0_FINAL)/refx.odb: $(FLOW_BUILD)/a0/refx.odb $(B0_FINAL)/edits.tcl flow/eco_b0.tcl flow/report.tcl
+	$(b0_route)
+
+$(B0_FINAL)/refx.gds: $(B0_FINAL)/refx.odb flow/gds.py
+	$(FLOW_PIN) klayout -zz -r flow/gds.py -rd def_file=$(B0_FINAL)/refx.def -rd gds_file=$@ \
+	    -rd platform=$(PLATFORM_DIR) > $(B0_FINAL)/gds.log 2>&1
+
+# b0 netlist against the patched RTL, with the b0 synthesis stages as hints
+b0-equiv: private FLOW_RTL = $(B0_RTL)
+b0-equiv: private EQUIV_BUILD = $(B0_BUILD)/equiv
+b0-equiv: private EQUIV_STAGES = $(B0_BUILD)/synth/stages
+b0-equiv: $(B0_BUILD)/synth/refx.v $(B0_FINAL)/refx.odb
+	$(call equiv_job,b0,$(B0_FINAL)/refx.v,0)
+
+# layers under M1 must be equal to a0's; M1 and above are expected to differ
+b0-xor: $(B0_FINAL)/refx.gds
+	$(FLOW_PIN) klayout -zz -r eco/b0_xor.py -rd a_gds=$(FLOW_BUILD)/a0/refx.gds -rd b_gds=$< \
+	    -rd report=$(B0_FINAL)/xor.tsv -rd threads=$(B0_THREADS) > $(B0_FINAL)/xor.log 2>&1; \
+	status=$$?; \
+	tail -n 1 $(B0_FINAL)/xor.log; \
+	exit $$status
