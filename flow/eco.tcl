@@ -41,6 +41,18 @@ repair_timing -setup -repair_tns 100
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 2
+
+# In shift both clock ports carry the test clock, so each synchronizer's first stage gets a hold check from the
+# other domain's flop that function mode does not make, and the repair above does not see it. A delay cell in
+# front of each first stage holds it at every corner.
+set sync_stages [get_cells {*u_rd_to_wr.first* *u_wr_to_rd.first* u_miss.u_core_rst_sync.first* u_miss.u_fab_rst_sync.first*}]
+set sync_index 0
+foreach stage $sync_stages {
+    insert_buffer -buffer_cell HB3xp67_ASAP7_75t_L -load_pins [get_pins [get_full_name $stage]/D] \
+        -buffer_name sync_hold_$sync_index -net_name sync_hold_net_$sync_index
+    incr sync_index
+}
+puts "eco: $sync_index synchronizer first stages delayed"
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
