@@ -42,6 +42,35 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -max_slew 45 -max_skew 25 -apply_ndr none
 
+# Scan shift drives both clock ports from one test clock, and the fab_clk tree alone would reach its registers
+# about 150 ps before the core_clk tree. Every path from the fabric side into the core domain then misses hold in
+# shift. Buffers ahead of the fab_clk tree bring its mean latency up to that of the core_clk tree.
+proc clock_arrivals {pins clock corner} {
+    set found {}
+    foreach pin $pins {
+        if {[get_property [$pin instance] is_macro]} continue
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+            dict set found [get_full_name $pin] [expr {($early + $late) / 2.0}]
+        }
+    }
+    return $found
+}
+
+estimate_parasitics -placement
+set core_arrivals [clock_arrivals [all_registers -clock core_clk -edge_triggered -clock_pins] core_clk slow]
+set core_mean [expr {[tcl::mathop::+ {*}[dict values $core_arrivals]] / [dict size $core_arrivals]}]
+set fab_port_net [[$block findBTerm fab_clk] getNet]
+for {set count 0} {$count < 16} {incr count} {
+    set fab_arrivals [clock_arrivals [all_registers -clock fab_clk -edge_triggered -clock_pins] fab_clk slow]
+    set fab_mean [expr {[tcl::mathop::+ {*}[dict values $fab_arrivals]] / [dict size $fab_arrivals]}]
+    puts [format "cts: mean latency core_clk %.1f ps, fab_clk %.1f ps after %d delay buffers" $core_mean $fab_mean $count]
+    if {$core_mean - $fab_mean < 15.0} break
+    insert_buffer -net [$fab_port_net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name fab_delay \
+        -net_name fab_delay
+    estimate_parasitics -placement
+}
+
 # hang each SRAM on the ungated leaf net whose buffer is nearest its clock pin
 proc ungated_leaf {net root} {
     while {1} {
@@ -118,18 +147,6 @@ foreach path $port_paths {
             dict set port_registers [get_full_name $pin] $pin
         }
     }
-}
-
-proc clock_arrivals {pins clock corner} {
-    set found {}
-    foreach pin $pins {
-        if {[get_property [$pin instance] is_macro]} continue
-        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-        if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-            dict set found [get_full_name $pin] [expr {($early + $late) / 2.0}]
-        }
-    }
-    return $found
 }
 
 set report [open $build/11_cts_skew.txt w]
