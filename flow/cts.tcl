@@ -17,7 +17,7 @@ read_db $build/9_place.odb
 read_sdc constraints/refx_func.sdc
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
-set_routing_layers -signal M1-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 # Hold cells abutted without this left M1 corner-spacing faults beside the macros that the router could not clear.
 set_placement_padding -global -left 1 -right 1

@@ -21,7 +21,7 @@ source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 set_placement_padding -global -left 1 -right 1
-set_routing_layers -signal M1-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 source flow/report.tcl
@@ -71,10 +71,10 @@ if {$changed || $removed} {
     add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
     global_connect
     check_placement -verbose
-    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/12_1_eco_drc.rpt -verbose 1
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/12_1_eco_drc.rpt -verbose 1
     if {[check_antennas -report_file $build/12_1_eco_antenna.rpt] > 0} {
         repair_antennas -jumper_only
-        detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/12_1_eco_drc.rpt -verbose 1
+        detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/12_1_eco_drc.rpt -verbose 1
         check_antennas -report_file $build/12_1_eco_antenna.rpt
     }
 }

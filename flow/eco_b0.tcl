@@ -20,8 +20,7 @@ read_sdc constraints/refx_func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
-set_routing_layers -signal M1-M7 -clock M4-M7
-set_global_routing_layer_adjustment M1 0.8
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.1
 
@@ -79,10 +78,10 @@ global_route -end_incremental
 puts "eco_b0: [dict size $touched] nets rewired, $destroyed wires destroyed"
 
 # metal only from here
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $final/eco_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $final/eco_drc.rpt -verbose 1
 if {[check_antennas -report_file $final/eco_antenna.rpt] > 0} {
     repair_antennas -jumper_only
-    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $final/eco_drc.rpt -verbose 1
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $final/eco_drc.rpt -verbose 1
     check_antennas -report_file $final/eco_antenna.rpt
 }
 if {[file size $final/eco_drc.rpt] > 0} {

@@ -20,7 +20,7 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/13_finish_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/13_finish_drc.rpt -verbose 1
 
 set block [ord::get_db_block]
 set unplaced 0

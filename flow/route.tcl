@@ -23,9 +23,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 set_placement_padding -global -left 1 -right 1
 
 # global route
-# M8 and M9 carry only the supply mesh.
-set_routing_layers -signal M1-M7 -clock M4-M7
-set_global_routing_layer_adjustment M1 0.8
+# M8 and M9 carry only the supply mesh. Signals start at M2, because router wires on M1 widen the cells' own M1
+# pins, and the kit's deck then flags their contacts (V0.M1.AUX.3, four markers in the first sign-off run).
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.1
 global_route -congestion_iterations 50 -verbose -congestion_report_file $build/12_congestion.rpt
@@ -58,12 +58,12 @@ if {$worst < -50.0} {
 }
 
 # detailed route
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/12_route_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/12_route_drc.rpt -verbose 1
 
 # antennas
 if {[check_antennas -report_file $build/12_antenna.rpt] > 0} {
     repair_antennas -jumper_only
-    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build/12_route_drc.rpt -verbose 1
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/12_route_drc.rpt -verbose 1
     check_antennas -report_file $build/12_antenna.rpt
 }
 
