@@ -28,10 +28,10 @@ set unit {SDFHx1 1 NAND2x1 2 NOR2x1 2 INVx2 1 AOI22x1 1 OAI21x1 1 BUFx2 1 XOR2x2
 set group_pitch 36.0
 set columns [expr {int(ceil($core_width / $group_pitch))}]
 set rows [expr {int(ceil($core_height / $group_pitch))}]
-set places {}
+set grid_places {}
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
-        lappend places [list \
+        lappend grid_places [list \
             [expr {$core_x + ($column + 0.5) * $core_width / $columns}] \
             [expr {$core_y + ($row + 0.5) * $core_height / $rows}]]
     }
@@ -50,6 +50,7 @@ proc centroid {insts} {
     list [expr {$x / [llength $insts] / $dbu}] [expr {$y / [llength $insts] / $dbu}]
 }
 
+set places {}
 set adders {}
 set netlist [open $::env(NETLIST)]
 foreach line [split [read $netlist] \n] {
@@ -83,7 +84,7 @@ if {![llength $status_flops]} {
 }
 lappend places [centroid $status_flops]
 
-# groups that fall on a macro go to its nearer side
+# grid groups that fall on a macro or its keep-out are dropped
 set keep_out {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -94,20 +95,35 @@ foreach inst [$block getInsts] {
             [expr {[$box yMax] / double($dbu) + $macro_halo + 1.0}]]
     }
 }
-set moved {}
-foreach place $places {
+foreach place $grid_places {
     lassign $place x y
+    set inside 0
     foreach box $keep_out {
         lassign $box low_x low_y high_x high_y
         if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
-            set x [expr {$x - $low_x < $high_x - $x ? $low_x : $high_x}]
+            set inside 1
         }
     }
-    lappend moved [list $x $y]
+    if {!$inside} {
+        lappend places $place
+    }
 }
-set places $moved
 
-# Moved groups can leave a lane beside a macro uncovered, so every row site that is more than 27 um from a
+# two groups in each lane of every bank channel, a quarter of the data macro height above and below the tag
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tag_macro} continue
+    set box [$inst getBBox]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set west_x [expr {[$box xMin] / double($dbu) - $macro_halo - $bank_lane / 2}]
+    set east_x [expr {[$box xMax] / double($dbu) + $macro_halo + $bank_lane / 2}]
+    foreach x [list $west_x $east_x] {
+        foreach y [list [expr {$middle_y - $data_height / 4}] [expr {$middle_y + $data_height / 4}]] {
+            lappend places [list $x $y]
+        }
+    }
+}
+
+# Dropped groups can leave rows beside a macro uncovered, so every row site that is more than 27 um from a
 # group gets one of its own. The 3 um left over is for legalization.
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -126,13 +142,14 @@ foreach row [$block getRows] {
     }
 }
 
-# size the groups to 1.5% of the cell area
+# Size the groups to 2% of the cell area here. Port buffers, repair, the tree and hold cells add about 18% to
+# the cell area by the final layout, where the spares must still be 1.5% of it.
 set unit_area 0.0
 foreach {cell count} $unit {
     set master [$db findMaster ${cell}_ASAP7_75t_L]
     set unit_area [expr {$unit_area + $count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set units [expr {int(ceil(0.015 * $cell_area / ([llength $places] * $unit_area)))}]
+set units [expr {int(ceil(0.02 * $cell_area / ([llength $places] * $unit_area)))}]
 
 # A group that lands in a region joins its cells, because placement keeps all other cells out of a region.
 set region_boxes {}
