@@ -54,6 +54,9 @@ foreach stage $sync_stages {
 }
 puts "eco: $sync_index synchronizer first stages delayed"
 set_dont_use $hold_cells
+
+# hold buffers load the nets that the first repair left just inside the slew limit
+repair_design
 detailed_placement
 global_route -end_incremental
 

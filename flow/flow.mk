@@ -25,8 +25,10 @@ $(FLOW_BUILD)/2_macros.odb: $(FLOW_BUILD)/1_floorplan.odb flow/macros.tcl
 $(FLOW_BUILD)/3_pins.odb: $(FLOW_BUILD)/2_macros.odb flow/pins.tcl flow/pin_order.tcl
 	$(call ROUTER_SCRIPT,flow/pins.tcl)
 
-$(FLOW_BUILD)/4_power.odb: $(FLOW_BUILD)/3_pins.odb flow/power.tcl
+# the sign-off feed points follow the M9 straps, so they are written again with the grid
+$(FLOW_BUILD)/4_power.odb: $(FLOW_BUILD)/3_pins.odb flow/power.tcl flow/bump_sources.py
 	$(call ROUTER_SCRIPT,flow/power.tcl)
+	python3 flow/bump_sources.py --def $(FLOW_BUILD)/4_power.def --config signoff/refx.toml
 
 $(FLOW_BUILD)/5_scan.odb: $(FLOW_BUILD)/4_power.odb flow/scan_swap.tcl
 	$(call ROUTER_SCRIPT,flow/scan_swap.tcl)

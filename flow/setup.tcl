@@ -30,9 +30,9 @@ set west_end 30.0
 set east_end 40.0
 set target_utilization 0.46
 
-# 3.8:1 keeps the outline about 4:1 and gives the rows above and below the macro groups 1.6 um more for the
-# buses that pass the inner tiles.
-set aspect 3.8
+# 3.9:1 keeps the outline within 3% of 4:1 once rounded to whole rows. A lower ratio gives the rows above and below
+# the macro groups more room for the buses that pass the inner tiles, but 3.8:1 rounded to 3.795.
+set aspect 3.9
 set scan_flop SDFHx1_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_low TIELOx1_ASAP7_75t_L
