@@ -136,131 +136,141 @@ reason = "every flop becomes a scan flop and the chains are stitched after the f
 # M9 straps move.
 [power]
 sources.VDD = [
-    ["M9", 9.960, 9.760], ["M9", 9.960, 13.360], ["M9", 9.960, 16.960],
-    ["M9", 9.960, 20.560], ["M9", 9.960, 24.160], ["M9", 9.960, 59.760],
-    ["M9", 9.960, 63.360], ["M9", 9.960, 66.960], ["M9", 9.960, 70.560],
-    ["M9", 9.960, 74.160], ["M9", 9.960, 109.760], ["M9", 9.960, 113.360],
-    ["M9", 9.960, 116.960], ["M9", 9.960, 120.560], ["M9", 9.960, 124.160],
-    ["M9", 63.960, 9.760], ["M9", 63.960, 13.360], ["M9", 63.960, 16.960],
-    ["M9", 63.960, 20.560], ["M9", 63.960, 24.160], ["M9", 63.960, 59.760],
-    ["M9", 63.960, 63.360], ["M9", 63.960, 66.960], ["M9", 63.960, 70.560],
-    ["M9", 63.960, 74.160], ["M9", 63.960, 109.760], ["M9", 63.960, 113.360],
-    ["M9", 63.960, 116.960], ["M9", 63.960, 120.560], ["M9", 63.960, 124.160],
-    ["M9", 107.160, 9.760], ["M9", 107.160, 13.360], ["M9", 107.160, 16.960],
-    ["M9", 107.160, 20.560], ["M9", 107.160, 24.160], ["M9", 107.160, 59.760],
-    ["M9", 107.160, 63.360], ["M9", 107.160, 66.960], ["M9", 107.160, 70.560],
-    ["M9", 107.160, 74.160], ["M9", 107.160, 109.760], ["M9", 107.160, 113.360],
-    ["M9", 107.160, 116.960], ["M9", 107.160, 120.560], ["M9", 107.160, 124.160],
-    ["M9", 161.160, 9.760], ["M9", 161.160, 13.360], ["M9", 161.160, 16.960],
-    ["M9", 161.160, 20.560], ["M9", 161.160, 24.160], ["M9", 161.160, 59.760],
-    ["M9", 161.160, 63.360], ["M9", 161.160, 66.960], ["M9", 161.160, 70.560],
-    ["M9", 161.160, 74.160], ["M9", 161.160, 109.760], ["M9", 161.160, 113.360],
-    ["M9", 161.160, 116.960], ["M9", 161.160, 120.560], ["M9", 161.160, 124.160],
-    ["M9", 204.360, 9.760], ["M9", 204.360, 13.360], ["M9", 204.360, 16.960],
-    ["M9", 204.360, 20.560], ["M9", 204.360, 24.160], ["M9", 215.160, 9.760],
-    ["M9", 215.160, 13.360], ["M9", 215.160, 16.960], ["M9", 215.160, 20.560],
-    ["M9", 215.160, 24.160], ["M9", 204.360, 59.760], ["M9", 204.360, 63.360],
-    ["M9", 204.360, 66.960], ["M9", 204.360, 70.560], ["M9", 204.360, 74.160],
-    ["M9", 215.160, 59.760], ["M9", 215.160, 63.360], ["M9", 215.160, 66.960],
-    ["M9", 215.160, 70.560], ["M9", 215.160, 74.160], ["M9", 204.360, 109.760],
-    ["M9", 204.360, 113.360], ["M9", 204.360, 116.960], ["M9", 204.360, 120.560],
-    ["M9", 204.360, 124.160], ["M9", 215.160, 109.760], ["M9", 215.160, 113.360],
-    ["M9", 215.160, 116.960], ["M9", 215.160, 120.560], ["M9", 215.160, 124.160],
-    ["M9", 258.360, 9.760], ["M9", 258.360, 13.360], ["M9", 258.360, 16.960],
-    ["M9", 258.360, 20.560], ["M9", 258.360, 24.160], ["M9", 258.360, 59.760],
-    ["M9", 258.360, 63.360], ["M9", 258.360, 66.960], ["M9", 258.360, 70.560],
-    ["M9", 258.360, 74.160], ["M9", 258.360, 109.760], ["M9", 258.360, 113.360],
-    ["M9", 258.360, 116.960], ["M9", 258.360, 120.560], ["M9", 258.360, 124.160],
-    ["M9", 312.360, 9.760], ["M9", 312.360, 13.360], ["M9", 312.360, 16.960],
-    ["M9", 312.360, 20.560], ["M9", 312.360, 24.160], ["M9", 312.360, 59.760],
-    ["M9", 312.360, 63.360], ["M9", 312.360, 66.960], ["M9", 312.360, 70.560],
-    ["M9", 312.360, 74.160], ["M9", 312.360, 109.760], ["M9", 312.360, 113.360],
-    ["M9", 312.360, 116.960], ["M9", 312.360, 120.560], ["M9", 312.360, 124.160],
-    ["M9", 355.560, 9.760], ["M9", 355.560, 13.360], ["M9", 355.560, 16.960],
-    ["M9", 355.560, 20.560], ["M9", 355.560, 24.160], ["M9", 366.360, 9.760],
-    ["M9", 366.360, 13.360], ["M9", 366.360, 16.960], ["M9", 366.360, 20.560],
-    ["M9", 366.360, 24.160], ["M9", 355.560, 59.760], ["M9", 355.560, 63.360],
-    ["M9", 355.560, 66.960], ["M9", 355.560, 70.560], ["M9", 355.560, 74.160],
-    ["M9", 366.360, 59.760], ["M9", 366.360, 63.360], ["M9", 366.360, 66.960],
-    ["M9", 366.360, 70.560], ["M9", 366.360, 74.160], ["M9", 355.560, 109.760],
-    ["M9", 355.560, 113.360], ["M9", 355.560, 116.960], ["M9", 355.560, 120.560],
-    ["M9", 355.560, 124.160], ["M9", 366.360, 109.760], ["M9", 366.360, 113.360],
-    ["M9", 366.360, 116.960], ["M9", 366.360, 120.560], ["M9", 366.360, 124.160],
-    ["M9", 409.560, 9.760], ["M9", 409.560, 13.360], ["M9", 409.560, 16.960],
-    ["M9", 409.560, 20.560], ["M9", 409.560, 24.160], ["M9", 409.560, 59.760],
-    ["M9", 409.560, 63.360], ["M9", 409.560, 66.960], ["M9", 409.560, 70.560],
-    ["M9", 409.560, 74.160], ["M9", 409.560, 109.760], ["M9", 409.560, 113.360],
-    ["M9", 409.560, 116.960], ["M9", 409.560, 120.560], ["M9", 409.560, 124.160],
-    ["M9", 463.560, 9.760], ["M9", 463.560, 13.360], ["M9", 463.560, 16.960],
-    ["M9", 463.560, 20.560], ["M9", 463.560, 24.160], ["M9", 463.560, 59.760],
-    ["M9", 463.560, 63.360], ["M9", 463.560, 66.960], ["M9", 463.560, 70.560],
-    ["M9", 463.560, 74.160], ["M9", 463.560, 109.760], ["M9", 463.560, 113.360],
-    ["M9", 463.560, 116.960], ["M9", 463.560, 120.560], ["M9", 463.560, 124.160],
+    ["M9", 9.960, 8.950], ["M9", 9.960, 12.550], ["M9", 9.960, 16.150],
+    ["M9", 9.960, 19.750], ["M9", 9.960, 23.350], ["M9", 20.760, 8.950],
+    ["M9", 20.760, 12.550], ["M9", 20.760, 16.150], ["M9", 20.760, 19.750],
+    ["M9", 20.760, 23.350], ["M9", 9.960, 58.950], ["M9", 9.960, 62.550],
+    ["M9", 9.960, 66.150], ["M9", 9.960, 69.750], ["M9", 9.960, 73.350],
+    ["M9", 20.760, 58.950], ["M9", 20.760, 62.550], ["M9", 20.760, 66.150],
+    ["M9", 20.760, 69.750], ["M9", 20.760, 73.350], ["M9", 9.960, 108.950],
+    ["M9", 9.960, 112.550], ["M9", 9.960, 116.150], ["M9", 9.960, 119.750],
+    ["M9", 9.960, 123.350], ["M9", 20.760, 108.950], ["M9", 20.760, 112.550],
+    ["M9", 20.760, 116.150], ["M9", 20.760, 119.750], ["M9", 20.760, 123.350],
+    ["M9", 63.960, 8.950], ["M9", 63.960, 12.550], ["M9", 63.960, 16.150],
+    ["M9", 63.960, 19.750], ["M9", 63.960, 23.350], ["M9", 63.960, 58.950],
+    ["M9", 63.960, 62.550], ["M9", 63.960, 66.150], ["M9", 63.960, 69.750],
+    ["M9", 63.960, 73.350], ["M9", 63.960, 108.950], ["M9", 63.960, 112.550],
+    ["M9", 63.960, 116.150], ["M9", 63.960, 119.750], ["M9", 63.960, 123.350],
+    ["M9", 107.160, 8.950], ["M9", 107.160, 12.550], ["M9", 107.160, 16.150],
+    ["M9", 107.160, 19.750], ["M9", 107.160, 23.350], ["M9", 117.960, 8.950],
+    ["M9", 117.960, 12.550], ["M9", 117.960, 16.150], ["M9", 117.960, 19.750],
+    ["M9", 117.960, 23.350], ["M9", 107.160, 58.950], ["M9", 107.160, 62.550],
+    ["M9", 107.160, 66.150], ["M9", 107.160, 69.750], ["M9", 107.160, 73.350],
+    ["M9", 117.960, 58.950], ["M9", 117.960, 62.550], ["M9", 117.960, 66.150],
+    ["M9", 117.960, 69.750], ["M9", 117.960, 73.350], ["M9", 107.160, 108.950],
+    ["M9", 107.160, 112.550], ["M9", 107.160, 116.150], ["M9", 107.160, 119.750],
+    ["M9", 107.160, 123.350], ["M9", 117.960, 108.950], ["M9", 117.960, 112.550],
+    ["M9", 117.960, 116.150], ["M9", 117.960, 119.750], ["M9", 117.960, 123.350],
+    ["M9", 161.160, 8.950], ["M9", 161.160, 12.550], ["M9", 161.160, 16.150],
+    ["M9", 161.160, 19.750], ["M9", 161.160, 23.350], ["M9", 161.160, 58.950],
+    ["M9", 161.160, 62.550], ["M9", 161.160, 66.150], ["M9", 161.160, 69.750],
+    ["M9", 161.160, 73.350], ["M9", 161.160, 108.950], ["M9", 161.160, 112.550],
+    ["M9", 161.160, 116.150], ["M9", 161.160, 119.750], ["M9", 161.160, 123.350],
+    ["M9", 215.160, 8.950], ["M9", 215.160, 12.550], ["M9", 215.160, 16.150],
+    ["M9", 215.160, 19.750], ["M9", 215.160, 23.350], ["M9", 215.160, 58.950],
+    ["M9", 215.160, 62.550], ["M9", 215.160, 66.150], ["M9", 215.160, 69.750],
+    ["M9", 215.160, 73.350], ["M9", 215.160, 108.950], ["M9", 215.160, 112.550],
+    ["M9", 215.160, 116.150], ["M9", 215.160, 119.750], ["M9", 215.160, 123.350],
+    ["M9", 258.360, 8.950], ["M9", 258.360, 12.550], ["M9", 258.360, 16.150],
+    ["M9", 258.360, 19.750], ["M9", 258.360, 23.350], ["M9", 269.160, 8.950],
+    ["M9", 269.160, 12.550], ["M9", 269.160, 16.150], ["M9", 269.160, 19.750],
+    ["M9", 269.160, 23.350], ["M9", 258.360, 58.950], ["M9", 258.360, 62.550],
+    ["M9", 258.360, 66.150], ["M9", 258.360, 69.750], ["M9", 258.360, 73.350],
+    ["M9", 269.160, 58.950], ["M9", 269.160, 62.550], ["M9", 269.160, 66.150],
+    ["M9", 269.160, 69.750], ["M9", 269.160, 73.350], ["M9", 258.360, 108.950],
+    ["M9", 258.360, 112.550], ["M9", 258.360, 116.150], ["M9", 258.360, 119.750],
+    ["M9", 258.360, 123.350], ["M9", 269.160, 108.950], ["M9", 269.160, 112.550],
+    ["M9", 269.160, 116.150], ["M9", 269.160, 119.750], ["M9", 269.160, 123.350],
+    ["M9", 312.360, 8.950], ["M9", 312.360, 12.550], ["M9", 312.360, 16.150],
+    ["M9", 312.360, 19.750], ["M9", 312.360, 23.350], ["M9", 312.360, 58.950],
+    ["M9", 312.360, 62.550], ["M9", 312.360, 66.150], ["M9", 312.360, 69.750],
+    ["M9", 312.360, 73.350], ["M9", 312.360, 108.950], ["M9", 312.360, 112.550],
+    ["M9", 312.360, 116.150], ["M9", 312.360, 119.750], ["M9", 312.360, 123.350],
+    ["M9", 366.360, 8.950], ["M9", 366.360, 12.550], ["M9", 366.360, 16.150],
+    ["M9", 366.360, 19.750], ["M9", 366.360, 23.350], ["M9", 366.360, 58.950],
+    ["M9", 366.360, 62.550], ["M9", 366.360, 66.150], ["M9", 366.360, 69.750],
+    ["M9", 366.360, 73.350], ["M9", 366.360, 108.950], ["M9", 366.360, 112.550],
+    ["M9", 366.360, 116.150], ["M9", 366.360, 119.750], ["M9", 366.360, 123.350],
+    ["M9", 409.560, 8.950], ["M9", 409.560, 12.550], ["M9", 409.560, 16.150],
+    ["M9", 409.560, 19.750], ["M9", 409.560, 23.350], ["M9", 420.360, 8.950],
+    ["M9", 420.360, 12.550], ["M9", 420.360, 16.150], ["M9", 420.360, 19.750],
+    ["M9", 420.360, 23.350], ["M9", 409.560, 58.950], ["M9", 409.560, 62.550],
+    ["M9", 409.560, 66.150], ["M9", 409.560, 69.750], ["M9", 409.560, 73.350],
+    ["M9", 420.360, 58.950], ["M9", 420.360, 62.550], ["M9", 420.360, 66.150],
+    ["M9", 420.360, 69.750], ["M9", 420.360, 73.350], ["M9", 409.560, 108.950],
+    ["M9", 409.560, 112.550], ["M9", 409.560, 116.150], ["M9", 409.560, 119.750],
+    ["M9", 409.560, 123.350], ["M9", 420.360, 108.950], ["M9", 420.360, 112.550],
+    ["M9", 420.360, 116.150], ["M9", 420.360, 119.750], ["M9", 420.360, 123.350],
+    ["M9", 463.560, 8.950], ["M9", 463.560, 12.550], ["M9", 463.560, 16.150],
+    ["M9", 463.560, 19.750], ["M9", 463.560, 23.350], ["M9", 463.560, 58.950],
+    ["M9", 463.560, 62.550], ["M9", 463.560, 66.150], ["M9", 463.560, 69.750],
+    ["M9", 463.560, 73.350], ["M9", 463.560, 108.950], ["M9", 463.560, 112.550],
+    ["M9", 463.560, 116.150], ["M9", 463.560, 119.750], ["M9", 463.560, 123.350],
 ]
 sources.VSS = [
-    ["M9", 28.760, 9.760], ["M9", 28.760, 13.360], ["M9", 28.760, 16.960],
-    ["M9", 28.760, 20.560], ["M9", 28.760, 24.160], ["M9", 39.560, 9.760],
-    ["M9", 39.560, 13.360], ["M9", 39.560, 16.960], ["M9", 39.560, 20.560],
-    ["M9", 39.560, 24.160], ["M9", 28.760, 59.760], ["M9", 28.760, 63.360],
-    ["M9", 28.760, 66.960], ["M9", 28.760, 70.560], ["M9", 28.760, 74.160],
-    ["M9", 39.560, 59.760], ["M9", 39.560, 63.360], ["M9", 39.560, 66.960],
-    ["M9", 39.560, 70.560], ["M9", 39.560, 74.160], ["M9", 28.760, 109.760],
-    ["M9", 28.760, 113.360], ["M9", 28.760, 116.960], ["M9", 28.760, 120.560],
-    ["M9", 28.760, 124.160], ["M9", 39.560, 109.760], ["M9", 39.560, 113.360],
-    ["M9", 39.560, 116.960], ["M9", 39.560, 120.560], ["M9", 39.560, 124.160],
-    ["M9", 82.760, 9.760], ["M9", 82.760, 13.360], ["M9", 82.760, 16.960],
-    ["M9", 82.760, 20.560], ["M9", 82.760, 24.160], ["M9", 82.760, 59.760],
-    ["M9", 82.760, 63.360], ["M9", 82.760, 66.960], ["M9", 82.760, 70.560],
-    ["M9", 82.760, 74.160], ["M9", 82.760, 109.760], ["M9", 82.760, 113.360],
-    ["M9", 82.760, 116.960], ["M9", 82.760, 120.560], ["M9", 82.760, 124.160],
-    ["M9", 136.760, 9.760], ["M9", 136.760, 13.360], ["M9", 136.760, 16.960],
-    ["M9", 136.760, 20.560], ["M9", 136.760, 24.160], ["M9", 136.760, 59.760],
-    ["M9", 136.760, 63.360], ["M9", 136.760, 66.960], ["M9", 136.760, 70.560],
-    ["M9", 136.760, 74.160], ["M9", 136.760, 109.760], ["M9", 136.760, 113.360],
-    ["M9", 136.760, 116.960], ["M9", 136.760, 120.560], ["M9", 136.760, 124.160],
-    ["M9", 179.960, 9.760], ["M9", 179.960, 13.360], ["M9", 179.960, 16.960],
-    ["M9", 179.960, 20.560], ["M9", 179.960, 24.160], ["M9", 190.760, 9.760],
-    ["M9", 190.760, 13.360], ["M9", 190.760, 16.960], ["M9", 190.760, 20.560],
-    ["M9", 190.760, 24.160], ["M9", 179.960, 59.760], ["M9", 179.960, 63.360],
-    ["M9", 179.960, 66.960], ["M9", 179.960, 70.560], ["M9", 179.960, 74.160],
-    ["M9", 190.760, 59.760], ["M9", 190.760, 63.360], ["M9", 190.760, 66.960],
-    ["M9", 190.760, 70.560], ["M9", 190.760, 74.160], ["M9", 179.960, 109.760],
-    ["M9", 179.960, 113.360], ["M9", 179.960, 116.960], ["M9", 179.960, 120.560],
-    ["M9", 179.960, 124.160], ["M9", 190.760, 109.760], ["M9", 190.760, 113.360],
-    ["M9", 190.760, 116.960], ["M9", 190.760, 120.560], ["M9", 190.760, 124.160],
-    ["M9", 233.960, 9.760], ["M9", 233.960, 13.360], ["M9", 233.960, 16.960],
-    ["M9", 233.960, 20.560], ["M9", 233.960, 24.160], ["M9", 233.960, 59.760],
-    ["M9", 233.960, 63.360], ["M9", 233.960, 66.960], ["M9", 233.960, 70.560],
-    ["M9", 233.960, 74.160], ["M9", 233.960, 109.760], ["M9", 233.960, 113.360],
-    ["M9", 233.960, 116.960], ["M9", 233.960, 120.560], ["M9", 233.960, 124.160],
-    ["M9", 287.960, 9.760], ["M9", 287.960, 13.360], ["M9", 287.960, 16.960],
-    ["M9", 287.960, 20.560], ["M9", 287.960, 24.160], ["M9", 287.960, 59.760],
-    ["M9", 287.960, 63.360], ["M9", 287.960, 66.960], ["M9", 287.960, 70.560],
-    ["M9", 287.960, 74.160], ["M9", 287.960, 109.760], ["M9", 287.960, 113.360],
-    ["M9", 287.960, 116.960], ["M9", 287.960, 120.560], ["M9", 287.960, 124.160],
-    ["M9", 331.160, 9.760], ["M9", 331.160, 13.360], ["M9", 331.160, 16.960],
-    ["M9", 331.160, 20.560], ["M9", 331.160, 24.160], ["M9", 341.960, 9.760],
-    ["M9", 341.960, 13.360], ["M9", 341.960, 16.960], ["M9", 341.960, 20.560],
-    ["M9", 341.960, 24.160], ["M9", 331.160, 59.760], ["M9", 331.160, 63.360],
-    ["M9", 331.160, 66.960], ["M9", 331.160, 70.560], ["M9", 331.160, 74.160],
-    ["M9", 341.960, 59.760], ["M9", 341.960, 63.360], ["M9", 341.960, 66.960],
-    ["M9", 341.960, 70.560], ["M9", 341.960, 74.160], ["M9", 331.160, 109.760],
-    ["M9", 331.160, 113.360], ["M9", 331.160, 116.960], ["M9", 331.160, 120.560],
-    ["M9", 331.160, 124.160], ["M9", 341.960, 109.760], ["M9", 341.960, 113.360],
-    ["M9", 341.960, 116.960], ["M9", 341.960, 120.560], ["M9", 341.960, 124.160],
-    ["M9", 385.160, 9.760], ["M9", 385.160, 13.360], ["M9", 385.160, 16.960],
-    ["M9", 385.160, 20.560], ["M9", 385.160, 24.160], ["M9", 385.160, 59.760],
-    ["M9", 385.160, 63.360], ["M9", 385.160, 66.960], ["M9", 385.160, 70.560],
-    ["M9", 385.160, 74.160], ["M9", 385.160, 109.760], ["M9", 385.160, 113.360],
-    ["M9", 385.160, 116.960], ["M9", 385.160, 120.560], ["M9", 385.160, 124.160],
-    ["M9", 439.160, 9.760], ["M9", 439.160, 13.360], ["M9", 439.160, 16.960],
-    ["M9", 439.160, 20.560], ["M9", 439.160, 24.160], ["M9", 439.160, 59.760],
-    ["M9", 439.160, 63.360], ["M9", 439.160, 66.960], ["M9", 439.160, 70.560],
-    ["M9", 439.160, 74.160], ["M9", 439.160, 109.760], ["M9", 439.160, 113.360],
-    ["M9", 439.160, 116.960], ["M9", 439.160, 120.560], ["M9", 439.160, 124.160],
-    ["M9", 482.360, 9.760], ["M9", 482.360, 13.360], ["M9", 482.360, 16.960],
-    ["M9", 482.360, 20.560], ["M9", 482.360, 24.160], ["M9", 482.360, 59.760],
-    ["M9", 482.360, 63.360], ["M9", 482.360, 66.960], ["M9", 482.360, 70.560],
-    ["M9", 482.360, 74.160], ["M9", 482.360, 109.760], ["M9", 482.360, 113.360],
-    ["M9", 482.360, 116.960], ["M9", 482.360, 120.560], ["M9", 482.360, 124.160],
+    ["M9", 39.560, 8.950], ["M9", 39.560, 12.550], ["M9", 39.560, 16.150],
+    ["M9", 39.560, 19.750], ["M9", 39.560, 23.350], ["M9", 39.560, 58.950],
+    ["M9", 39.560, 62.550], ["M9", 39.560, 66.150], ["M9", 39.560, 69.750],
+    ["M9", 39.560, 73.350], ["M9", 39.560, 108.950], ["M9", 39.560, 112.550],
+    ["M9", 39.560, 116.150], ["M9", 39.560, 119.750], ["M9", 39.560, 123.350],
+    ["M9", 82.760, 8.950], ["M9", 82.760, 12.550], ["M9", 82.760, 16.150],
+    ["M9", 82.760, 19.750], ["M9", 82.760, 23.350], ["M9", 93.560, 8.950],
+    ["M9", 93.560, 12.550], ["M9", 93.560, 16.150], ["M9", 93.560, 19.750],
+    ["M9", 93.560, 23.350], ["M9", 82.760, 58.950], ["M9", 82.760, 62.550],
+    ["M9", 82.760, 66.150], ["M9", 82.760, 69.750], ["M9", 82.760, 73.350],
+    ["M9", 93.560, 58.950], ["M9", 93.560, 62.550], ["M9", 93.560, 66.150],
+    ["M9", 93.560, 69.750], ["M9", 93.560, 73.350], ["M9", 82.760, 108.950],
+    ["M9", 82.760, 112.550], ["M9", 82.760, 116.150], ["M9", 82.760, 119.750],
+    ["M9", 82.760, 123.350], ["M9", 93.560, 108.950], ["M9", 93.560, 112.550],
+    ["M9", 93.560, 116.150], ["M9", 93.560, 119.750], ["M9", 93.560, 123.350],
+    ["M9", 136.760, 8.950], ["M9", 136.760, 12.550], ["M9", 136.760, 16.150],
+    ["M9", 136.760, 19.750], ["M9", 136.760, 23.350], ["M9", 136.760, 58.950],
+    ["M9", 136.760, 62.550], ["M9", 136.760, 66.150], ["M9", 136.760, 69.750],
+    ["M9", 136.760, 73.350], ["M9", 136.760, 108.950], ["M9", 136.760, 112.550],
+    ["M9", 136.760, 116.150], ["M9", 136.760, 119.750], ["M9", 136.760, 123.350],
+    ["M9", 190.760, 8.950], ["M9", 190.760, 12.550], ["M9", 190.760, 16.150],
+    ["M9", 190.760, 19.750], ["M9", 190.760, 23.350], ["M9", 190.760, 58.950],
+    ["M9", 190.760, 62.550], ["M9", 190.760, 66.150], ["M9", 190.760, 69.750],
+    ["M9", 190.760, 73.350], ["M9", 190.760, 108.950], ["M9", 190.760, 112.550],
+    ["M9", 190.760, 116.150], ["M9", 190.760, 119.750], ["M9", 190.760, 123.350],
+    ["M9", 233.960, 8.950], ["M9", 233.960, 12.550], ["M9", 233.960, 16.150],
+    ["M9", 233.960, 19.750], ["M9", 233.960, 23.350], ["M9", 244.760, 8.950],
+    ["M9", 244.760, 12.550], ["M9", 244.760, 16.150], ["M9", 244.760, 19.750],
+    ["M9", 244.760, 23.350], ["M9", 233.960, 58.950], ["M9", 233.960, 62.550],
+    ["M9", 233.960, 66.150], ["M9", 233.960, 69.750], ["M9", 233.960, 73.350],
+    ["M9", 244.760, 58.950], ["M9", 244.760, 62.550], ["M9", 244.760, 66.150],
+    ["M9", 244.760, 69.750], ["M9", 244.760, 73.350], ["M9", 233.960, 108.950],
+    ["M9", 233.960, 112.550], ["M9", 233.960, 116.150], ["M9", 233.960, 119.750],
+    ["M9", 233.960, 123.350], ["M9", 244.760, 108.950], ["M9", 244.760, 112.550],
+    ["M9", 244.760, 116.150], ["M9", 244.760, 119.750], ["M9", 244.760, 123.350],
+    ["M9", 287.960, 8.950], ["M9", 287.960, 12.550], ["M9", 287.960, 16.150],
+    ["M9", 287.960, 19.750], ["M9", 287.960, 23.350], ["M9", 287.960, 58.950],
+    ["M9", 287.960, 62.550], ["M9", 287.960, 66.150], ["M9", 287.960, 69.750],
+    ["M9", 287.960, 73.350], ["M9", 287.960, 108.950], ["M9", 287.960, 112.550],
+    ["M9", 287.960, 116.150], ["M9", 287.960, 119.750], ["M9", 287.960, 123.350],
+    ["M9", 341.960, 8.950], ["M9", 341.960, 12.550], ["M9", 341.960, 16.150],
+    ["M9", 341.960, 19.750], ["M9", 341.960, 23.350], ["M9", 341.960, 58.950],
+    ["M9", 341.960, 62.550], ["M9", 341.960, 66.150], ["M9", 341.960, 69.750],
+    ["M9", 341.960, 73.350], ["M9", 341.960, 108.950], ["M9", 341.960, 112.550],
+    ["M9", 341.960, 116.150], ["M9", 341.960, 119.750], ["M9", 341.960, 123.350],
+    ["M9", 385.160, 8.950], ["M9", 385.160, 12.550], ["M9", 385.160, 16.150],
+    ["M9", 385.160, 19.750], ["M9", 385.160, 23.350], ["M9", 385.160, 58.950],
+    ["M9", 385.160, 62.550], ["M9", 385.160, 66.150], ["M9", 385.160, 69.750],
+    ["M9", 385.160, 73.350], ["M9", 385.160, 108.950], ["M9", 385.160, 112.550],
+    ["M9", 385.160, 116.150], ["M9", 385.160, 119.750], ["M9", 385.160, 123.350],
+    ["M9", 439.160, 8.950], ["M9", 439.160, 12.550], ["M9", 439.160, 16.150],
+    ["M9", 439.160, 19.750], ["M9", 439.160, 23.350], ["M9", 439.160, 58.950],
+    ["M9", 439.160, 62.550], ["M9", 439.160, 66.150], ["M9", 439.160, 69.750],
+    ["M9", 439.160, 73.350], ["M9", 439.160, 108.950], ["M9", 439.160, 112.550],
+    ["M9", 439.160, 116.150], ["M9", 439.160, 119.750], ["M9", 439.160, 123.350],
+    ["M9", 482.360, 8.950], ["M9", 482.360, 12.550], ["M9", 482.360, 16.150],
+    ["M9", 482.360, 19.750], ["M9", 482.360, 23.350], ["M9", 493.160, 8.950],
+    ["M9", 493.160, 12.550], ["M9", 493.160, 16.150], ["M9", 493.160, 19.750],
+    ["M9", 493.160, 23.350], ["M9", 482.360, 58.950], ["M9", 482.360, 62.550],
+    ["M9", 482.360, 66.150], ["M9", 482.360, 69.750], ["M9", 482.360, 73.350],
+    ["M9", 493.160, 58.950], ["M9", 493.160, 62.550], ["M9", 493.160, 66.150],
+    ["M9", 493.160, 69.750], ["M9", 493.160, 73.350], ["M9", 482.360, 108.950],
+    ["M9", 482.360, 112.550], ["M9", 482.360, 116.150], ["M9", 482.360, 119.750],
+    ["M9", 482.360, 123.350], ["M9", 493.160, 108.950], ["M9", 493.160, 112.550],
+    ["M9", 493.160, 116.150], ["M9", 493.160, 119.750], ["M9", 493.160, 123.350],
 ]
