@@ -320,7 +320,43 @@ The block sits between two pairs of cores: cores 0 and 1 on the north long edge,
    * - east end
      - fabric side of the miss unit; AXI pins
 
-Each bank is a tile of its two data macros (16.72 x 84 um) facing each other across a channel that holds the bank logic, with the tag macro (16.72 x 21.6 um) in the middle of the channel. Every macro pin is on its west edge on M4, so macros stay upright, turned R0 or MY to face the channel. Each bank has one operation bus of about 290 wires and one return bus of about 300 from the center, plus the 160-bit protection table. Signal routing uses M1 to M7, and M8 and M9 carry power.
+Each bank is a tile of its two data macros (16.72 x 84 um) facing each other across a channel that holds the bank logic, with the tag macro (16.72 x 21.6 um) in the middle of the channel and a lane of 8 um for cells on each side of it. Every macro pin is on its west edge on M4, so macros stay upright, turned R0 or MY to face the channel. Each bank has one operation bus of about 290 wires and one return bus of about 300 from the center, plus the 160-bit protection table. Signal routing uses M1 to M7, and M8 and M9 carry power.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - From
+   * - cells at the start, with scan flip-flops
+     - 16,644 um2
+     - synthesis at ``WAIT_DEPTH`` 8, each flip-flop counted as its scan twin
+   * - macros
+     - 12,680 um2
+     - eight data macros of 1,404.5 um2 and four tag macros of 361.2 um2
+   * - core area
+     - 63,750 um2
+     - (16,644 + 12,680) / 0.46
+   * - core
+     - 498.1 x 128.0 um
+     - aspect 3.9:1 on whole rows, within 3% of 4:1
+   * - die
+     - 502.4 x 132.3 um
+     - core with a 2.16 um margin
+   * - bank tile
+     - 72.16 um wide
+     - two data macros, the tag macro, two 8 um lanes and four 1.5 um halos
+   * - macro group
+     - 147.3 um wide
+     - two tiles and their halos
+   * - rows above and below the macros
+     - about 20 um each
+     - core height less the 84 um macros and halos
+
+The outline is 3.9:1 rather than 4:1 because a lower ratio gives the rows beside the macro groups, which carry most of the bus crossings, more room. The supply straps from M6 to M9 stand 10.8 um apart, half a tag macro's height, so every tag macro is crossed by two straps of each net on each layer.
 
 Second stepping
 ---------------

@@ -76,3 +76,38 @@ Passed: lock, size, design, placement, grid, bench, coverage, lvs, macros, power
      - in shift the scan muxes cut the reset pins off; the entry was removed
 
 The run was not complete: layout 5 replaced its inputs while it was in its DRC windows and mutants, and it was ended with its owner's other runs, so it left no report. Its figures above come from its logs.
+
+Final layout
+------------
+
+Layout 6 carries the new grid, the port buffers, the spare lanes, a 3.9:1 outline (the 3.8:1 core had rounded to 3.795:1, outside the outline check's 5% of 4:1), signals routed from M2 and the synchronizer delay cells. From synthesis to GDS it took about 5 minutes for the floorplan and placement and 4 for the back end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk WNS
+     - fab_clk WNS
+     - Hold (ps)
+     - Cells
+     - Area (um2)
+   * - placement
+     - met
+     - met
+     - +11.4 (ideal clocks)
+     - 109,154
+     - 18,659
+   * - clock trees
+     - met
+     - met
+     - +2.0
+     - 121,124
+     - 19,869
+   * - ECO, routed and extracted
+     - met
+     - met
+     - +2.3
+     - 132,249
+     - 20,561
+
+Clock latency at the slow corner averages 399.9 ps on ``core_clk`` and 407.7 ps on ``fab_clk``, and the port registers lie within 15.8 ps and 9.8 ps of their clock's mean. Global route left 4 tracks over on 4 edges, all with free tracks; detailed routing left no violation and no antenna violation. The ECO put delay cells on the 16 synchronizer first stages.

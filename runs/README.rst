@@ -1,0 +1,116 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the stage says sign-off; a dash is a figure that the stage does not make. Records: Trial synthesis and the wait-queue depth, Placement trials and the floorplan, Clock trees routing and the first sign-off run, Power grid port buffers and spares, Sign-off of the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core / fab (ps)
+     - TNS core / fab (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Cell area (um2)
+   * - synthesis, WAIT_DEPTH 8
+     - 8aa6a17
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 14,349 (90,913 cells)
+   * - placement 1
+     - 59752ee
+     - placement
+     - -129.9 / -151.8
+     - -8,780 / -3,135
+     - -7.1
+     - -
+     - -
+     - 18,583
+   * - placement 4
+     - 21a0d2c
+     - global route
+     - -26.2 / 0
+     - -935 / 0
+     - -7.0
+     - 1,005
+     - -
+     - 19,175
+   * - placement 5
+     - 21a0d2c
+     - global route
+     - 0 / 0
+     - 0 / 0
+     - -6.8
+     - 33
+     - -
+     - 19,184
+   * - placement 14
+     - 8aa6a17
+     - global route
+     - 0 / 0
+     - 0 / 0
+     - -6.0
+     - 5
+     - -
+     - 18,351
+   * - placement 15
+     - b7ffef0
+     - global route
+     - 0 / 0
+     - 0 / 0
+     - -6.5
+     - 4
+     - -
+     - 18,436
+   * - layout 3
+     - 8aa6a17
+     - GDS
+     - -24.2 / 0
+     - -
+     - -21.6
+     - 142
+     - 2 (router)
+     - 21,364
+   * - layout 4, first sign-off run
+     - 8aa6a17
+     - sign-off (incomplete)
+     - 0 / 0
+     - 0 / 0
+     - +5.8; shift -150.7 (sign-off)
+     - 178
+     - 4 (deck, V0.M1.AUX.3)
+     - 21,494
+   * - layout 5
+     - c9d8b01
+     - GDS
+     - 0 / 0
+     - 0 / 0
+     - +6.7; shift -22.9 (sign-off)
+     - 3
+     - 0 (router)
+     - 20,710
+   * - layout 6, final a0
+     - see Sign-off of the final layout
+     - GDS, sign-off
+     - 0 / 0
+     - 0 / 0
+     - +2.3
+     - 4
+     - 0 (router)
+     - 20,561
+   * - b0 ECO on layout 6
+     - see Sign-off of the final layout
+     - GDS
+     - 0 / 0
+     - 0 / 0
+     - +2.3
+     - -
+     - 0 (router)
+     - 20,561
