@@ -57,6 +57,20 @@ set_dont_use $hold_cells
 
 # hold buffers load the nets that the first repair left just inside the slew limit
 repair_design
+
+# Shift times the crossing FIFOs' words and the synchronizers against one test clock, with hold checks that
+# function mode does not make. The shift constraints replace the functional clocks for one hold repair, and the
+# functional constraints are then read again for the reports.
+read_sdc constraints/refx_shift.sdc
+set_propagated_clock [all_clocks]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 2
+set_dont_use $hold_cells
+report_worst_slack -min -digits 1 > $build/12_1_eco_shift_hold.txt
+read_sdc constraints/refx_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
 detailed_placement
 global_route -end_incremental
 
