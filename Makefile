@@ -31,8 +31,8 @@ define signoff_step
 	[ $$status -eq 0 ] && echo "$$verdict" | grep -qE '^SIGNOFF (PASS|PARTIAL)( |$$)'
 endef
 
-# coverage joins at RTL freeze (make ci CI_COVERAGE=1)
-CI_FUNCTION = lock,design,bench,mutants$(if $(CI_COVERAGE),$(comma)coverage)
+# coverage is in since the RTL freeze
+CI_FUNCTION = lock,design,bench,mutants,coverage
 comma = ,
 SIGNOFF_JOBS ?= 3
 
@@ -86,3 +86,20 @@ handoff: $(FLOW_BUILD)/$(STEPPING)/refx.gds
 		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(call ROUTER_SCRIPT_LOG,flow/handoff.tcl,$(HANDOFF)/$$corner.log) || exit 1; \
 	done
 	cp $(FLOW_BUILD)/$(STEPPING)/refx.gds constraints/refx_func.sdc constraints/refx_shift.sdc doc/refx_pins.csv $(HANDOFF)/
+
+# Sign-off of both steppings from a clean build: the whole sign-off run of each and the own checks. It runs
+# every step after a failure too, and passes only when both runs say SIGNOFF PASS and every check passes.
+SIGNOFF_STEPPINGS = a0 b0
+
+signoff: | build
+	@failed=0; \
+	$(MAKE) --no-print-directory layout b0-layout || failed=1; \
+	for stepping in $(SIGNOFF_STEPPINGS); do \
+	    $(SIGNOFF) run $(CONFIG) -D stepping=$$stepping -j 4 --out build/signoff/refx-$$stepping \
+	        > build/signoff/refx-$$stepping.log 2>&1; \
+	    tail -n 1 build/signoff/refx-$$stepping.log; \
+	    tail -n 1 build/signoff/refx-$$stepping.log | grep -q '^SIGNOFF PASS' || failed=1; \
+	    $(MAKE) --no-print-directory checks STEPPING=$$stepping CHECK_DEF=$(FLOW_BUILD)/$$stepping/refx.def || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory b0-xor b0-equiv || failed=1; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,55 @@
+# refx: reference exchange
+
+`refx` is the inter-view reference exchange of a multiview broadcast decoder. It holds the reconstructed reference lines of four decoder cores in a four-port banked cache of twelve SRAM macros, returns hits in 8 cycles, holds each read until the producing view has finished the rows it needs, fetches misses over an AXI4 read manager, and issues row jobs to the cores in view-dependency order. It is one flat block in ASAP7 with a 1.0 GHz core clock and an 800 MHz fabric clock. The base stepping is `a0`; the second stepping `b0` is made from the routed `a0` by a metal-only change using spare cells.
+
+![routed a0 layout, M1 to M5](doc/refx_routed.png)
+
+**Status: not signed off.** No sign-off run has given SIGNOFF PASS. The open items are listed in `signoff/pending` and below.
+
+## Targets and measured results
+
+Figures come from two runs. `final-a0` is the whole `signoff run signoff/refx.toml` on layout 6, built by `make layout` at commit b0bc736. `final-a0-6b` is `signoff run --only slack,electrical,clocks,routing,antenna,equiv,drc` on layout 6b, the same placement and routing after the ECO stage's shift hold repair of commit 22fe12e, which is the layout that `make layout` builds now. The own checks ran on layout 6.
+
+TARGET_TABLE
+
+## RTL freeze
+
+The RTL is frozen at commit 8aa6a17 (`WAIT_DEPTH` 8), with the status register's ready change of commit 29a0b47 before it. Later changes to the block need a reason from a report, a review or a failing test; stepping `b0` changes the RTL only through the patch `eco/b0.patch`, which make applies to a copy. The outline is fixed with it:
+
+| Item | Value |
+|---|---|
+| starting utilization | 46.0% (16,644 um2 of cells with scan flip-flops and 12,680 um2 of macros) |
+| core | 498.1 x 128.0 um, 63,750 um2, aspect 3.89:1 |
+| die | 502.4 x 132.3 um, 66,470 um2 |
+
+The block is one level, so no flat timing across a hierarchy is needed.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/plan.rst](doc/plan.rst) | the specification: units, pipeline, hazards, clocks, floorplan and its sizes, second stepping |
+| [doc/interface.rst](doc/interface.rst) | every port, field, register and rule, resets and their lengths, outcomes where requests meet |
+| [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
+| [doc/protocol_models.rst](doc/protocol_models.rst) | the two Murphi models, what they found and what they leave out |
+| [doc/integration.rst](doc/integration.rst) | notes for the top-level owner, with the pin order in `doc/refx_pins.csv` |
+| [doc/eco_b0.rst](doc/eco_b0.rst) | the `b0` changes as gate lists against the `a0` netlist |
+| [runs/README.rst](runs/README.rst) | the table of runs and a record of each run that decided something |
+| [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
+
+## Building and testing
+
+The project needs the installed sign-off command `signoff` (its verdict is the project's sign-off), the team's synthesis, place-and-route, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` is made by make.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command, which CI runs: sign-off's lock, design, bench and mutant checks beside synthesis and the flow through placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early run on the placed design, and the own checks' bad inputs; ends with one line `ci: N passed, M failed` |
+| `make bench` | the testbench's twelve runs through the sign-off command |
+| `make layout` | synthesis to the GDS of stepping `a0` |
+| `make signoff` | every level from a clean build to GDS, both steppings, the whole sign-off run of each and the own checks |
+| `make checks` | the own checks on the final layout: scan shift through all eight chains, the four-state reset check, the SLVT share, spare area and coverage, utilization and outline |
+| `make b0-layout b0-xor b0-equiv` | stepping `b0` from the routed `a0`, the layer XOR below M1 against `a0`, and its equivalence to the patched RTL |
+| `make handoff` | the hand-off views of a stepping (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, constraints, pin order) |
+| `make model` | the two protocol models (needs Debian's `rumur`; not in CI) |
+
+The constraints set no slew limit on clock paths, so no clock-pin slew check of the project's own is needed; sign-off's clocks check measures clock slew at the registers.
