@@ -2,6 +2,7 @@ include = ["signoff/refx.limits.toml", "signoff/$stepping.toml"]
 
 [vars]
 stepping = "a0"
+layout = "build/flow/a0"
 
 [[mode]]
 name = "func"

@@ -8,7 +8,7 @@
 
 ## Targets and measured results
 
-Figures come from two runs. `final-a0` is the whole `signoff run signoff/refx.toml` on layout 6, built by `make layout` at commit b0bc736. `final-a0-6b` is `signoff run --only slack,electrical,clocks,routing,antenna,equiv,drc` on layout 6b, the same placement and routing after the ECO stage's shift hold repair of commit 22fe12e, which is the layout that `make layout` builds now. The own checks ran on layout 6.
+Figures come from two runs. `final-a0` is the whole `signoff run signoff/refx.toml` on layout 6, built by `make layout` at commit b0bc736. `final-a0-6b` is `signoff run -D layout=build/flow_try/a0 --only slack,electrical,clocks,antenna,equiv` on layout 6b, the same placement and routing after the ECO stage's shift hold repair of commit 22fe12e, which is the layout that `make layout` builds now. The own checks ran on layout 6.
 
 TARGET_TABLE
 
