@@ -1,5 +1,8 @@
 include = ["signoff/refx.limits.toml", "signoff/$stepping.toml"]
 
+# The timing audit of the whole block at the slow corner ran past the default time-out of 60 minutes.
+patience = 3
+
 [vars]
 stepping = "a0"
 layout = "build/flow/a0"
