@@ -63,8 +63,9 @@ repair_design
 # functional constraints are then read again for the reports.
 read_sdc constraints/refx_shift.sdc
 set_propagated_clock [all_clocks]
+# The margin is wider than in function mode: sign-off read the shift hold 5 ps worse than this session did.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells
 report_worst_slack -min -digits 1 > $build/12_1_eco_shift_hold.txt
 read_sdc constraints/refx_func.sdc

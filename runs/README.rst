@@ -96,18 +96,27 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 3
      - 0 (router)
      - 20,710
-   * - layout 6, final a0
-     - see Sign-off of the final layout
-     - GDS, sign-off
+   * - layout 6, run final-a0
+     - b0bc736
+     - whole sign-off
+     - +30.1 (both clocks)
      - 0 / 0
+     - func +0.6 FF; shift -18.1 FF (sign-off)
+     - 4
+     - 0 (deck, beyond stock)
+     - 20,561
+   * - layout 6b, run final-a0-6b
+     - 22fe12e
+     - sign-off, slack and electrical
+     - met
      - 0 / 0
-     - +2.3
+     - shift -3.0 FF (sign-off)
      - 4
      - 0 (router)
-     - 20,561
-   * - b0 ECO on layout 6
-     - see Sign-off of the final layout
-     - GDS
+     - 20,709
+   * - b0 ECO on layout 6, run b0-part
+     - 3be76cb
+     - GDS, partial sign-off
      - 0 / 0
      - 0 / 0
      - +2.3

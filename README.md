@@ -10,7 +10,31 @@
 
 Figures come from two runs. `final-a0` is the whole `signoff run signoff/refx.toml` on layout 6, built by `make layout` at commit b0bc736. `final-a0-6b` is `signoff run -D layout=build/flow_try/a0 --only slack,electrical,clocks,antenna,equiv` on layout 6b, the same placement and routing after the ECO stage's shift hold repair of commit 22fe12e, which is the layout that `make layout` builds now. The own checks ran on layout 6.
 
-TARGET_TABLE
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +30.1 ps worst slack | final-a0 | met |
+| fabric clock, setup at SS | 800 MHz, 35 ps uncertainty | met (in the worst figure above) | final-a0 | met |
+| hold, func, SS / TT / FF | 8 ps uncertainty | +12.3 / +6.6 / +0.6 ps | final-a0 | met |
+| hold, shift, SS / TT / FF | 8 ps uncertainty | +8.9 / -4.4 / -18.1 ps; layout 6b: TT met, FF -3.0 ps on 2 endpoints | final-a0, final-a0-6b | open |
+| port budgets, uncertainty, derates | 400 / 450 / 690 ps | sdc, constrained and exceptions pass with ideal clocks; the whole run's audit timed out | ci-early; final-a0 | open |
+| slew, capacitance, fanout, port buffers | Liberty and SDC | no violation in either mode at any corner | final-a0, final-a0-6b | met |
+| static IR drop | 3% per rail | 1.55% VDD, 1.54% VSS | final-a0 | met |
+| signal layers, supply layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, nothing above M7, supply to M9 | final-a0 | met |
+| SLVT share | at most 35% of instances | 0.0% | make checks on layout 6 | met |
+| outline | about 4:1 from 46% | 3.89:1, 46.0% | make checks on layout 6 | met |
+| spare cells | 1.5% of cell area, 30 um | 1.71%, farthest site 22.9 um | make checks on layout 6 | met |
+| scan | full scan, 8 chains | 27,690 flops on 8 chains, every chain shifts intact | make checks on layout 6 | met |
+| returned lines | 2,000 per kcycle | 2,114 | final-a0 (bench, workload) | met |
+| written lines | 1,000 per kcycle | 1,000 | final-a0 (bench, workload) | met |
+| hit latency | at most 10 cycles | 8 | final-a0 (bench, latency) | met |
+| cell count | about 50,000 (estimate) | 90,901 at the smallest allowed ``WAIT_DEPTH`` | final-a0 | open |
+| DRC, LVS | no error beyond a stock block's | 0 markers beyond the stock classes; LVS clean | final-a0 | met |
+| equivalence, gate-level simulation | proved, all runs | proved; twelve runs from four starts on both netlists | final-a0 | met |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 20 of 20; 100% lines, 98.8% branches | final-a0 | met |
+| sign-off verdict, a0 | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, sdc, constrained, exceptions, record | final-a0 | open |
+| b0: metal only, spares alone | no change below M1 | layer XOR equal below M1; frozen check passes; 4 tie changes and 12 spare cells | b0-part, make b0-xor on layout 6 | met |
+| b0: needed-row change | at most 30 gates | 0 gates (4 carry ties moved to spare tie-high cells) | doc/eco_b0.rst | met |
+| b0: proof and sign-off | equivalent to the patched RTL; SIGNOFF PASS | bench passes with b0 checks; equivalence inconclusive (exit 2); whole run not made | b0-part | open |
 
 ## RTL freeze
 
