@@ -114,6 +114,15 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 4
      - 0 (router)
      - 20,709
+   * - layout 6c, run final-a0-6c
+     - 9065b58
+     - sign-off, slack and electrical
+     - +8.3 (both clocks)
+     - 0 / 0
+     - func +4.1 FF; shift +3.9 FF (sign-off)
+     - 4
+     - 0 (router)
+     - see the record
    * - b0 ECO on layout 6, run b0-part
      - 3be76cb
      - GDS, partial sign-off

@@ -50,6 +50,6 @@ The whole sign-off run ``final-a0`` (``signoff run signoff/refx.toml -j 4``) rea
    * - cells
      - 90,901 synthesized, 132,249 placed; 20,561 um2 of cells, 52.5% utilization
 
-The shift hold misses are on the words of the crossing FIFOs, which function mode bounds with a maximum delay and no hold check, and which shift times against one test clock on both clock ports. Commit 22fe12e gives the ECO stage a hold repair against the shift constraints (layout 6b). The run ``final-a0-6b`` (``signoff run -D layout=build/flow_try/a0 --only slack,electrical,clocks,antenna,equiv``) judged that layout; its result is in the README.
+The shift hold misses are on the words of the crossing FIFOs, which function mode bounds with a maximum delay and no hold check, and which shift times against one test clock on both clock ports. Commit 22fe12e gives the ECO stage a hold repair against the shift constraints (layout 6b). The run ``final-a0-6b`` (``signoff run -D layout=build/flow_try/a0 --only slack,electrical,clocks,antenna,equiv``) judged that layout: hold in shift met at TT and missed by 3.0 ps on 2 endpoints at FF. With the shift repair's margin raised to 10 ps (commit 9065b58, layout 6c), run ``final-a0-6c`` passes all 36 slack items: setup +8.3 ps at SS, hold +4.1 ps in func and +3.9 ps in shift at FF, and electrical passes too.
 
 The audit that feeds clocks, sdc, constrained and exceptions ran in one session at the slow corner with the machine shared by other runs, and had not finished after 60 minutes. The configuration now triples the time-outs. Sign-off's early run, which judges sdc, constrained and exceptions with ideal clocks, passes on the placed design in every CI run; the clock-tree figures come from the flow's own report (port registers within 15.8 ps of the mean on ``core_clk`` and 9.8 ps on ``fab_clk``, largest clock slew at a register 58.8 ps at SS in layout 5).

@@ -4,20 +4,20 @@
 
 ![routed a0 layout, M1 to M5](doc/refx_routed.png)
 
-**Status: not signed off.** No sign-off run has given SIGNOFF PASS. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** No sign-off run has given SIGNOFF PASS. The open items are listed in `signoff/pending` and below. CI (`make ci`) passed from a fresh clone in about 11.5 minutes.
 
 ## Targets and measured results
 
-Figures come from two runs. `final-a0` is the whole `signoff run signoff/refx.toml` on layout 6, built by `make layout` at commit b0bc736. `final-a0-6b` is `signoff run -D layout=build/flow_try/a0 --only slack,electrical,clocks,antenna,equiv` on layout 6b, the same placement and routing after the ECO stage's shift hold repair of commit 22fe12e, which is the layout that `make layout` builds now. The own checks ran on layout 6.
+Figures come from three runs. `final-a0` is the whole `signoff run signoff/refx.toml` on layout 6, built by `make layout` at commit b0bc736. `final-a0-6b` and `final-a0-6c` are `signoff run -D layout=... --only slack,electrical` (6b also equiv) on the same placement and routing after the ECO stage's hold repair against the shift constraints, with a margin of 2 ps (commit 22fe12e) and 10 ps (commit 9065b58, the layout that `make layout` builds now). The own checks ran on layout 6.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +30.1 ps worst slack | final-a0 | met |
-| fabric clock, setup at SS | 800 MHz, 35 ps uncertainty | met (in the worst figure above) | final-a0 | met |
-| hold, func, SS / TT / FF | 8 ps uncertainty | +12.3 / +6.6 / +0.6 ps | final-a0 | met |
-| hold, shift, SS / TT / FF | 8 ps uncertainty | +8.9 / -4.4 / -18.1 ps; layout 6b: TT met, FF -3.0 ps on 2 endpoints | final-a0, final-a0-6b | open |
+| core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +8.3 ps worst slack (+30.1 ps on layout 6) | final-a0-6c | met |
+| fabric clock, setup at SS | 800 MHz, 35 ps uncertainty | met (in the worst figure above) | final-a0-6c | met |
+| hold, func, SS / TT / FF | 8 ps uncertainty | +11.7 / +9.7 / +4.1 ps | final-a0-6c | met |
+| hold, shift, SS / TT / FF | 8 ps uncertainty | +13.1 / +7.5 / +3.9 ps (layout 6: -18.1 ps at FF) | final-a0-6c | met |
 | port budgets, uncertainty, derates | 400 / 450 / 690 ps | sdc, constrained and exceptions pass with ideal clocks; the whole run's audit timed out | ci-early; final-a0 | open |
-| slew, capacitance, fanout, port buffers | Liberty and SDC | no violation in either mode at any corner | final-a0, final-a0-6b | met |
+| slew, capacitance, fanout, port buffers | Liberty and SDC | no violation in either mode at any corner | final-a0, final-a0-6c | met |
 | static IR drop | 3% per rail | 1.55% VDD, 1.54% VSS | final-a0 | met |
 | signal layers, supply layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, nothing above M7, supply to M9 | final-a0 | met |
 | SLVT share | at most 35% of instances | 0.0% | make checks on layout 6 | met |
@@ -31,8 +31,8 @@ Figures come from two runs. `final-a0` is the whole `signoff run signoff/refx.to
 | DRC, LVS | no error beyond a stock block's | 0 markers beyond the stock classes; LVS clean | final-a0 | met |
 | equivalence, gate-level simulation | proved, all runs | proved; twelve runs from four starts on both netlists | final-a0 | met |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 and 20 of 20; 100% lines, 98.8% branches | final-a0 | met |
-| sign-off verdict, a0 | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, sdc, constrained, exceptions, record | final-a0 | open |
-| b0: metal only, spares alone | no change below M1 | layer XOR equal below M1; frozen check passes; 4 tie changes and 12 spare cells | b0-part, make b0-xor on layout 6 | met |
+| sign-off verdict, a0 | SIGNOFF PASS | SIGNOFF FAIL on layout 6: slack (since closed on 6c), clocks, sdc, constrained, exceptions (audit time-out), record | final-a0 | open |
+| b0: metal only, spares alone | no change below M1 | layer XOR equal below M1; frozen check passes; 4 tie changes and 12 spare cells (built on layout 6, not yet on 6c) | b0-part, make b0-xor on layout 6 | met |
 | b0: needed-row change | at most 30 gates | 0 gates (4 carry ties moved to spare tie-high cells) | doc/eco_b0.rst | met |
 | b0: proof and sign-off | equivalent to the patched RTL; SIGNOFF PASS | bench passes with b0 checks; equivalence inconclusive (exit 2); whole run not made | b0-part | open |
 
