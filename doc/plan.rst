@@ -356,6 +356,41 @@ Sizes
      - about 20 um each
      - core height less the 84 um macros and halos
 
+Planned size
+~~~~~~~~~~~~
+
+The first estimate of about 50,000 cells was made before the line buffers were sized. Trial synthesis (Runs, Trial synthesis and the wait-queue depth) gave 90,913 cells at ``WAIT_DEPTH`` 8, the depth nearest that estimate, and 95,707 and 100,582 at 12 and 16; each wait-queue entry costs about 1,200 cells over the four ports. The planned size is therefore corrected to about 91,000 cells at ``WAIT_DEPTH`` 8, against the sign-off limits' planned size of 100,000. About 10,000 registers hold whole lines (the write intakes, the beat-0 buffers that AXI read interleaving needs, the fill register, the operation buses and the return registers), and none can go without losing a stated function or the throughput. By unit, from the same synthesis with every module kept whole (94,192 cells, twelve macros included, scan flip-flops not yet swapped in):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Largest part
+   * - core ports (four)
+     - 38,233
+     - write intakes, 14,835 (four lines of 256 bits each)
+   * - crossbar and banks
+     - 22,690
+     - arbiters, 12,471 (operation bus registers and the write-line mux)
+   * - miss unit
+     - 18,808
+     - beat-0 buffers of the 16 entries and the fill register, 14,924 with the table
+   * - scheduler and consumer table
+     - 7,687
+     - consumer table, 6,814 (minimum over 16 consumers for 16 slots)
+   * - configuration (parser, slot table, status)
+     - 4,091
+     - slot table, 3,214 (bases and strides of three planes for 16 slots)
+   * - progress gate
+     - 2,276
+     -
+   * - top and wrappers
+     - 255
+     -
+
+The flat synthesis that the layout starts from has 90,901 cells; placement, the clock trees, repair and spares bring the routed block to about 132,000.
+
 The outline is 3.9:1 rather than 4:1 because a lower ratio gives the rows beside the macro groups, which carry most of the bus crossings, more room. The supply straps from M6 to M9 stand 10.8 um apart, half a tag macro's height, so every tag macro is crossed by two straps of each net on each layer.
 
 Second stepping

@@ -72,3 +72,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: 46% starting utilization, about 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 66500
