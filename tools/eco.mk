@@ -37,3 +37,11 @@ endef
 define b0_route
 	$(call ROUTER_SCRIPT_LOG,flow/eco_b0.tcl,$(B0_FINAL)/eco_b0.log)
 endef
+
+# The flag's flop keeps the name of its spare, so the checker's copy of the netlist takes the name that b0
+# synthesis gave the register. The flop is found by the net on its data pin, since each ECO run picks its own.
+define b0_equiv_names
+	mkdir -p $(dir $(B0_EQUIV_NAMES))
+	python3 tools/equiv_registers.py --edits $(B0_FINAL)/edits.txt --record $(B0_BUILD)/synth/registers.tsv \
+	    --register u_status.late_fill_flag=b0_late_fill_next -o $(B0_EQUIV_NAMES)
+endef

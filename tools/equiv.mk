@@ -16,6 +16,8 @@ EQUIV_BAD_CASE = tests/cases/equiv_gate_changed
 # The checker refuses a path through a symbolic link and inputs in its own folder, so each job runs in the real
 # folder with its inputs in in/ below it. Scan outputs exist only in the layout and are taken off both sides.
 # The reference holds x where a read of slot_fields can pass its end, so the job takes golden_x: dont_care.
+# A fourth argument is passed to equiv_strip.py, such as --renames for flops that hold a register under
+# another name.
 define equiv_job
 	@test -f $(2) || { echo "equiv: FAIL: no netlist at $(2)"; exit 1; }
 	@test -f $(EQUIV_STAGES)/hints.lec || { echo "equiv: FAIL: no synthesis stages at $(EQUIV_STAGES)"; exit 1; }
@@ -25,7 +27,7 @@ define equiv_job
 	    --findings $(EQUIV_BUILD)/$(1)/findings.txt -o $(EQUIV_BUILD)/$(1)/in/ref.v $(FLOW_RTL) \
 	    > $(EQUIV_BUILD)/$(1)/ref.log 2>&1 \
 	    || { echo "equiv: FAIL: no reference, see $(EQUIV_BUILD)/$(1)/ref.log"; exit 1; }
-	python3 tools/equiv_strip.py $(2) --top refx --remove-port scan_out -o $(EQUIV_BUILD)/$(1)/in/refx.v
+	python3 tools/equiv_strip.py $(2) --top refx --remove-port scan_out $(4) -o $(EQUIV_BUILD)/$(1)/in/refx.v
 	cp -r $(EQUIV_STAGES) $(EQUIV_BUILD)/$(1)/in/stages
 	sed -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))',)|" -e "s|,]|]|" \
 	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \

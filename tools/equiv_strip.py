@@ -6,6 +6,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--top", required=True)
 parser.add_argument("--remove-port", action="append", default=[])
+parser.add_argument("--renames", help="lines of an instance name and its new name")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
@@ -29,6 +30,25 @@ for port in args.remove_port:
     text, count = declaration.subn(r"\1wire\2" + port + ";", text, count=1)
     if count != 1:
         sys.exit(f"equiv_strip: no output declaration of {port}")
+
+# instances renamed after the registers that they hold
+def instance(name):
+    if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        name = "\\" + name + " "
+    return re.compile(r"^(\s*[A-Za-z_][A-Za-z0-9_$]*\s+)" + re.escape(name) + r"\s*\(", re.M), name
+
+renames = []
+if args.renames:
+    with open(args.renames) as stream:
+        renames = [line.split() for line in stream if line.strip()]
+for old, new in renames:
+    old_pattern = instance(old)[0]
+    new_pattern, new_name = instance(new)
+    if new_pattern.search(text):
+        sys.exit(f"equiv_strip: an instance is already named {new}")
+    text, count = old_pattern.subn(lambda match: match.group(1) + new_name.rstrip() + " (", text)
+    if count != 1:
+        sys.exit(f"equiv_strip: {count} instances named {old}")
 
 with open(args.output, "w") as result:
     result.write(text)
