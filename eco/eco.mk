@@ -1,12 +1,12 @@
 include tools/eco.mk
 
-.PHONY: b0-rtl b0-bench b0-synth b0-layout b0-equiv b0-xor
+.PHONY: b0-rtl b0-bench b0-synth b0-layout b0-equiv b0-equiv-bad b0-xor
 
 b0-rtl: $(B0_BUILD)/rtl/.patched
 b0-synth: $(B0_BUILD)/synth/refx.v
 b0-layout: $(B0_FINAL)/refx.gds
 
-B0_TARGETS = b0-bench b0-equiv b0-xor $(B0_BUILD)/synth/refx.v $(B0_FINAL)/refx.odb $(B0_FINAL)/refx.gds
+B0_TARGETS = b0-bench b0-equiv b0-equiv-bad b0-xor $(B0_BUILD)/synth/refx.v $(B0_FINAL)/refx.odb $(B0_FINAL)/refx.gds
 $(B0_TARGETS): private FLOW_CPUS = $(B0_CPUS)
 $(B0_TARGETS): private FLOW_THREADS = $(B0_THREADS)
 
@@ -39,11 +39,23 @@ $(B0_FINAL)/refx.gds: $(B0_FINAL)/refx.odb flow/gds.py
 	    -rd platform=$(PLATFORM_DIR) > $(B0_FINAL)/gds.log 2>&1
 
 # b0 netlist against the patched RTL, with the b0 synthesis stages as hints
-b0-equiv: private FLOW_RTL = $(B0_RTL)
-b0-equiv: private EQUIV_BUILD = $(B0_BUILD)/equiv
-b0-equiv: private EQUIV_STAGES = $(B0_BUILD)/synth/stages
+B0_EQUIV_NAMES = $(B0_BUILD)/equiv/names.tsv
+B0_EQUIV_BAD_CASE = tests/cases/b0_equiv_gate_changed
+
+b0-equiv b0-equiv-bad: private FLOW_RTL = $(B0_RTL)
+b0-equiv b0-equiv-bad: private EQUIV_BUILD = $(B0_BUILD)/equiv
+b0-equiv b0-equiv-bad: private EQUIV_STAGES = $(B0_BUILD)/synth/stages
+
 b0-equiv: $(B0_BUILD)/synth/refx.v $(B0_FINAL)/refx.odb
-	$(call equiv_job,b0,$(B0_FINAL)/refx.v,0)
+	$(b0_equiv_names)
+	$(call equiv_job,b0,$(B0_FINAL)/refx.v,0,--renames $(B0_EQUIV_NAMES))
+
+# the check must find one gate of the flag changed in a copy of the b0 netlist
+b0-equiv-bad: $(B0_BUILD)/synth/refx.v $(B0_FINAL)/refx.odb $(B0_EQUIV_BAD_CASE)/change.sed
+	$(b0_equiv_names)
+	sed -f $(B0_EQUIV_BAD_CASE)/change.sed $(B0_FINAL)/refx.v > $(B0_BUILD)/equiv/gate_changed.v
+	! cmp -s $(B0_FINAL)/refx.v $(B0_BUILD)/equiv/gate_changed.v
+	$(call equiv_job,gate_changed,$(B0_BUILD)/equiv/gate_changed.v,1,--renames $(B0_EQUIV_NAMES))
 
 # layers under M1 must be equal to a0's; M1 and above are expected to differ
 b0-xor: $(B0_FINAL)/refx.gds
