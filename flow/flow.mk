@@ -5,7 +5,7 @@ STATUS_PATTERN ?= u_status.*
 PLACE_DENSITY ?= 0.6
 export NETLIST STATUS_PATTERN PLACE_DENSITY
 
-.PHONY: synth floorplan place groute picture pin-order ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place groute picture floorplan-picture pin-order ci-flow check-floorplan check-floorplan-bad
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/5_scan.odb
@@ -51,6 +51,11 @@ $(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/9_place.odb flow/global_route.t
 # pictures and pin order for the documents and the neighbors
 picture: $(FLOW_BUILD)/9_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/9_place.def PICTURE=$(CURDIR)/doc/refx_placement.png $(PICTURE_RUN) flow/picture.tcl
+
+floorplan-picture: $(FLOW_BUILD)/a0/refx.def flow/floorplan_picture.py
+	$(FLOW_PIN) python3 flow/floorplan_picture.py --def $(FLOW_BUILD)/a0/refx.def --out doc/refx_floorplan.png \
+		--lef $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_128x64.lef)
 
 pin-order: $(FLOW_BUILD)/3_pins.odb
 	{ echo '# pin order of refx, written by flow/pins.tcl and flow/pin_order.tcl (make pin-order)'; \
