@@ -58,16 +58,44 @@ set_dont_use $hold_cells
 # hold buffers load the nets that the first repair left just inside the slew limit
 repair_design
 
-# Shift times the crossing FIFOs' words and the synchronizers against one test clock, with hold checks that
-# function mode does not make. The shift constraints replace the functional clocks for one hold repair, and the
-# functional constraints are then read again for the reports.
+# Shift times the crossing FIFOs' words, the synchronizers and the scan inputs against one test clock, with
+# hold checks that function mode does not make. A check between two registers of one domain, or between a
+# functional port and a register, is timed in both modes on the same clock path and was met above. Those
+# checks are set false in this session while the shift constraints are read, so that the wider margin buffers
+# only what shift alone times and no functional path pays for it. Sign-off read the crossing endpoints up to
+# 5 ps worse than this session (layout 6b), hence the margin of 10 ps.
+set same_domain_ends {}
+foreach clock {core_clk fab_clk} {
+    set starts [all_registers -clock $clock -cells]
+    set data_pins {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {![regexp {/(SI|SE)$} [get_full_name $pin]]} { lappend data_pins $pin }
+    }
+    lappend same_domain_ends [list $starts $data_pins]
+}
+set functional_inputs [get_ports -filter "direction == input" {cp* cfg* axi*}]
+set functional_outputs [get_ports -filter "direction == output" {cp* cfg* axi*}]
+
 read_sdc constraints/refx_shift.sdc
 set_propagated_clock [all_clocks]
-# The margin is wider than in function mode: sign-off read the shift hold 5 ps worse than this session did.
+foreach pair $same_domain_ends {
+    set_false_path -hold -from [lindex $pair 0] -to [lindex $pair 1]
+}
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to $functional_outputs
+report_worst_slack -min -digits 1 > $build/12_1_eco_shift_hold_before.txt
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells
 report_worst_slack -min -digits 1 > $build/12_1_eco_shift_hold.txt
+
+# read_sdc adds to the constraints in force, so this session's exceptions go before the functional
+# constraints come back for the reports
+foreach pair $same_domain_ends {
+    unset_path_exceptions -hold -from [lindex $pair 0] -to [lindex $pair 1]
+}
+unset_path_exceptions -hold -from $functional_inputs
+unset_path_exceptions -hold -to $functional_outputs
 read_sdc constraints/refx_func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
