@@ -10,7 +10,7 @@ include tools/tools.mk
 CONFIG = signoff/refx.toml
 STEPPING ?= a0
 
-.PHONY: all bench ci ci-function ci-early signoff handoff clean
+.PHONY: all bench ci ci-function ci-early signoff handoff handoff-check clean
 
 all: signoff
 
@@ -75,31 +75,117 @@ clean:
 	rm -rf build/flow build/signoff build/checks
 
 # hand-off views for chip integration: GDS, LEF, Liberty and SPEF by corner, netlist, constraints
-HANDOFF = build/handoff/$(STEPPING)
-export STEPPING
+HANDOFF ?= build/handoff/$(STEPPING)
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_LAYOUT = $(FLOW_BUILD)/$(STEPPING)
 HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+HANDOFF_PINS ?= doc/refx_pins.csv
+export STEPPING
 
-handoff: $(FLOW_BUILD)/$(STEPPING)/refx.gds
-	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell constraints/refx_func.sdc > $(HANDOFF)/refx_view.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner $(call ROUTER_SCRIPT_LOG,flow/handoff.tcl,$(HANDOFF)/$$corner.log) || exit 1; \
+# The routed layout is built by its own targets, so that the views never start a layout run. Every view is
+# written from copies of the layout files, because a layout run in another session can replace them midway, and
+# the copies are compared with the layout again at the end.
+handoff: | build
+	@for file in refx.odb refx.def refx.v refx.gds; do \
+	    test -f $(HANDOFF_LAYOUT)/$$file || { echo "handoff: FAIL: no $(HANDOFF_LAYOUT)/$$file"; exit 1; }; \
 	done
-	cp $(FLOW_BUILD)/$(STEPPING)/refx.gds constraints/refx_func.sdc constraints/refx_shift.sdc doc/refx_pins.csv $(HANDOFF)/
+	mkdir -p $(HANDOFF_WORK)
+	cp $(HANDOFF_LAYOUT)/refx.odb $(HANDOFF_LAYOUT)/refx.def $(HANDOFF_WORK)/
+	cp $(HANDOFF_LAYOUT)/refx.gds $(HANDOFF_LAYOUT)/refx.v $(HANDOFF)/
+	for mode in $(HANDOFF_MODES); do \
+	    grep -v '^set_driving_cell' constraints/refx_$$mode.sdc > $(HANDOFF_WORK)/refx_$${mode}_view.sdc || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CORNER=$$corner \
+	        $(call ROUTER_SCRIPT_LOG,flow/handoff.tcl,$(HANDOFF_WORK)/views_$$corner.log) || exit 1; \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CORNER=$$corner \
+	        $(call ROUTER_SCRIPT_LOG,flow/handoff_shift.tcl,$(HANDOFF_WORK)/shift_$$corner.log) || exit 1; \
+	    for mode in $(HANDOFF_MODES); do \
+	        python3 flow/handoff_sdc.py constraints/refx_$$mode.sdc $(HANDOFF_WORK)/arrival_$${mode}_$$corner.txt \
+	            $$corner $(HANDOFF)/refx_$${mode}_$$corner.sdc || exit 1; \
+	    done; \
+	done
+	! grep -E 'STA-0366|STA-0471|STA-0350|not found' $(HANDOFF_WORK)/views_*.log $(HANDOFF_WORK)/shift_*.log
+	cp $(HANDOFF_PINS) $(HANDOFF)/refx_pins.csv
+	@for file in $(HANDOFF_WORK)/refx.odb $(HANDOFF_WORK)/refx.def $(HANDOFF)/refx.gds $(HANDOFF)/refx.v; do \
+	    cmp -s $$file $(HANDOFF_LAYOUT)/$$(basename $$file) \
+	        || { echo "handoff: FAIL: $(HANDOFF_LAYOUT)/$$(basename $$file) changed during the run"; exit 1; }; \
+	done
 
-# Sign-off of both steppings from a clean build: the whole sign-off run of each and the own checks. It runs
-# every step after a failure too, and passes only when both runs say SIGNOFF PASS and every check passes.
+# Read-back of the views. The model is timed in stock OpenSTA, where the hand-off SDC must load without the
+# sign-off helper, and the flat netlist in the router. A model that is optimistic hides misses at the top, so it
+# may be optimistic by 2 ps at most, which covers the difference between the two timers. It may be pessimistic by
+# 10 ps (1% of the core clock period), which covers the interpolation of its tables.
+HANDOFF_CHECK = $(HANDOFF)/check
+HANDOFF_OPTIMISTIC = 2
+HANDOFF_PESSIMISTIC = 10
+HANDOFF_TIMER = $(FLOW_PIN) sta -no_init -no_splash -threads $(FLOW_THREADS) -exit
+HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+HANDOFF_BAD = tests/cases/handoff_lef_pin_layer
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK)
+	@failed=0; \
+	python3 scripts/check_handoff.py lef --lef $(HANDOFF)/refx.lef --pins $(HANDOFF)/refx_pins.csv \
+	    --def $(HANDOFF_WORK)/refx.def --tech-lef $(HANDOFF_TECH_LEF) > $(HANDOFF_CHECK)/lef.txt 2>&1 || failed=1; \
+	cat $(HANDOFF_CHECK)/lef.txt; \
+	python3 scripts/check_handoff.py wrapper --netlist $(HANDOFF)/refx.v --top refx_model_top \
+	    --output $(HANDOFF_CHECK)/refx_model_top.v || failed=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        HANDOFF_DIR=$(HANDOFF) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_VIEW=model \
+	            CHECK_WRAPPER=$(HANDOFF_CHECK)/refx_model_top.v CHECK_OUT=$(HANDOFF_CHECK)/model_$${mode}_$$corner.tsv \
+	            $(HANDOFF_TIMER) scripts/check_handoff_timing.tcl > $(HANDOFF_CHECK)/model_$${mode}_$$corner.log 2>&1; \
+	        HANDOFF_DIR=$(HANDOFF) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_VIEW=flat \
+	            CHECK_OUT=$(HANDOFF_CHECK)/flat_$${mode}_$$corner.tsv \
+	            $(ROUTER_RUN) scripts/check_handoff_timing.tcl > $(HANDOFF_CHECK)/flat_$${mode}_$$corner.log 2>&1; \
+	        python3 scripts/check_handoff.py timing --corner "$$corner $$mode" \
+	            --optimistic $(HANDOFF_OPTIMISTIC) --pessimistic $(HANDOFF_PESSIMISTIC) \
+	            --model $(HANDOFF_CHECK)/model_$${mode}_$$corner.tsv --flat $(HANDOFF_CHECK)/flat_$${mode}_$$corner.tsv \
+	            --logs $(HANDOFF_CHECK)/model_$${mode}_$$corner.log $(HANDOFF_CHECK)/flat_$${mode}_$$corner.log \
+	            > $(HANDOFF_CHECK)/timing_$${mode}_$$corner.txt 2>&1 || failed=1; \
+	        cat $(HANDOFF_CHECK)/timing_$${mode}_$$corner.txt; \
+	    done; \
+	done; \
+	sed -f $(HANDOFF_BAD)/change.sed $(HANDOFF)/refx.lef > $(HANDOFF_CHECK)/refx_bad.lef; \
+	if cmp -s $(HANDOFF)/refx.lef $(HANDOFF_CHECK)/refx_bad.lef; then \
+	    echo "handoff-check: FAIL: $(HANDOFF_BAD)/change.sed matches nothing in the LEF"; failed=1; \
+	elif python3 scripts/check_handoff.py lef --lef $(HANDOFF_CHECK)/refx_bad.lef --pins $(HANDOFF)/refx_pins.csv \
+	    --def $(HANDOFF_WORK)/refx.def --tech-lef $(HANDOFF_TECH_LEF) > $(HANDOFF_CHECK)/lef_bad.txt 2>&1; then \
+	    echo "handoff-check: FAIL: the LEF check passed $(HANDOFF_BAD)"; failed=1; \
+	elif ! grep -qE '^check_handoff lef: scan_in\[7\]: M5 .* in the LEF, M4 .* in the DEF$$' $(HANDOFF_CHECK)/lef_bad.txt; then \
+	    echo "handoff-check: FAIL: the LEF check failed $(HANDOFF_BAD) for another reason, see $(HANDOFF_CHECK)/lef_bad.txt"; failed=1; \
+	else \
+	    echo "handoff-check: $(HANDOFF_BAD) fails as it must: $$(grep -F 'scan_in[7]:' $(HANDOFF_CHECK)/lef_bad.txt | head -1)"; \
+	fi; \
+	if [ $$failed -eq 0 ]; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL"; fi; \
+	[ $$failed -eq 0 ]
+
+# Sign-off of both steppings from a clean build: the whole sign-off run of each and the own checks. The two
+# runs go side by side at a fixed job count each, since both fit in memory at two jobs apiece and a run
+# repeats exactly only at a fixed count. Every step runs after a failure too, and the target passes only when
+# both runs say SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_STEPPINGS = a0 b0
+SIGNOFF_RUN_JOBS = 2
+SIGNOFF_FLAGS ?=
 
 signoff: | build
-	@failed=0; \
+	@start=$$(date +%s); failed=0; \
+	mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory layout b0-layout || failed=1; \
+	echo "signoff: layouts built after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
-	    $(SIGNOFF) run $(CONFIG) -D stepping=$$stepping -j 4 --out build/signoff/refx-$$stepping \
-	        > build/signoff/refx-$$stepping.log 2>&1; \
-	    tail -n 1 build/signoff/refx-$$stepping.log; \
+	    $(SIGNOFF) run $(CONFIG) -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) \
+	        --out build/signoff/refx-$$stepping > build/signoff/refx-$$stepping.log 2>&1 & \
+	done; \
+	wait; \
+	echo "signoff: whole runs ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
+	for stepping in $(SIGNOFF_STEPPINGS); do \
+	    echo "refx-$$stepping: $$(tail -n 1 build/signoff/refx-$$stepping.log)"; \
 	    tail -n 1 build/signoff/refx-$$stepping.log | grep -q '^SIGNOFF PASS' || failed=1; \
 	    $(MAKE) --no-print-directory checks STEPPING=$$stepping CHECK_DEF=$(FLOW_BUILD)/$$stepping/refx.def || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory b0-xor b0-equiv || failed=1; \
+	echo "signoff: $$([ $$failed -eq 0 ] && echo passed || echo FAILED) after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	[ $$failed -eq 0 ]
