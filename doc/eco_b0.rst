@@ -1,7 +1,7 @@
 Second stepping b0
 ==================
 
-Stepping ``b0`` is made from the routed ``a0`` database by a metal-only change. Spare cells placed in ``a0`` are rewired and the nets whose pins change are routed again on M1 to M7. No cell is added, moved or resized, and every layer below M1 stays as in ``a0``. The two functional changes are those of the Reference exchange plan, Second stepping:
+Stepping ``b0`` is made from the routed ``a0`` database by a metal-only change. Spare cells placed in ``a0`` are rewired and the nets whose pins change are routed again on M2 to M7. No cell is added, moved or resized, and every layer below M1 stays as in ``a0``. The two functional changes are those of the Reference exchange plan, Second stepping:
 
 * Each port's needed-row adder takes its carry input high, so that ``bottom = y + height + 1`` (Reference exchange interface, Progress gate).
 * A sticky ``late_fill`` flag in bit 1 of status word 0 is set when a fill is granted while ``u_miss.fill_unreferenced`` is high, and is cleared by the same status request that clears ``read_error``. A set in the cycle of the clear wins (Reference exchange interface, Status words).
@@ -31,136 +31,31 @@ The gate netlist of ``a0`` keeps register names but not the names of combination
    * - word bit 1
      - the net on the D pin of ``u_status.cfg_sts_data[1]``
 
-A spare counts as free while its inputs are on its group's tie net and its output is unconnected. Each change takes the free spares of the group nearest the nets that it joins. The router then applies the list to ``a0``, destroys the wires of every net whose pins changed, routes in detail and writes the ``b0`` database, DEF and netlist. The GDS is streamed by the same script as ``a0``.
+Each change takes the free spares of the group nearest the nets that it joins. The router then applies the list to ``a0``, destroys the wires of every net whose pins changed, routes in detail and writes the ``b0`` database, DEF and netlist. The GDS is streamed by the same script as ``a0``.
 
-The tables below are the edit list of the ``a0`` database routed last (DEF sha256 ``8416e61a213d55e8``). The list of each run is in ``build/flow/b0/edits.txt``.
+Logic of the changes
+--------------------
 
-Needed-row carry
-----------------
+In ``a0`` each adder's two carry pins sit on a net of their own, driven by a tie-low placed at the adder. The change moves that net to a spare tie-high of the nearest group and leaves the tie-low unconnected. No logic gate is added. Synthesis keeps ``needed_row`` whole with its ports, so the adder already computes ``y + height + carry`` for either value of the carry.
 
-In ``a0`` each adder's two carry pins sit on a net of their own, driven by a tie-low placed at the adder. The change moves that net to the tie-high of the adder's own spare group and leaves the tie-low unconnected.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Loads
-     - Driver in a0
-     - Driver in b0
-     - Distance
-   * - ``spare_carry_0``
-     - ``g_port[0].u_port.u_needed_row/_29_`` A1 (AO21x1), ``/_30_`` A2 (OA332x1)
-     - ``spare_carry_tie_0`` L
-     - ``spare_g56_tiehix1_10`` H
-     - 1.5 um
-   * - ``spare_carry_1``
-     - ``g_port[2].u_port.u_needed_row/_29_`` A1, ``/_30_`` A2
-     - ``spare_carry_tie_1`` L
-     - ``spare_g57_tiehix1_10`` H
-     - 0.3 um
-   * - ``spare_carry_2``
-     - ``g_port[1].u_port.u_needed_row/_29_`` A1, ``/_30_`` A2
-     - ``spare_carry_tie_2`` L
-     - ``spare_g58_tiehix1_10`` H
-     - 0.9 um
-   * - ``spare_carry_3``
-     - ``g_port[3].u_port.u_needed_row/_29_`` A1, ``/_30_`` A2
-     - ``spare_carry_tie_3`` L
-     - ``spare_g59_tiehix1_10`` H
-     - 0.8 um
-
-Note that the placement numbers the carry ties in the order of the adders' cells, so tie 1 serves port 2 in this database.
-
-The change adds no logic gate. It uses 4 spare tie-highs, disconnects 4 tie-lows and moves 8 adder pins, 16 cells in all against the limit of 30. Synthesis keeps ``needed_row`` whole with its ports, so the adder already computes ``y + height + carry`` for either value of the carry.
-
-late_fill flag
---------------
-
-The flip-flop keeps the flag inverted on QN (``Fn``), and the logic is
+The flag's flip-flop keeps the flag inverted on QN (``Fn``), and the logic is
 
 .. code-block:: text
 
    take_n      = ~(take & index0)
    clear       = ~(take_n | ~payload[8])
-   set_n       = ~((unref_a | unref_b) & grant)
+   set_n       = ~(unref & grant)
    hold        = ~((Fn | clear) & set_n)            set, or flag held and not cleared
    D           = ~(rst | ~hold)
    word_bit1   = ~((take_n | Fn) & ~word_bit1_a0)    a0 mux, or flag read in word 0
 
-The fill grant arrives late in the cycle (about 710 ps after the clock at the slow corner), so the flip-flop and the set logic sit beside the grant in group 18. The take, the clear and the word bit sit beside the status register in group 1. Only two nets cross between the groups, and both start at a buffer: the sticky clear, which comes from registers, and the flag.
+Where repair has split the unreferenced net in two, the set gate is an OAI21 of both nets and the grant.
 
-.. list-table::
-   :header-rows: 1
+The fill grant arrives late in the cycle, about 740 ps after the clock of its launching register at the slow corner. The flip-flop and the set logic therefore use the spares of the group nearest the grant, and the take, the clear and the word bit those of the group nearest the status register. Only two nets cross between the groups, the sticky clear (which comes from registers) and the flag, and each of them starts at a buffer.
 
-   * - Instance
-     - Cell
-     - Pins and nets in b0 (all inputs were on the group's tie net in a0)
-   * - ``spare_g1_invx2_16``
-     - INVx2
-     - A ``_050434_`` (index not 0), Y ``b0__050434__n``
-   * - ``spare_g1_nand2x1_1``
-     - NAND2x1
-     - A ``b0__050434__n``, B ``net14843`` (take), Y ``b0_word0_take_n``
-   * - ``spare_g1_nor2x1_3``
-     - NOR2x1
-     - A ``b0_word0_take_n``, B ``_010165_`` (``payload_low[8]`` QN), Y ``b0_sticky_clear``
-   * - ``spare_g1_bufx2_8``
-     - BUFx2
-     - A ``b0_sticky_clear``, Y ``b0_sticky_clear_far``
-   * - ``spare_g18_oai21x1_7``
-     - OAI21x1
-     - A1 ``_076622_``, A2 ``net22009`` (unreferenced), B ``_089621_`` (grant), Y ``b0_late_fill_n``
-   * - ``spare_g18_oai21x1_18``
-     - OAI21x1
-     - A1 ``spare_g18_sdfhx1_0_scan`` (Fn), A2 ``b0_sticky_clear_far``, B ``b0_late_fill_n``, Y ``b0_late_fill_hold``
-   * - ``spare_g18_invx2_5``
-     - INVx2
-     - A ``b0_late_fill_hold``, Y ``b0_late_fill_hold_n``
-   * - ``spare_g18_nor2x1_3``
-     - NOR2x1
-     - A ``_026781_`` (reset), B ``b0_late_fill_hold_n``, Y ``b0_late_fill_next``
-   * - ``spare_g18_sdfhx1_0``
-     - SDFHx1
-     - D ``b0_late_fill_next``; CLK, SE, SI and QN (``spare_g18_sdfhx1_0_scan``, on scan chain) unchanged
-   * - ``spare_g18_bufx2_8``
-     - BUFx2
-     - A ``spare_g18_sdfhx1_0_scan``, Y ``b0_late_fill_far_n``
-   * - ``spare_g1_invx2_5``
-     - INVx2
-     - A ``_074436_`` (a0 word bit 1), Y ``b0_word_bit1_n``
-   * - ``spare_g1_oai21x1_7``
-     - OAI21x1
-     - A1 ``b0_word0_take_n``, A2 ``b0_late_fill_far_n``, B ``b0_word_bit1_n``, Y ``b0_word_bit1``
-   * - ``u_status.cfg_sts_data[1]$_DFFE_PP_``
-     - SDFHx1
-     - D moves from ``_074436_`` to ``b0_word_bit1``
+The spare flip-flop is already clocked by a leaf of the core clock tree and stitched into its scan chain, so neither the tree nor the chains change.
 
-The flag takes 11 spare gates and one spare scan flip-flop. The spare flip-flop was already clocked by a leaf of the core clock tree and stitched into its chain, so neither the tree nor the chains change.
-
-Spare groups
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Center (um)
-     - Serves
-     - Distance to what it joins
-   * - 56 to 59
-     - beside each needed-row adder
-     - carry tie-high of one port each
-     - 0.3 to 1.5 um from the tie-low
-   * - 18
-     - 160.8, 82.8
-     - flag flip-flop, set and hold
-     - 85.8 um from the grant driver, 29.6 um from the unreferenced driver
-   * - 1
-     - 19.7, 50.3
-     - take, sticky clear, word bit 1
-     - 39.5 um (clear bit), 84.3 and 54.0 um (take factors), 18.9 um (word bit 1 driver), 19.7 um (its flip-flop)
-
-Groups 1 and 18 are 144.9 um apart.
+.. include:: eco_b0_edits.rst
 
 Make targets
 ------------
@@ -182,15 +77,19 @@ The targets are in ``eco/eco.mk`` and the tool commands in ``tools/eco.mk``. Eve
      - ``build/flow/b0/edits.tcl``, then ``refx.odb``, ``refx.def``, ``refx.v``, ``refx.gds`` and the route's reports in ``build/flow/b0/``
    * - ``b0-equiv``
      - the ``b0`` netlist proved against the patched RTL, in ``build/b0/equiv/b0/``
+   * - ``b0-equiv-bad``
+     - the same proof on a copy of the ``b0`` netlist with one gate of the flag changed, which must fail
    * - ``b0-xor``
      - ``build/flow/b0/xor.tsv``, the XOR of every layer of the ``b0`` GDS against ``a0``
+   * - ``b0-doc``
+     - ``doc/eco_b0_edits.rst``, the gate lists above, from the ``b0`` build as it stands
 
-``b0-xor`` fails if any layer other than M1 to M9 and V1 to V9 differs. Sign-off of ``b0`` runs as ``signoff run signoff/refx.toml -D stepping=b0``, with ``signoff/b0.toml`` giving its files and the frozen rules.
+``b0-xor`` fails if any layer other than M1 to M9 and V1 to V9 differs. ``b0-doc`` has no prerequisite in the build, so that writing the document never starts a layout run. It fails on a missing input and on any line of the edit report or of the two DEFs that it cannot parse. Sign-off of ``b0`` runs as ``signoff run signoff/refx.toml -D stepping=b0``, with ``signoff/b0.toml`` giving its files and the frozen rules.
 
 Results
 -------
 
-The results below are of the ``a0`` database named above.
+The results below are of the ``b0`` build made from the ``a0`` DEF with sha256 prefix ``cae1ae93c5aa7620`` (layout 6d). The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step.
 
 .. list-table::
    :header-rows: 1
@@ -203,34 +102,37 @@ The results below are of the ``a0`` database named above.
      - 0, 0, 0
    * - nets rewired (wires destroyed)
      - none
-     - 26 (15)
+     - 25 (14)
    * - nets whose routing differs from a0
      - none
-     - 17,229 (3,391 beyond pin patches)
+     - 27 (2 beyond the rewired nets)
    * - DRC violations after the route
      - 0
-     - 0
+     - 0 (3 after the first pass)
    * - antenna violations
      - 0
      - 0
    * - core_clk setup WNS (ps)
      - 0.0
      - 0.0
+   * - fab_clk setup WNS (ps)
+     - 0.0
+     - 0.0
    * - hold WNS (ps)
-     - 6.7
-     - 6.7
+     - 2.4
+     - 2.8
    * - setup slack at the flag flip-flop (ps)
      - none
-     - 112.1 (hold 33.0)
-   * - setup slack at ``cfg_sts_data[1]`` through the flag (ps)
+     - 106.1 (hold 30.9)
+   * - setup slack at ``cfg_sts_data[1]`` through the new word bit (ps)
      - none
-     - 56.7 (hold 65.5)
+     - 95.1 (hold 78.1)
 
-The routing of every net is compared as written in the two DEFs. The script destroys the wires of the rewired nets alone, but the detailed route makes a second pass over the whole block once the new nets are routed. That pass adds M1 patches at pins on about 13,800 nets and moves 3,391 nets beside the new wires. The metal-only rules allow it, and it keeps the route clean, but it is a larger change of the masks than the edit needs.
+The route script stops with an error if any cell is added, moved or changed, and the generator of the gate lists finds the 402,299 components of the two DEFs equal. The routing of every net is compared as written in the two DEFs. Besides the 25 rewired nets, the detailed route moved the wires of ``clknet_leaf_5__028746_``, a leaf net of the core clock tree, and of ``net17787``. No M1 shape changes, because signals are routed from M2.
 
 All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. The same runs on the unpatched RTL fail the gate test (seed 5) and the miss test (seed 3), so both changes are exercised.
 
-The equivalence of the ``b0`` netlist with the patched RTL is not proved. The checker ended after 1,194 s with an inconclusive verdict (exit 2), so ``b0-equiv`` fails. The points that it could not settle lie at ``cfg_ready`` and ``cfg_sts_valid``, whose cones the edit only loads, and the checker asks for the reset (``core_rst_n=0``) to be named in the job.
+``b0-equiv`` proves the routed ``b0`` netlist equivalent to the patched RTL (EQUIVALENT, exit 0, after 32 s). The flag's flip-flop keeps the name of its spare in the layout, so the checker's copy of the netlist first gives it the name of its RTL register. Note that the proof holds ``scan_en`` at 0. In ``b0-equiv-bad`` the OAI21 that drives ``b0_word_bit1`` becomes an OA21, and the checker finds the difference at ``cfg_sts_data[1]`` (NOT-EQUIVALENT, exit 1).
 
 .. list-table:: Layer XOR of the b0 GDS against a0 (pieces of difference, cut at 40 um tiles)
    :header-rows: 1
@@ -238,57 +140,73 @@ The equivalence of the ``b0`` netlist with the patched RTL is not proved. The ch
    * - Layers
      - Class
      - Pieces
+     - Area (um2)
    * - every layer under M1 (1/0, 1/251, 2/0, 3/251, 7/0, 10/0, 11/0, 12/0, 13/0, 16/0, 17/0, 18/0, 31/0, 32/0, 88/0, 98/0, 100/0, 235/0)
      - base
      - 0
+     - 0
    * - M1 (19/0)
      - metal
-     - 2,967
+     - 0
+     - 0
    * - M2 (20/0)
      - metal
-     - 7,674
+     - 119
+     - 1.267
    * - V1 (21/0)
      - metal
-     - 4,669
+     - 121
+     - 0.039
    * - V2 (25/0)
      - metal
-     - 8,075
+     - 171
+     - 0.055
    * - M3 (30/0)
      - metal
-     - 5,395
+     - 122
+     - 1.334
    * - V3 (35/0)
      - metal
-     - 4,030
+     - 88
+     - 0.038
    * - M4 (40/0)
      - metal
-     - 2,885
+     - 98
+     - 8.453
    * - V4 (45/0)
      - metal
-     - 1,886
+     - 96
+     - 0.055
    * - M5 (50/0)
      - metal
-     - 1,306
+     - 80
+     - 2.876
    * - V5 (55/0)
      - metal
-     - 871
+     - 62
+     - 0.048
    * - M6 (60/0)
      - metal
-     - 560
+     - 105
+     - 49.839
    * - V6 (65/0)
      - metal
-     - 320
+     - 108
+     - 0.111
    * - M7 (70/0)
      - metal
-     - 136
+     - 64
+     - 22.561
    * - V7, M8, V8, M9 and all pin and label layers
      - metal
      - 0
+     - 0
 
-Sign-off's frozen check of ``b0`` against the ``a0`` DEF passes on all ten items (placement, base layers, pins, pin order, outline, clock tree, and V7 to M9 unchanged), with no exception. It counts 4 cells added and 4 removed, which are the tie-highs that now drive the carry nets and the tie-lows that no longer do, and 17,236 nets rerouted.
+Sign-off's frozen check compares ``b0`` with the ``a0`` DEF. Placement, base layers, pins, pin order, outline and clock tree must be kept, and V7 to M9 must not change.
 
 Open items
 ----------
 
-* The wires of untouched nets are not held. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
-* The equivalence proof is open (see Results). Until it passes, the nets of the edit rest on simulation on 5,120 random register states and on the bench of the RTL, and a wrong pick would not be seen.
-* The ``rtl`` and ``gatesim`` checks of sign-off take the RTL and the bench runs from ``design.json``. For ``b0`` they would judge the ``b0`` netlist against the ``a0`` RTL and without ``+stepping=b0``, so they cannot pass until the configuration names the patched RTL and the stepping for ``b0``.
+* The wires of untouched nets are not held, and the route of this build moved two of them, one on the clock tree. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
+* The result of sign-off on this build is not recorded here.
+* ``b0-equiv-bad`` was last run on the ``b0`` netlist of the build before this one, and it is still to be run on this one.

@@ -1,6 +1,6 @@
 include tools/eco.mk
 
-.PHONY: b0-rtl b0-bench b0-synth b0-layout b0-equiv b0-equiv-bad b0-xor
+.PHONY: b0-rtl b0-bench b0-synth b0-layout b0-equiv b0-equiv-bad b0-xor b0-doc
 
 b0-rtl: $(B0_BUILD)/rtl/.patched
 b0-synth: $(B0_BUILD)/synth/refx.v
@@ -64,3 +64,9 @@ b0-xor: $(B0_FINAL)/refx.gds
 	status=$$?; \
 	tail -n 1 $(B0_FINAL)/xor.log; \
 	exit $$status
+
+# The document is written from the b0 build as it stands, so that it never starts a layout run.
+b0-doc: private FLOW_CPUS = $(B0_CPUS)
+b0-doc: eco/b0_report.py
+	$(FLOW_PIN) python3 eco/b0_report.py --edits $(B0_FINAL)/edits.txt --a0-def $(FLOW_BUILD)/a0/refx.def \
+	    --b0-def $(B0_FINAL)/refx.def --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef' -o doc/eco_b0_edits.rst
