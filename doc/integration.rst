@@ -1,12 +1,55 @@
 Integration notes
 =================
 
-The reference exchange is delivered as a hard block with its GDS, abstract LEF, Liberty and SPEF for the SS, TT and FF corners, the routed netlist and its constraints. ``make handoff`` builds the set for a stepping into ``build/handoff/STEPPING``, from the routed database of that stepping. Both steppings, ``a0`` and ``b0``, have the same outline, pins and cell placement, because ``b0`` differs only in metal.
+The reference exchange is delivered as a hard block of 502.416 x 132.300 um with its origin at 0, 0. Both steppings, ``a0`` and ``b0``, have the same outline, pins and cell placement, because ``b0`` differs only in metal from M1 up. ``make handoff STEPPING=a0`` (or ``b0``) builds the views of a stepping from its routed database into ``build/handoff/STEPPING``, and ``make handoff-check`` reads them back.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``refx.gds``
+     - the layout, cells and macros merged
+   * - ``refx.lef``
+     - abstract with every pin, obstructions on M1 to M9, outline equal to the DEF's die area
+   * - ``refx.v``
+     - routed netlist
+   * - ``refx_SS.lib``, ``refx_TT.lib``, ``refx_FF.lib``
+     - timing models, one corner written in each session of the router
+   * - ``refx_SS.spef``, ``refx_TT.spef``, ``refx_FF.spef``
+     - parasitics of the routed block at each corner
+   * - ``refx_func_CORNER.sdc``, ``refx_shift_CORNER.sdc``
+     - the block's constraints in a form that loads alone, for each mode and corner
+   * - ``refx_pins.csv``
+     - the pin order (``doc/refx_pins.csv``)
+
+The read-back compares the LEF's 3,246 signal pins, their layers and positions, and its size with the pin order and the DEF, and it times the Liberty model in a fresh OpenSTA session against the flat routed netlist with its SPEF and the same constraints, for every port at each corner and mode. On ``a0`` (layout 6d) the model was at most 4.7 ps pessimistic (setup of ``axi_arready`` at FF) and never more than 1.0 ps optimistic.
 
 Placement in the chip
 ---------------------
 
-The block sits between two pairs of decoder cores. Cores 0 and 1 abut the north edge, cores 2 and 3 the south edge, the configuration stream comes in on the west edge and the AXI read manager leaves on the east edge. Each core's pins lie on its long edge within its half of the block. The pin order, with the layer and the position of every pin, is in ``doc/refx_pins.csv``, which the pin placement script writes (``make pin-order``). Pins are on M4 (west and east edges) and M5 (north and south edges).
+The block sits between two pairs of decoder cores. Cores 0 and 1 abut the north edge, cores 2 and 3 the south edge, the configuration stream comes in on the west edge and the AXI read manager leaves on the east edge. Each core's pins lie on its long edge within its half of the block, counted from the middle of the edge outward, with the core-domain clock and controls in the middle of the north edge and the scan pins on the south edge. The pin order was placed from the neighbors' edges as the Reference exchange plan (Floorplan) gives them. The neighbors' own abstracts were not available to this block, so the top-level owner must check the order against them.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - north (cores 0 and 1)
+     - 1,351
+     - M5 (777), M7 (574)
+   * - south (cores 2 and 3, scan)
+     - 1,362
+     - M5 (777), M7 (585)
+   * - west (configuration)
+     - 213
+     - M4
+   * - east (AXI)
+     - 320
+     - M4
+
+Supply pins VDD and VSS are the M9 straps.
 
 Clocks and resets
 -----------------
@@ -17,20 +60,82 @@ Clocks and resets
    * - Port
      - Requirement at the boundary
    * - ``core_clk``
-     - 1.0 GHz; the same clock as the four cores, whose port registers are timed with 400 ps of budget on each side
+     - 1.0 GHz, the same clock as the four cores
    * - ``fab_clk``
-     - 800 MHz, asynchronous to ``core_clk``; the AXI ports have 690 ps of budget on each side
-   * - ``core_rst_n``, ``fab_rst_n``
-     - asynchronous assertion and release; minimum lengths as the Reference exchange interface states (Clocks, resets and modes)
+     - 800 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - asynchronous assertion and release, low for at least 16 cycles of ``core_clk`` and 16 of ``fab_clk``, whichever is longer
+   * - ``fab_rst_n``
+     - asynchronous assertion and release, low for at least 16 cycles of ``fab_clk`` and 16 of ``core_clk``, whichever is longer
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - scan shift at 100 MHz with the test clock on both clock ports; chains 0 to 6 in the core domain, chain 7 in the fabric domain
 
-The fabric reset must also reset the memory fabric's read path, so that no beat of a read issued before the reset arrives after it. The block's port budgets count from the mean clock arrival at its port registers, so the chip's clock tree must deliver ``core_clk`` to the block's clock pin balanced with the cores' port registers.
+Each reset is taken through three flip-flops in its own domain and copied to the other domain, so the reset lengths cover entry into reset on both sides of each crossing FIFO (Reference exchange interface, Clocks, resets and modes). The fabric reset must also reset the memory fabric's read path, so that no beat of a read issued before the reset arrives after it.
+
+Clock tree insertion at the registers, from the clock pin without a driving cell, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean
+     - 359.5
+     - 274.9
+     - 226.5
+   * - ``fab_clk``, mean
+     - 386.5
+     - 288.8
+     - 232.3
+   * - test clock in shift, mean
+     - 361.7
+     - 276.0
+     - 227.0
+
+Port budgets
+------------
+
+The block's constraints give each interface a budget outside the block, counted from the mean clock arrival at the block's registers: 400 ps on each side for the core ports, 450 ps for the configuration stream and 690 ps for the AXI ports, with the minimum delay at 0. The chip's clock tree must therefore deliver ``core_clk`` to the block's clock pin balanced with the cores' port registers, so that the insertion above is matched on the cores' side. The hand-off constraints give the same budgets against the clock at its port, with the mean arrival of their corner folded in: at SS an input of the core ports has ``-max 759.5`` and ``-min 359.5``, and an output ``-max 40.5`` and ``-min -359.5``. Sign-off measures the budgets from one register's clock pin with the ports' driving cells in place. At SS that pin sees the clock up to 51 ps later than the mean without a driving cell (26 ps of it the driving cell), so the hand-off budgets are up to 51 ps looser than sign-off's.
+
+The timing models carry the block's derates in their setup and hold values but not in their delay arcs, so the top level must derate the block instance's cell delays by 5% as it does its own cells.
 
 Power
 -----
 
-The block's grid reaches M9, with M8 and M9 carrying the supply straps. The top level connects VDD and VSS to the block's M9 straps. The block's own static drop is held to 3% of the supply at the sign-off workload, measured with feed points on every second M9 strap on a 50 um bump grid. Because the drops of the levels add, the top level must budget its own drop against the same supply.
+The block's grid runs from the cell rails to M9, and M8 and M9 carry the supply straps, 10.8 um apart. The top level connects VDD and VSS to the M9 straps. The static drop was judged with the supply entering at the chip's bumps: a 50 um grid for each net, VSS half a pitch east of VDD, 16 um pads, each pad feeding every M9 strap of its net that lies wholly under it at points 3.6 um apart. Under that feed the block drops 1.55% on VDD and 1.54% on VSS at the sign-off workload (104.7 mW at TT, limit 3%). Because the drops of the levels add, the top level must budget its own drop against the same supply.
+
+Figures that are estimates
+--------------------------
+
+The SRAM macros have a typical Liberty view only. Sign-off times them with that view at every corner and a derate of 10% instead of 5%, so every path into or out of a macro at SS and FF is an estimate, and so are the block's worst setup and hold paths where they touch a macro. No port's worst setup, hold or clock-to-output path starts or ends at a macro, so the port timing of the models rests on each corner's cell libraries. The macros' share of the power (64.3 mW of 104.7 mW) also rests on their typical view.
+
+a0 and b0 as firmware sees them
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behavior
+     - a0
+     - b0
+   * - bottom line of a read
+     - ``y + height`` (the height field is one less than the lines)
+     - ``y + height + 1``, so a read that reaches into the last line row of a CTB row waits for one more CTB row, and the complete bit releases it at the bottom of the picture
+   * - status word 0, bit 1
+     - reserved, reads 0
+     - ``late_fill``, sticky, set by a fill returned for a picture whose consumer count had reached zero; cleared with ``read_error``
+   * - everything else
+     - as the Reference exchange interface gives it
+     - unchanged
+
+No register tells the steppings apart, so firmware must learn the stepping from the chip.
+
+Spare cells
+-----------
+
+Spare groups lie on a grid with no site more than 30 um from one, and extra groups sit beside each port's needed-row adder and the status register. Each group holds 44 spare cells with a scan flip-flop among them. Stepping ``b0`` uses 16 of the 2,948: one tie-high in each of the four adder groups, and 11 gates and one flip-flop in two groups of the status path. The 2,932 left, 350.2 um2 or 1.68% of the cell area, serve a later change. The gate lists of Second stepping b0 give the count by group.
 
 Rules the neighbors keep
 ------------------------

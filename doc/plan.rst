@@ -320,6 +320,8 @@ The block sits between two pairs of cores: cores 0 and 1 on the north long edge,
    * - east end
      - fabric side of the miss unit; AXI pins
 
+The regions are not fenced, and the placer keeps the table's order only in part. In the routed layout each core port lies near its pins, but the consumer table sits at the west end beside the slot table, the progress gate above banks 0 and 1, and port 2's write intake along the south edge under the west macro group. The picture of the floorplan (``make floorplan-picture``) shows the placement coloured by unit.
+
 Each bank is a tile of its two data macros (16.72 x 84 um) facing each other across a channel that holds the bank logic, with the tag macro (16.72 x 21.6 um) in the middle of the channel and a lane of 8 um for cells on each side of it. Every macro pin is on its west edge on M4, so macros stay upright, turned R0 or MY to face the channel. Each bank has one operation bus of about 290 wires and one return bus of about 300 from the center, plus the 160-bit protection table. Signal routing uses M1 to M7, and M8 and M9 carry power.
 
 Sizes
