@@ -5,7 +5,7 @@ synth = "build/b0/synth/refx.v"
 def = "build/flow/b0/refx.def"
 gds = "build/flow/b0/refx.gds"
 
-# b0 rewires spares of the routed a0 and reroutes their nets on M1 to M7, so no cell, base layer or supply layer moves
+# b0 rewires spares of the routed a0 and reroutes their nets on M2 to M7, so no cell, base layer or supply layer moves
 [frozen]
 start = "build/flow/a0/refx.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
