@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the stage says sign-off; a dash is a figure that the stage does not make. Records: Trial synthesis and the wait-queue depth, Placement trials and the floorplan, Clock trees routing and the first sign-off run, Power grid port buffers and spares, Sign-off of the final layout.
+One row for each run that decided something. Slack figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the stage says sign-off; a dash is a figure that the stage does not make. Records: Trial synthesis and the wait-queue depth, Placement trials and the floorplan, Clock trees routing and the first sign-off run, Power grid port buffers and spares, Sign-off of the final layout, Shift hold repair and the setup margin, Timing audit of the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (router)
      - 20,561
+   * - layout 6d, run try3-6d
+     - 12d23f4
+     - sign-off, slack and electrical
+     - +30.8 (both clocks)
+     - 0 / 0
+     - func +1.6 FF; shift +1.6 FF (sign-off)
+     - 4
+     - 0 (router)
+     - 20,881
+   * - b0 ECO on layout 6d
+     - 12d23f4
+     - GDS, equivalence, XOR
+     - 0 / 0
+     - 0 / 0
+     - +2.8
+     - -
+     - 0 (router)
+     - 20,881
