@@ -162,7 +162,8 @@ handoff-check:
 	if [ $$failed -eq 0 ]; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL"; fi; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of both steppings from a clean build: the whole sign-off run of each and the own checks. The two
+# Sign-off of both steppings from a clean build: the whole sign-off run of each and the own checks. The b0 run
+# reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The two
 # runs go side by side at a fixed job count each, since both fit in memory at two jobs apiece and a run
 # repeats exactly only at a fixed count. Every step runs after a failure too, and the target passes only when
 # both runs say SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release.
@@ -173,7 +174,7 @@ SIGNOFF_FLAGS ?=
 signoff: | build
 	@start=$$(date +%s); failed=0; \
 	mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory layout b0-layout || failed=1; \
+	$(MAKE) --no-print-directory layout b0-layout b0-rtl b0-synth || failed=1; \
 	echo "signoff: layouts built after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
 	    $(SIGNOFF) run $(CONFIG) -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) \
