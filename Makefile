@@ -163,12 +163,12 @@ handoff-check:
 	[ $$failed -eq 0 ]
 
 # Sign-off of both steppings from a clean build: the whole sign-off run of each and the own checks. The b0 run
-# reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The two
-# runs go side by side at a fixed job count each, since both fit in memory at two jobs apiece and a run
-# repeats exactly only at a fixed count. Every step runs after a failure too, and the target passes only when
-# both runs say SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release.
+# reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The runs go one after the
+# other at a fixed job count, because side by side at two jobs each their drivers alone held 13 and 17 GB and
+# the machine ran out of memory. Every step runs after a failure too, and the target passes only when both runs
+# say SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_STEPPINGS = a0 b0
-SIGNOFF_RUN_JOBS = 2
+SIGNOFF_RUN_JOBS = 6
 SIGNOFF_FLAGS ?=
 
 signoff: | build
@@ -178,10 +178,9 @@ signoff: | build
 	echo "signoff: layouts built after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
 	    $(SIGNOFF) run $(CONFIG) -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) \
-	        --out build/signoff/refx-$$stepping > build/signoff/refx-$$stepping.log 2>&1 & \
+	        --out build/signoff/refx-$$stepping > build/signoff/refx-$$stepping.log 2>&1; \
+	    echo "signoff: refx-$$stepping ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	done; \
-	wait; \
-	echo "signoff: whole runs ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
 	    echo "refx-$$stepping: $$(tail -n 1 build/signoff/refx-$$stepping.log)"; \
 	    tail -n 1 build/signoff/refx-$$stepping.log | grep -q '^SIGNOFF PASS' || failed=1; \
