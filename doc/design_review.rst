@@ -92,4 +92,9 @@ Second round
      - A fill whose slot was described again during the fetch found the new picture's count of 1, so b0's flag stayed clear and a0 cached a dead line.
      - medium
      - Each miss entry keeps its generation. A fill is unreferenced if its slot has no pending consumer or the generation has moved on; the same signal drives ``late_fill`` in b0.
-     - ``misses`` (slot described again during a fetch)
+     - ``misses`` (slot described again during a fetch, against the firmware rule, with the flag checked and the read's data left unchecked; last consumer done during a fetch)
+   * - S7
+     - A status request straight behind a description read the referenced slot's pending consumer count from before the description, where the bench expected the new count.
+     - low
+     - None in the RTL. The two are acted on in one cycle, and the interface's rule for a status request and a counted event in one cycle gives the state before the event. The interface now names a description as such an event, and the bench reads the count one packet later.
+     - ``misses`` (last consumer done during a fetch)

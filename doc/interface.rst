@@ -491,7 +491,7 @@ Outcomes where requests meet
    * - Several requests of one port released in one cycle
      - Taken one a cycle, oldest first.
    * - A status request and a counted event in one cycle
-     - The word shows the state before the event.
+     - The word shows the state before the event. A description that changes a slot's pending consumers is such an event, so a status request sent straight behind it may show the count from before it. One other packet, or one idle cycle, between the two is enough.
 
 Throughput
 ~~~~~~~~~~

@@ -16,6 +16,7 @@ package refx_model_pkg;
     bit [31:0] returned;
     int count;
     bit gate_open;
+    bit data_unchecked;
     longint accept_cycle;
   endclass
 

@@ -407,6 +407,7 @@ module refx_tb;
       request.count = 0;
       request.accept_cycle = core_cycle;
       request.gate_open = 0;
+      request.data_unchecked = 0;
       open_gate(request);
       outstanding[port][tag] = request;
       accepted_requests[port]++;
@@ -434,7 +435,7 @@ module refx_tb;
         return;
       end
       expected = memory_line(request.address[index]);
-      if (data !== expected)
+      if (data !== expected && !request.data_unchecked)
         fail($sformatf("port %0d tag %0d: line %0d (slot %0d plane %0d x %0d y %0d, address %h) data %h, expected %h",
                        port, tag, index, request.slot, request.plane, request.x + index % request.width,
                        request.y + index / request.width, request.address[index], data, expected));
@@ -706,6 +707,13 @@ module refx_tb;
                      p, t, outstanding[p][t].slot, outstanding[p][t].plane, outstanding[p][t].x, outstanding[p][t].y,
                      outstanding[p][t].width, outstanding[p][t].height, outstanding[p][t].count, outstanding[p][t].lines,
                      outstanding[p][t].gate_open ? "open" : "closed", outstanding[p][t].accept_cycle);
+    endfunction
+
+    function void leave_data_unchecked(int slot);
+      for (int p = 0; p < port_count; p++)
+        for (int t = 0; t < tag_count; t++)
+          if (outstanding[p][t] != null && outstanding[p][t].slot == slot)
+            outstanding[p][t].data_unchecked = 1;
     endfunction
 
     function int reads_of(int slot, int plane, int x, int y);
@@ -1312,6 +1320,15 @@ module refx_tb;
       tools.fail($sformatf("%0d pairs written in generation 2 of slot 2 were read from memory", ar_total));
   endtask
 
+  // word 0 read with the clear, then read again
+  task automatic check_late_fill(bit set, int entries = 0);
+    model.late_fill = set;
+    model.late_fill_known = 1;
+    tools.status_request(0, 1, entries);
+    tools.status_request(0, 0, entries);
+    wait_config();
+  endtask
+
   // misses and fills
   task automatic test_misses();
     int reads_before;
@@ -1437,6 +1454,66 @@ module refx_tb;
       tools.status_request(0, 0, 0);
       wait_config();
     end
+
+    // the last consumer completes during the fetch
+    // A status request straight behind a description may show the counts from before it (Outcomes where
+    // requests meet, a status request and a counted event in one cycle), so slot 14's count is read one packet later.
+    tools.describe(14, 0, 2, 16'h0000);
+    tools.describe(15, 1, 2, 16'h4000);
+    config_barrier(15);
+    config_barrier(14);
+    tools.mark(0, 14, 2);
+    wait_quiet();
+    memory_hold = 1;
+    reads_before = ar_total;
+    tools.read(1, 14, 0, 6, 3, 2, 1);
+    wait_ar(reads_before + 1);
+    tools.mark(2, 15, 2);
+    wait_writes();
+    wait_cycles(20);
+    config_barrier(14);
+    check_late_fill(0, -1);
+    memory_hold = 0;
+    wait_quiet();
+    check_late_fill(stepping_b0);
+    tools.read(3, 14, 0, 6, 3, 2, 1);
+    wait_quiet();
+    if (ar_total != reads_before + 2)
+      tools.fail("a fill whose picture lost its last consumer during the fetch was cached");
+    check_late_fill(stepping_b0);
+
+    // the slot is described again while its read is in flight, against the firmware rule, to see the
+    // flag as a diagnostic, and the read may then return lines of either picture, so its data is not compared
+    tools.describe(0, 2, 2, 16'h0000);
+    tools.describe(1, 3, 2, 16'h0001);
+    config_barrier(1);
+    tools.mark(0, 0, 2);
+    wait_quiet();
+    memory_hold = 1;
+    reads_before = ar_total;
+    tools.read(1, 0, 0, 6, 3, 2, 1);
+    wait_ar(reads_before + 1);
+    tools.leave_data_unchecked(0);
+    tools.mark(2, 1, 2);
+    wait_writes();
+    wait_cycles(20);
+    config_barrier(0);
+    tools.describe(0, 2, 2, 16'h0000, 1);
+    tools.describe(1, 3, 2, 16'h0001, 1);
+    config_barrier(1);
+    check_late_fill(0, -1);
+    memory_hold = 0;
+    wait_quiet();
+    check_late_fill(stepping_b0);
+    tools.mark(3, 0, 2);
+    wait_quiet();
+    tools.read(0, 0, 0, 6, 3, 2, 1);
+    wait_quiet();
+    if (ar_total != reads_before + 2)
+      tools.fail("a fill of a slot described again during its fetch was cached for the new picture");
+    check_late_fill(0);
+    tools.mark(1, 1, 2);
+    wait_quiet();
 
     // a new picture in a slot whose reads and consumers are done
     tools.describe(6, 0, 2, 16'h0000);
