@@ -94,8 +94,11 @@ foreach clock_pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     dict set leaves [$net getName] [list $net {*}[$driver getLocation]]
 }
 
+# Each macro takes the nearest leaf that holds no other macro. With the nearest leaf alone, the tag and the
+# high data macro of bank 3 shared one leaf, whose clock slew reached 69 ps at TT against the limit of 60.
 set dbu [$block getDbUnitsPerMicron]
 set report [open $build/11_cts_macros.txt w]
+set taken {}
 foreach pin $macro_clocks {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -103,6 +106,7 @@ foreach pin $macro_clocks {
     set best ""
     set best_distance 1e12
     dict for {leaf place} $leaves {
+        if {[dict exists $taken $leaf]} continue
         lassign $place net leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
@@ -110,6 +114,7 @@ foreach pin $macro_clocks {
             set best_distance $distance
         }
     }
+    dict set taken [$best getName] 1
     $pin connect $best
     puts $report [format "%s %s %.1f" [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
