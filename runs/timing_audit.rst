@@ -1,7 +1,7 @@
 Timing audit of the whole block
 ===============================
 
-The checks clocks, sdc, constrained and exceptions of a whole sign-off run rest on one audit session at the slow corner in function mode. In run ``final-a0`` (layout 6) it had not finished after the default time-out of 60 minutes.
+The checks clocks, sdc, constrained and exceptions of a whole sign-off run rest on one audit session for each mode at the slow corner. In run ``final-a0`` (layout 6) it had not finished after the default time-out of 60 minutes.
 
 Where the time goes
 -------------------
@@ -33,4 +33,4 @@ The block has 3,248 ports, so each pass over them takes about an hour, and the a
 Measured time
 -------------
 
-The audit of the release run is recorded with that run (Runs, Sign-off of the final layout).
+In run ``refx-a0`` (layout 6d, commit e8f0001, six jobs, with a b0 run beside it for ten minutes and a CI run for eight) both audits started 21 minutes into the run. The function mode's took 95 minutes (08:52 to 10:27) and the shift mode's 76. With ``patience = 3`` the time-out is 180 minutes, so both finished, and sdc, constrained and exceptions passed. The audit sets the length of a whole run, which took 116 minutes.
