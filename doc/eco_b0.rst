@@ -51,7 +51,7 @@ The flag's flip-flop keeps the flag inverted on QN (``Fn``), and the logic is
 
 Where repair has split the unreferenced net in two, the set gate is an OAI21 of both nets and the grant.
 
-The fill grant arrives late in the cycle, about 740 ps after the clock of its launching register at the slow corner. The flip-flop and the set logic therefore use the spares of the group nearest the grant, and the take, the clear and the word bit those of the group nearest the status register. Only two nets cross between the groups, the sticky clear (which comes from registers) and the flag, and each of them starts at a buffer.
+The fill grant arrives late in the cycle, about 680 ps after the clock of its launching register at the slow corner. The flip-flop and the set logic therefore use the spares of the group nearest the grant, and the take, the clear and the word bit those of the group nearest the status register. Only two nets cross between the groups, the sticky clear (which comes from registers) and the flag, and each of them starts at a buffer.
 
 The spare flip-flop is already clocked by a leaf of the core clock tree and stitched into its scan chain, so neither the tree nor the chains change.
 
@@ -89,7 +89,7 @@ The targets are in ``eco/eco.mk`` and the tool commands in ``tools/eco.mk``. Eve
 Results
 -------
 
-The results below are of the ``b0`` build made from the ``a0`` DEF with sha256 prefix ``cae1ae93c5aa7620`` (layout 6d). The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step.
+The results below are of the ``b0`` build made from the ``a0`` DEF with sha256 prefix ``d48d149239cd4606`` (layout 6e). The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step.
 
 .. list-table::
    :header-rows: 1
@@ -105,10 +105,10 @@ The results below are of the ``b0`` build made from the ``a0`` DEF with sha256 p
      - 25 (14)
    * - nets whose routing differs from a0
      - none
-     - 27 (2 beyond the rewired nets)
+     - 33 (8 beyond the rewired nets)
    * - DRC violations after the route
      - 0
-     - 0 (3 after the first pass)
+     - 0 (8 after the first pass)
    * - antenna violations
      - 0
      - 0
@@ -119,20 +119,20 @@ The results below are of the ``b0`` build made from the ``a0`` DEF with sha256 p
      - 0.0
      - 0.0
    * - hold WNS (ps)
-     - 2.4
-     - 2.8
+     - 9.2
+     - 9.1
    * - setup slack at the flag flip-flop (ps)
      - none
-     - 106.1 (hold 30.9)
+     - 141.5 (hold 32.7)
    * - setup slack at ``cfg_sts_data[1]`` through the new word bit (ps)
      - none
-     - 95.1 (hold 78.1)
+     - 105.9 (hold 78.4)
 
-The route script stops with an error if any cell is added, moved or changed, and the generator of the gate lists finds the 402,299 components of the two DEFs equal. The routing of every net is compared as written in the two DEFs. Besides the 25 rewired nets, the detailed route moved the wires of ``clknet_leaf_5__028746_``, a leaf net of the core clock tree, and of ``net17787``. No M1 shape changes, because signals are routed from M2.
+The route script stops with an error if any cell is added, moved or changed, and the generator of the gate lists finds the 406,875 components of the two DEFs equal. The routing of every net is compared as written in the two DEFs. Besides the 25 rewired nets, the detailed route moved the wires of eight signal nets: ``_028447_``, ``_040748_``, ``_048151_``, ``_076885_``, ``net13665``, ``net19374``, ``net19490`` and ``net19546``. None of them belongs to a clock tree, and one of them (``_048151_``) carries address bit 0 to the two SRAMs of bank 1. No M1 shape changes, because signals are routed from M2.
 
 All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. The same runs on the unpatched RTL fail the gate test (seed 5) and the miss test (seed 3), so both changes are exercised.
 
-``b0-equiv`` proves the routed ``b0`` netlist equivalent to the patched RTL (EQUIVALENT, exit 0, after 32 s). The flag's flip-flop keeps the name of its spare in the layout, so the checker's copy of the netlist first gives it the name of its RTL register. Note that the proof holds ``scan_en`` at 0. In ``b0-equiv-bad`` the OAI21 that drives ``b0_word_bit1`` becomes an OA21, and the checker finds the difference at ``cfg_sts_data[1]`` (NOT-EQUIVALENT, exit 1).
+``b0-equiv`` proves the routed ``b0`` netlist equivalent to the patched RTL (EQUIVALENT, exit 0, after 46 s). The flag's flip-flop keeps the name of its spare in the layout, so the checker's copy of the netlist first gives it the name of its RTL register. Note that the proof holds ``scan_en`` at 0. In ``b0-equiv-bad`` the OAI21 that drives ``b0_word_bit1`` becomes an OA21, and the checker finds the difference at ``cfg_sts_data[1]`` (NOT-EQUIVALENT, exit 1, after 87 s).
 
 .. list-table:: Layer XOR of the b0 GDS against a0 (pieces of difference, cut at 40 um tiles)
    :header-rows: 1
@@ -151,52 +151,52 @@ All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. The 
      - 0
    * - M2 (20/0)
      - metal
-     - 119
-     - 1.267
+     - 147
+     - 2.785
    * - V1 (21/0)
      - metal
-     - 121
-     - 0.039
+     - 127
+     - 0.041
    * - V2 (25/0)
      - metal
-     - 171
-     - 0.055
+     - 227
+     - 0.074
    * - M3 (30/0)
      - metal
-     - 122
-     - 1.334
+     - 133
+     - 1.576
    * - V3 (35/0)
      - metal
-     - 88
-     - 0.038
+     - 86
+     - 0.037
    * - M4 (40/0)
      - metal
-     - 98
-     - 8.453
+     - 92
+     - 6.059
    * - V4 (45/0)
      - metal
-     - 96
-     - 0.055
+     - 82
+     - 0.047
    * - M5 (50/0)
      - metal
      - 80
-     - 2.876
+     - 4.215
    * - V5 (55/0)
      - metal
-     - 62
-     - 0.048
+     - 68
+     - 0.052
    * - M6 (60/0)
      - metal
-     - 105
-     - 49.839
+     - 94
+     - 40.159
    * - V6 (65/0)
      - metal
-     - 108
-     - 0.111
+     - 86
+     - 0.088
    * - M7 (70/0)
      - metal
-     - 64
-     - 22.561
+     - 52
+     - 15.871
    * - V7, M8, V8, M9 and all pin and label layers
      - metal
      - 0
@@ -207,6 +207,5 @@ Sign-off's frozen check compares ``b0`` with the ``a0`` DEF. Placement, base lay
 Open items
 ----------
 
-* The wires of untouched nets are not held, and the route of this build moved two of them, one on the clock tree. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
+* The wires of untouched nets are not held, and the route of this build moved eight of them. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
 * The result of sign-off on this build is not recorded here.
-* ``b0-equiv-bad`` was last run on the ``b0`` netlist of the build before this one, and it is still to be run on this one.

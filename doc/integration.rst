@@ -23,7 +23,7 @@ The reference exchange is delivered as a hard block of 502.416 x 132.300 um with
    * - ``refx_pins.csv``
      - the pin order (``doc/refx_pins.csv``)
 
-The read-back compares the LEF's 3,246 signal pins, their layers and positions, and its size with the pin order and the DEF, and it times the Liberty model in a fresh OpenSTA session against the flat routed netlist with its SPEF and the same constraints, for every port at each corner and mode. On ``a0`` (layout 6d) the model was at most 4.7 ps pessimistic (setup of ``axi_arready`` at FF) and never more than 1.0 ps optimistic.
+The read-back compares the LEF's 3,246 signal pins, their layers and positions, and its size with the pin order and the DEF, and it times the Liberty model in a fresh OpenSTA session against the flat routed netlist with its SPEF and the same constraints, for every port at each corner and mode. On ``a0`` (layout 6e) the model was at most 4.1 ps pessimistic (setup of ``axi_arready`` at FF) and never more than 0.6 ps optimistic.
 
 Placement in the chip
 ---------------------
@@ -72,7 +72,7 @@ Clocks and resets
 
 Each reset is taken through three flip-flops in its own domain and copied to the other domain, so the reset lengths cover entry into reset on both sides of each crossing FIFO (Reference exchange interface, Clocks, resets and modes). The fabric reset must also reset the memory fabric's read path, so that no beat of a read issued before the reset arrives after it.
 
-Clock tree insertion at the registers, from the clock pin without a driving cell, in ps:
+Clock tree insertion at the registers of layout 6e, from the clock pin without a driving cell, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -82,22 +82,22 @@ Clock tree insertion at the registers, from the clock pin without a driving cell
      - TT
      - FF
    * - ``core_clk``, mean
-     - 359.5
-     - 274.9
-     - 226.5
+     - 359.8
+     - 274.8
+     - 226.1
    * - ``fab_clk``, mean
-     - 386.5
-     - 288.8
-     - 232.3
+     - 389.8
+     - 291.2
+     - 233.9
    * - test clock in shift, mean
-     - 361.7
-     - 276.0
-     - 227.0
+     - 362.2
+     - 276.1
+     - 226.8
 
 Port budgets
 ------------
 
-The block's constraints give each interface a budget outside the block, counted from the mean clock arrival at the block's registers: 400 ps on each side for the core ports, 450 ps for the configuration stream and 690 ps for the AXI ports, with the minimum delay at 0. The chip's clock tree must therefore deliver ``core_clk`` to the block's clock pin balanced with the cores' port registers, so that the insertion above is matched on the cores' side. The hand-off constraints give the same budgets against the clock at its port, with the mean arrival of their corner folded in: at SS an input of the core ports has ``-max 759.5`` and ``-min 359.5``, and an output ``-max 40.5`` and ``-min -359.5``. Sign-off measures the budgets from one register's clock pin with the ports' driving cells in place. At SS that pin sees the clock up to 51 ps later than the mean without a driving cell (26 ps of it the driving cell), so the hand-off budgets are up to 51 ps looser than sign-off's.
+The block's constraints give each interface a budget outside the block, counted from the mean clock arrival at the block's registers: 400 ps on each side for the core ports, 450 ps for the configuration stream and 690 ps for the AXI ports, with the minimum delay at 0. The chip's clock tree must therefore deliver ``core_clk`` to the block's clock pin balanced with the cores' port registers, so that the insertion above is matched on the cores' side. The hand-off constraints give the same budgets against the clock at its port, with the mean arrival of their corner folded in: at SS an input of the core ports has ``-max 759.8`` and ``-min 359.8``, and an output ``-max 40.2`` and ``-min -359.8``. Sign-off measures the budgets from one register's clock pin with the ports' driving cells in place. On layout 6d that pin saw the clock at SS up to 51 ps later than the mean without a driving cell (26 ps of it the driving cell), so the hand-off budgets are up to about that much looser than sign-off's.
 
 The timing models carry the block's derates in their setup and hold values but not in their delay arcs, so the top level must derate the block instance's cell delays by 5% as it does its own cells.
 
