@@ -150,3 +150,12 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (router)
      - 20,881
+   * - layout 6d, run refx-a0
+     - e8f0001
+     - whole sign-off, recorded
+     - +45.5 / +30.8
+     - 0 / 0
+     - func +1.6 FF; shift +1.6 FF (sign-off)
+     - 4
+     - 0 (deck, beyond stock)
+     - 20,881
