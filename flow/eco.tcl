@@ -36,6 +36,19 @@ foreach inst [$block getInsts] {
 
 # repair on the extracted routes
 global_route -start_incremental
+
+# SRAM clock leaves
+# Each SRAM's clock pin and its wire load the leaf that the clock tree stage hung it on, and the worst such leaf
+# reached 60.2 ps of clock slew at TT against the limit of 60 (layout 6e). Their drivers take the largest buffer.
+set macro_leaves 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {[[[$driver getInst] getMaster] getName] eq "BUFx24_ASAP7_75t_L"} continue
+    replace_cell [get_cells [[$driver getInst] getName]] BUFx24_ASAP7_75t_L
+    incr macro_leaves
+}
+puts "eco: $macro_leaves SRAM clock leaves driven by BUFx24"
 repair_design
 repair_timing -setup -repair_tns 100
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
