@@ -89,7 +89,7 @@ The targets are in ``eco/eco.mk`` and the tool commands in ``tools/eco.mk``. Eve
 Results
 -------
 
-The results below are of the ``b0`` build made from the ``a0`` DEF with sha256 prefix ``d48d149239cd4606`` (layout 6e). The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step.
+The results below are of the ``b0`` build made from the ``a0`` DEF with sha256 prefix ``d48d149239cd4606`` (layout 6e). The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step. On layout 6f, whose ECO stage only drives the twelve SRAM clock leaves with a larger buffer, the ``b0`` ECO was built again with the gate lists above: its layer XOR is again equal below M2, ``b0-equiv`` proves it in 43 s, and ``b0-equiv-bad`` finds the changed gate (NOT-EQUIVALENT after 106 s). The table was not measured again on 6f.
 
 .. list-table::
    :header-rows: 1

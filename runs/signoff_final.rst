@@ -1,55 +1,67 @@
 Sign-off of the final layout
 ============================
 
-The whole sign-off run ``final-a0`` (``signoff run signoff/refx.toml -j 4``) read layout 6 of stepping ``a0``, built by ``make layout`` at commit b0bc736. It ended ``SIGNOFF FAIL`` after 93 minutes: 23 checks passed, slack failed, the timing audit behind clocks, sdc, constrained and exceptions did not finish, and record had no recorded figures. Antenna, frozen, rebuilt, levels and faults had nothing to judge.
+Layout 6d
+---------
+
+Layout 6d of ``a0`` and the ``b0`` ECO on it were built by ``make signoff`` from a clean checkout of commit e8f0001, with an empty ``build/``. Synthesis, both layouts and the ``b0`` ECO took 4 minutes, and the DEFs of both steppings equal those of the trial builds byte for byte. The target then started the two whole runs side by side at two jobs each. Their drivers alone held 13 and 17 GB, the free memory fell to 1.8 GB at 08:28, and the ``b0`` run was stopped. The ``a0`` run was made again alone at six jobs in the same checkout and build (run ``refx-a0``, ``signoff run signoff/refx.toml -D stepping=a0 -j 6 --record``). A second ``b0`` run, started beside it once its heavy checks were done, was stopped for memory too at 09:38.
+
+``refx-a0`` took 116 minutes and ended ``SIGNOFF FAIL``: 27 checks passed and clocks failed.
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 5251 s
-   PASS  mutants      2 of 2 items passed, 5413 s
-   FAIL  slack        34 of 36 items passed, 1657 s
-           fail hold/shift/TT: -0.004386 ns ... u_miss.u_beat_fifo.g_word[6].word[33] to u_miss.g_beat0[12].line[33]/D; 2 of 56585 endpoints miss
-           fail hold/shift/FF: -0.018119 ns ... same path; 73 of 56585 endpoints miss
-   ERROR clocks       0 of 1 items passed, 5544 s
-           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
-   ERROR record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for refx: run once with --record, and commit it
-   SIGNOFF FAIL refx (not signed off): 23 passed; failed: slack, clocks, sdc, constrained, exceptions, record
+   PASS  slack        36 of 36 items passed, 1232 s
+   PASS  drc          3 of 3 items passed, 2925 s
+   PASS  mutants      2 of 2 items passed, 2958 s
+   PASS  exceptions   3 of 3 items passed, 6929 s
+   PASS  constrained  19 of 19 items passed, 6930 s
+   FAIL  clocks       11 of 13 items passed, 6931 s
+           fail slew/func/TT: 69.226 ps (at most 60), g_bank[3].u_bank.second_way$_DFF_P_/CLK; 18 of 27690 pins over
+           fail slew/shift/TT: 69.226 ps (at most 60), g_bank[3].u_bank.second_way$_DFF_P_/CLK; 18 of 27690 pins over
+   PASS  sdc          21 of 21 items passed, 6933 s
+   SIGNOFF FAIL refx (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-.. list-table:: Figures of final-a0
+All 18 pins over the limit sit on one leaf of the ``core_clk`` tree, ``clknet_leaf_462_core_clk``, which drives 18 registers and two macros. The clock tree stage hangs each SRAM's clock pin on the nearest ungated leaf once the tree is built, and both the tag macro and the high data macro of bank 3 had taken that leaf. The other eleven macro leaves read 40 to 55 ps. The stage now gives each macro the nearest leaf that holds no other macro (commit 9dcee11), which moves the bank 3 tag to a leaf 34.0 um away. That change reaches every later stage, so the layout is 6e.
+
+The run's other figures on layout 6d, which 6e changes only a little:
+
+.. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - setup slack, func, SS / TT / FF
-     - +30.1 / +173.5 / +246.3 ps
-   * - hold slack, func, SS / TT / FF
-     - +12.3 / +6.6 / +0.6 ps
-   * - hold slack, shift, SS / TT / FF
-     - +8.9 / -4.4 / -18.1 ps
-   * - slew, capacitance, fanout, port buffers
-     - no violation in either mode at any corner
+     - Layout 6d, run refx-a0
+   * - setup slack at SS, func
+     - +30.8 ps (``fab_clk``: ``axi_rid[3]`` to the clock gate of beat FIFO word 5), +45.5 ps (``core_clk``: ``u_miss.fill_entry[2]`` to the write intake counter of port 0)
+   * - hold slack at FF, func and shift
+     - +1.6 ps in both (``g_bank[3].u_bank.line_stage[39]`` to the low data macro's ``wd_in[39]``)
+   * - hold slack at SS and TT, func / shift
+     - +14.2 and +9.3 ps / +11.8 and +8.8 ps
    * - IR drop
-     - 1.55% on VDD, 1.54% on VSS (limit 3%)
-   * - power on the workload, TT
-     - 104.7 mW, 64.3 mW of it in the macros
+     - 1.55% on VDD, 1.54% on VSS (10.8 mV at the tag macros of banks 2 and 3)
+   * - power, workload at TT
+     - 104.7 mW
    * - DRC
-     - 0 markers beyond the stock classes (258 rules, 143 of 714 windows)
-   * - LVS, routing, placement, grid
-     - clean: 0 opens, 0 shorts, 0 router violations, every n-well tapped
-   * - equivalence to the synthesized netlist
-     - 27,487 of 27,487 registers and 1,453 outputs proved
-   * - RTL against the final netlist
-     - proved but for 27 consumer-table points that rest on 64 random runs of 20,000 cycles
-   * - gate-level simulation
-     - all twelve runs from three random starts and from ones, on the synthesized and the final netlist
-   * - mutants
-     - 29 of 30 over all modules, 20 of 20 in control logic
-   * - coverage
-     - 100% of lines, 98.8% of branches
-   * - cells
-     - 90,901 synthesized, 132,249 placed; 20,561 um2 of cells, 52.5% utilization
+     - 0 beyond the stock classes (258 rules on 143 of 714 windows; 107,807 markers in 15 rules that stock blocks break too)
+   * - LVS, routing
+     - 0 opens of 138,530 nets, 0 shorts, 0 router violations, every n-well tapped
+   * - mutants, coverage
+     - 29 of 30 and 20 of 20 caught; 100% of lines, 98.8% of branches
+   * - clock skew at the port registers
+     - 20.1 ps on ``core_clk`` (limit 50), 9.8 ps on ``fab_clk`` (limit 62.5)
 
-The shift hold misses are on the words of the crossing FIFOs, which function mode bounds with a maximum delay and no hold check, and which shift times against one test clock on both clock ports. Commit 22fe12e gives the ECO stage a hold repair against the shift constraints (layout 6b). The run ``final-a0-6b`` (``signoff run -D layout=build/flow_try/a0 --only slack,electrical,clocks,antenna,equiv``) judged that layout: hold in shift met at TT and missed by 3.0 ps on 2 endpoints at FF. With the shift repair's margin raised to 10 ps (commit 9065b58, layout 6c), run ``final-a0-6c`` passes all 36 slack items: setup +8.3 ps at SS, hold +4.1 ps in func and +3.9 ps in shift at FF, and electrical passes too.
+Layout 6e
+---------
 
-The audit that feeds clocks, sdc, constrained and exceptions ran in one session at the slow corner with the machine shared by other runs, and had not finished after 60 minutes. The configuration now triples the time-outs. Sign-off's early run, which judges sdc, constrained and exceptions with ideal clocks, passes on the placed design in every CI run; the clock-tree figures come from the flow's own report (port registers within 15.8 ps of the mean on ``core_clk`` and 9.8 ps on ``fab_clk``, largest clock slew at a register 58.8 ps at SS in layout 5).
+Layout 6e was built from a clean checkout of commit 9dcee11 in 6.4 minutes, both steppings with the ``b0`` synthesis included, and its whole run was started at six jobs. It passed 21 checks in its first 40 minutes, slack among them with +48.5 ps of setup at SS and +8.2 ps (func) and +4.3 ps (shift) of hold at FF. The clock slew was then measured on the run's own TT parasitics in a session of the timer: the leaf that now carried the bank 3 tag macro read 60.2 ps at four pins, against the limit of 60, where the same measurement on layout 6d had given exactly sign-off's 69.2 ps. The run was stopped rather than left to fail two hours later.
+
+A macro's clock pin and the wire to it load whichever leaf it joins, and the twelve macro leaves were the twelve worst leaves of the tree on layout 6d. The ECO stage now drives every macro leaf with BUFx24 in place of BUFx12 (commit 36c34b1, layout 6f). The router's own extraction, which reads lower slews than sign-off, puts the worst macro leaf 23% lower than on layout 6e (23.4 ps against 30.5 ps there).
+
+Layout 6f
+---------
+
+@LAYOUT_6F@
+
+Earlier runs
+------------
+
+The whole run ``final-a0`` read layout 6 at commit b0bc736 and ended ``SIGNOFF FAIL`` after 93 minutes. Hold in shift missed by 18.1 ps at FF on the crossing FIFOs' words, which function mode bounds with a maximum delay and no hold check, and the timing audit behind clocks, sdc, constrained and exceptions had not finished after 60 minutes. The ECO stage's shift hold repair (layouts 6b and 6c) and its scoping (layout 6d) are recorded in Shift hold repair and the setup margin, and the audit in Timing audit of the whole block.
