@@ -23,7 +23,7 @@ The reference exchange is delivered as a hard block of 502.416 x 132.300 um with
    * - ``refx_pins.csv``
      - the pin order (``doc/refx_pins.csv``)
 
-The read-back compares the LEF's 3,246 signal pins, their layers and positions, and its size with the pin order and the DEF, and it times the Liberty model in a fresh OpenSTA session against the flat routed netlist with its SPEF and the same constraints, for every port at each corner and mode. On ``a0`` (layout 6e) the model was at most 4.1 ps pessimistic (setup of ``axi_arready`` at FF) and never more than 0.6 ps optimistic.
+The read-back compares the LEF's 3,246 signal pins, their layers and positions, and its size with the pin order and the DEF, and it times the Liberty model in a fresh OpenSTA session against the flat routed netlist with its SPEF and the same constraints, for every port at each corner and mode. On both steppings of layout 6f the model was at most 4.1 ps pessimistic (setup of ``axi_arready`` at FF) and never more than 0.6 ps optimistic.
 
 Placement in the chip
 ---------------------
@@ -72,7 +72,7 @@ Clocks and resets
 
 Each reset is taken through three flip-flops in its own domain and copied to the other domain, so the reset lengths cover entry into reset on both sides of each crossing FIFO (Reference exchange interface, Clocks, resets and modes). The fabric reset must also reset the memory fabric's read path, so that no beat of a read issued before the reset arrives after it.
 
-Clock tree insertion at the registers of layout 6e, from the clock pin without a driving cell, in ps:
+Clock tree insertion at the registers of layout 6f, from the clock pin without a driving cell, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ Clock tree insertion at the registers of layout 6e, from the clock pin without a
    * - ``core_clk``, mean
      - 359.8
      - 274.8
-     - 226.1
+     - 226.2
    * - ``fab_clk``, mean
      - 389.8
      - 291.2
@@ -135,7 +135,7 @@ No register tells the steppings apart, so firmware must learn the stepping from 
 Spare cells
 -----------
 
-Spare groups lie on a grid with no site more than 30 um from one, and extra groups sit beside each port's needed-row adder and the status register. Each group holds 44 spare cells, scan flip-flops among them. Stepping ``b0`` uses 16 of the 2,948: one tie-high in each of the four adder groups, and 11 gates and one flip-flop in two groups of the status path. The 2,932 left, 350.2 um2 or 1.66% of the cell area on layout 6e, serve a later change. The gate lists of Second stepping b0 give the count by group.
+Spare groups lie on a grid with no site more than 30 um from one, and extra groups sit beside each port's needed-row adder and the status register. Each group holds 44 spare cells, scan flip-flops among them. Stepping ``b0`` uses 16 of the 2,948: one tie-high in each of the four adder groups, and 11 gates and one flip-flop in two groups of the status path. The 2,932 left, 350.2 um2 or 1.66% of the cell area on layout 6f, serve a later change. The gate lists of Second stepping b0 give the count by group.
 
 Rules the neighbors keep
 ------------------------
