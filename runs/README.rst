@@ -159,3 +159,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 4
      - 0 (deck, beyond stock)
      - 20,881
+   * - layout 6e, run stopped
+     - 9dcee11
+     - whole sign-off, stopped
+     - +48.5 (both clocks)
+     - 0 / 0
+     - func +8.2 FF; shift +4.3 FF (sign-off)
+     - -
+     - -
+     - 21,124
+   * - layout 6f, run refx-a0
+     - 36c34b1
+     - whole sign-off, recorded, SIGNOFF PASS
+     - +48.7 / +51.7
+     - 0 / 0
+     - func +8.2 FF; shift +4.1 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,126

@@ -59,7 +59,66 @@ A macro's clock pin and the wire to it load whichever leaf it joins, and the twe
 Layout 6f
 ---------
 
-@LAYOUT_6F@
+Layout 6f was built from a clean checkout of commit 36c34b1 in 7 minutes (both steppings and the ``b0`` synthesis), and its DEF equals that of the trial build. Run ``refx-a0`` (``signoff run signoff/refx.toml -D stepping=a0 -j 6 --record``) took 114 minutes, 95 of them in the two audits, and wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 3036 s
+   PASS  mutants      2 of 2 items passed, 3101 s
+   PASS  clocks       13 of 13 items passed, 6818 s
+           slew/func/TT: 53.74 ps (at most 60), spare_g43_sdfhx1_0/CLK; 0 of 27690 pins over
+           port_skew/func/SS/core_clk: 0.018792 ns (at most 0.05); 0 of 6111 port registers over
+           port_skew/func/SS/fab_clk: 0.0099881 ns (at most 0.0625); 0 of 2188 port registers over
+   PASS  sdc          21 of 21 items passed, 6832 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS refx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Worst paths of run refx-a0, layout 6f
+   :header-rows: 1
+
+   * - Check
+     - Start and end
+     - Slack
+     - Largest stages
+   * - setup, ``core_clk``, SS
+     - tag macro of bank 0 to the low data macro of bank 0
+     - +48.7 ps
+     - macro read 239.8 ps, ``hold33087`` (HB4xp67) 78.2 ps, AND3x2 47.9 ps
+   * - setup, ``fab_clk``, SS
+     - ``axi_arready`` to ``u_miss.u_axi_reader.ar_valid``
+     - +51.7 ps
+     - input budget 690 ps from the reference register's clock, OR5x2 89.3 ps
+   * - hold, func, FF
+     - ``u_xbar.g_bank[1].u_arbiter.first_index[1][5]`` to ``first_index[2][5]``
+     - +8.2 ps
+     - clock to QN 31.3 ps, INVx1 5.8 ps
+   * - hold, shift, FF
+     - beat FIFO word 6 bit 17 to ``u_miss.g_beat0[5].line[17]``
+     - +4.1 ps
+     - clock to QN 34.2 ps, BUFx2 14.1 ps, OAI21x1 4.9 ps
+
+.. list-table:: Other figures of run refx-a0, layout 6f
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS / TT / FF
+     - +48.7 / +181.6 / +253.8 ps
+   * - hold slack, func, SS / TT / FF
+     - +21.6 / +16.1 / +8.2 ps
+   * - hold slack, shift, SS / TT / FF
+     - +20.0 / +16.1 / +4.1 ps
+   * - IR drop
+     - 1.55% on VDD and 1.54% on VSS, 10.8 mV at the tag macros of banks 2 and 3
+   * - power, workload at TT
+     - 104.8 mW, 64.3 mW of it in the macros
+   * - DRC
+     - 0 beyond the stock classes (258 rules on 143 of 714 windows; 108,141 markers in 15 rules that stock blocks break too)
+   * - LVS, routing
+     - 0 opens of 141,359 nets, 0 shorts, 0 router violations
+   * - cells
+     - 90,901 synthesized, 140,549 placed, 21,126 um2
 
 Earlier runs
 ------------

@@ -33,4 +33,4 @@ The block has 3,248 ports, so each pass over them takes about an hour, and the a
 Measured time
 -------------
 
-In run ``refx-a0`` (layout 6d, commit e8f0001, six jobs, with a b0 run beside it for ten minutes and a CI run for eight) both audits started 21 minutes into the run. The function mode's took 95 minutes (08:52 to 10:27) and the shift mode's 76. With ``patience = 3`` the time-out is 180 minutes, so both finished, and sdc, constrained and exceptions passed. The audit sets the length of a whole run, which took 116 minutes.
+In run ``refx-a0`` (layout 6d, commit e8f0001, six jobs, with a b0 run beside it for ten minutes and a CI run for eight) both audits started 21 minutes into the run. The function mode's took 95 minutes (08:52 to 10:27) and the shift mode's 76. With ``patience = 3`` the time-out is 180 minutes, so both finished, and sdc, constrained and exceptions passed. The audit sets the length of a whole run, which took 116 minutes. In run ``refx-a0`` of layout 6f (commit 36c34b1), which had the machine to itself apart from short own checks and one CI run, the audits again took 95 minutes, and the whole run took 114.
