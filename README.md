@@ -39,7 +39,7 @@ Figures come from run `refx-a0`, the whole `signoff run signoff/refx.toml -D ste
 | sign-off verdict, a0 | SIGNOFF PASS | SIGNOFF PASS | refx-a0 | met |
 | b0: metal only, spares alone | no change below M1; no cell added, moved or resized | layer XOR equal below M1 and on M1; 16 spares rewired, 0 cells added, moved or resized | make b0-xor, b0-doc on layout 6f | met |
 | b0: needed-row change | at most 30 gates | 16 cells (4 tie-highs in, 4 tie-lows out, 8 adder pins), no gate added | doc/eco_b0.rst | met |
-| b0: equivalence | the patched RTL | proved in 46 s; a changed gate is found | make b0-equiv, b0-equiv-bad on layout 6f | met |
+| b0: equivalence | the patched RTL | proved in 43 s; a changed gate is found | make b0-equiv, b0-equiv-bad on layout 6f | met |
 | b0: sign-off verdict | SIGNOFF PASS | no whole run finished (stopped twice for memory beside the a0 run on layout 6d, not made since) | see Open items | open |
 
 ## Open items
