@@ -166,10 +166,13 @@ handoff-check:
 # reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The runs go one after the
 # other at a fixed job count, because side by side at two jobs each their drivers alone held 13 and 17 GB and
 # the machine ran out of memory. Every step runs after a failure too, and the target passes only when both runs
-# say SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release.
+# say SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release, for both runs;
+# SIGNOFF_FLAGS_a0 and SIGNOFF_FLAGS_b0 set them for one stepping (--release needs that stepping's recorded rows).
 SIGNOFF_STEPPINGS = a0 b0
 SIGNOFF_RUN_JOBS = 6
 SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS_a0 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_b0 ?= $(SIGNOFF_FLAGS)
 
 signoff: | build
 	@start=$$(date +%s); failed=0; \
@@ -177,7 +180,9 @@ signoff: | build
 	$(MAKE) --no-print-directory layout b0-layout b0-rtl b0-synth || failed=1; \
 	echo "signoff: layouts built after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
-	    $(SIGNOFF) run $(CONFIG) -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) \
+	    case $$stepping in a0) flags='$(SIGNOFF_FLAGS_a0)';; b0) flags='$(SIGNOFF_FLAGS_b0)';; *) flags='$(SIGNOFF_FLAGS)';; esac; \
+	    echo "signoff: refx-$$stepping started after $$(( ($$(date +%s) - start) / 60 )) min: signoff run $(CONFIG) -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags"; \
+	    $(SIGNOFF) run $(CONFIG) -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags \
 	        --out build/signoff/refx-$$stepping > build/signoff/refx-$$stepping.log 2>&1; \
 	    echo "signoff: refx-$$stepping ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	done; \

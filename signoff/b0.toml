@@ -1,3 +1,5 @@
+# b0 runs under a name of its own, so that its recorded figures and its pending rows are apart from a0's (refx).
+name = "refx-b0"
 design = "designs/refx_b0.json"
 
 [files]
