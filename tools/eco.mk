@@ -38,6 +38,9 @@ define b0_route
 	$(call ROUTER_SCRIPT_LOG,flow/eco_b0.tcl,$(B0_FINAL)/eco_b0.log)
 endef
 
+# the same stage on a changed copy of the edits, in the folder that B0_FINAL_DIR names
+b0_route_bad = $(call ROUTER_SCRIPT_LOG,flow/eco_b0.tcl,$(B0_ELECTRICAL_BAD)/eco_b0.log) > /dev/null 2>&1
+
 # The flag's flop keeps the name of its spare, so the checker's copy of the netlist takes the name that b0
 # synthesis gave the register. The flop is found by the net on its data pin, since each ECO run picks its own.
 define b0_equiv_names
