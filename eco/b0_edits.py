@@ -331,6 +331,20 @@ def main():
     edits = []
     lines = []
 
+    # An inverter that reads an a0 net sits in the spare group nearest that net's pins, so that the net takes only
+    # a short branch. A long branch to a far group slowed one such net past the slew limit at the slow corner
+    # (five of its pins at 0.345 to 0.349 ns against 0.32), and the inverter's own output drives the long wire.
+    def near_inverter(net, out):
+        spots = [places[name] for name, _ in design.loads.get(net, []) + [design.driver.get(net, (None, None))]
+                 if name in places]
+        usable = [g for g in centers if groups[g]["invx2"]]
+        group = min(usable, key=lambda g: min(distance(centers[g], spot) for spot in spots))
+        inverter = take_spare(group, "invx2")
+        lines.append(f"inverter of {net}: {inverter}, group {group}, "
+                     f"{min(distance(places[inverter], spot) for spot in spots):.1f} um from the nearest pin of the net")
+        edits.extend([("connect", inverter, "A", net), ("connect", inverter, "Y", out)])
+        return out
+
     # carry of each needed-row adder to a spare tie-high
     for index in range(4):
         tie = f"spare_carry_tie_{index}"
@@ -377,17 +391,14 @@ def main():
     inversions = sum(inverted == 1 for _, inverted in take_factors)
     clear_net, clear_inverted = min(clears, key=lambda item: (1 - item[1], distance(where(item[0]), places[WORD_BIT1])))
     anchors = [where(clear_net)] + [where(net) for net, _ in take_factors] + [where(bit1_d), places[WORD_BIT1]]
-    need = {"nand2x1": int(not direct), "nor2x1": 1, "bufx2": 1, "oai21x1": 1,
-            "invx2": 1 + int(not clear_inverted) + inversions}
+    need = {"nand2x1": int(not direct), "nor2x1": 1, "bufx2": 1, "oai21x1": 1, "invx2": 1}
     status_group = nearest_group(anchors, need)
     clear_gate = take_spare(status_group, "nor2x1")
     clear_buffer = take_spare(status_group, "bufx2")
     read_gate = take_spare(status_group, "oai21x1")
     bit_inverter = take_spare(status_group, "invx2")
     if not clear_inverted:
-        clear_inverter = take_spare(status_group, "invx2")
-        edits += [("connect", clear_inverter, "A", clear_net), ("connect", clear_inverter, "Y", "b0_status_clear_n")]
-        clear_net = "b0_status_clear_n"
+        clear_net = near_inverter(clear_net, "b0_status_clear_n")
 
     # flop QN holds the flag inverted, so that it can be held and read through OAI21 gates
     if direct:
@@ -397,9 +408,7 @@ def main():
         inputs = []
         for net, inverted in take_factors:
             if inverted:
-                inverter = take_spare(status_group, "invx2")
-                edits += [("connect", inverter, "A", net), ("connect", inverter, "Y", f"b0_{net}_n")]
-                net = f"b0_{net}_n"
+                net = near_inverter(net, f"b0_{net}_n")
             inputs.append(net)
         edits += [("connect", take_gate, "A", inputs[0]), ("connect", take_gate, "B", inputs[-1]),
                   ("connect", take_gate, "Y", "b0_word0_take_n")]

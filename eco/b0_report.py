@@ -22,6 +22,7 @@ STATUS_LINE = re.compile(r"status clear bit (\S+), word 0 take (\S+(?: and \S+)?
 GROUP_LINE = re.compile(r"group (\d+) at ([\d.]+) ([\d.]+), ([\d.]+(?:, [\d.]+)*) um to clear, take, "
                         r"bit 1 driver, bit 1 flop$")
 CROSS_LINE = re.compile(r"status group to the fill group: ([\d.]+) um$")
+INVERTER_LINE = re.compile(r"inverter of (\S+): (\S+), group (\d+), ([\d.]+) um from the nearest pin of the net$")
 
 COMPONENT = re.compile(r"    - (\S+) (\S+) (?:\+ SOURCE \w+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;$")
 NET_START = re.compile(r"    - (\S+)((?: \( \S+ \S+ \))*)( \+ .*| ;)?$")
@@ -93,6 +94,10 @@ def read_edits(path):
             summary["carry"][index] = {"net": match.group(2), "loads": loads, "low": match.group(4),
                                        "low_pin": match.group(5), "high": match.group(6),
                                        "high_pin": match.group(7)}
+            continue
+        match = INVERTER_LINE.match(line)
+        if match:
+            summary.setdefault("inverters", []).append(match)
             continue
         for key, pattern in (("fill", FILL_LINE), ("status", STATUS_LINE), ("group", GROUP_LINE),
                              ("cross", CROSS_LINE)):
@@ -590,10 +595,14 @@ def report(args):
     out += ["Each group joins the a0 nets below. The distance is from the group's centre to the net's "
             "driver, or to the flip-flop that it loads.", ""]
     out += table(["Net or pin", "Role", "Driver", "Group", "Distance (um)"], joined_rows)
+    for match in summary.get("inverters", []):
+        out += [f"The inverter of {lit(match.group(1))}, ``{match.group(2)}``, is taken from group {match.group(3)}, "
+                f"{match.group(4)} um from the nearest pin of that net, so that the a0 net takes only a short branch "
+                f"and the inverter drives the long wire.", ""]
     crossing = []
     for net in sorted({new for pins in by_inst.values() for _, _, new in pins if new.startswith("b0_")}):
         ends = {group_of(inst) for inst, _ in b0.design.connections(net)} - {None}
-        if len(ends) > 1:
+        if {fill_group, status_group} <= ends:
             driver = b0.driver(net)
             crossing.append(f"{lit(net)} from {lit(driver[0])}")
     apart = distance(centers[fill_group], centers[status_group])

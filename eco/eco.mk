@@ -1,12 +1,12 @@
 include tools/eco.mk
 
-.PHONY: b0-rtl b0-bench b0-synth b0-layout b0-equiv b0-equiv-bad b0-xor b0-doc
+.PHONY: b0-rtl b0-bench b0-synth b0-layout b0-equiv b0-equiv-bad b0-electrical-bad b0-xor b0-doc
 
 b0-rtl: $(B0_BUILD)/rtl/.patched
 b0-synth: $(B0_BUILD)/synth/refx.v
 b0-layout: $(B0_FINAL)/refx.gds
 
-B0_TARGETS = b0-bench b0-equiv b0-equiv-bad b0-xor $(B0_BUILD)/synth/refx.v $(B0_FINAL)/refx.odb $(B0_FINAL)/refx.gds
+B0_TARGETS = b0-bench b0-equiv b0-equiv-bad b0-electrical-bad b0-xor $(B0_BUILD)/synth/refx.v $(B0_FINAL)/refx.odb $(B0_FINAL)/refx.gds
 $(B0_TARGETS): private FLOW_CPUS = $(B0_CPUS)
 $(B0_TARGETS): private FLOW_THREADS = $(B0_THREADS)
 
@@ -37,6 +37,26 @@ $(B0_FINAL)/refx.odb: $(FLOW_BUILD)/a0/refx.odb $(B0_FINAL)/edits.tcl flow/eco_b
 $(B0_FINAL)/refx.gds: $(B0_FINAL)/refx.odb flow/gds.py
 	$(FLOW_PIN) klayout -zz -r flow/gds.py -rd def_file=$(B0_FINAL)/refx.def -rd gds_file=$@ \
 	    -rd platform=$(PLATFORM_DIR) > $(B0_FINAL)/gds.log 2>&1
+
+# The ECO stage must fail when an edit hangs a long branch on an a0 net: the inverter of the word 0 take is
+# taken from the status group, 89.5 um away, as the first b0 build did.
+B0_ELECTRICAL_BAD_CASE = tests/cases/b0_far_inverter
+B0_ELECTRICAL_BAD = $(B0_BUILD)/electrical_bad
+
+b0-electrical-bad: $(FLOW_BUILD)/a0/refx.odb $(B0_FINAL)/edits.tcl $(B0_ELECTRICAL_BAD_CASE)/change.sed flow/eco_b0.tcl flow/report.tcl
+	rm -rf $(B0_ELECTRICAL_BAD)
+	mkdir -p $(B0_ELECTRICAL_BAD)
+	sed -f $(B0_ELECTRICAL_BAD_CASE)/change.sed $(B0_FINAL)/edits.tcl > $(B0_ELECTRICAL_BAD)/edits.tcl
+	@! cmp -s $(B0_FINAL)/edits.tcl $(B0_ELECTRICAL_BAD)/edits.tcl || \
+	    { echo "b0-electrical-bad: FAIL: $(B0_ELECTRICAL_BAD_CASE)/change.sed matches nothing in the edits"; exit 1; }
+	@if B0_FINAL_DIR=$(B0_ELECTRICAL_BAD) $(b0_route_bad); then \
+	    echo "b0-electrical-bad: FAIL: the ECO stage passed $(B0_ELECTRICAL_BAD_CASE)"; exit 1; \
+	elif ! grep -q 'pins over their slew or capacitance limit that a0 does not have' $(B0_ELECTRICAL_BAD)/eco_b0.log; then \
+	    echo "b0-electrical-bad: FAIL: the ECO stage failed for another reason, see $(B0_ELECTRICAL_BAD)/eco_b0.log"; exit 1; \
+	else \
+	    echo "b0-electrical-bad: $(B0_ELECTRICAL_BAD_CASE) fails as it must:"; \
+	    grep -o 'eco_b0: [0-9]* pins over .*' $(B0_ELECTRICAL_BAD)/eco_b0.log | head -1; \
+	fi
 
 # b0 netlist against the patched RTL, with the b0 synthesis stages as hints
 B0_EQUIV_NAMES = $(B0_BUILD)/equiv/names.tsv

@@ -1,7 +1,8 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set build $::env(FLOW_BUILD)
-set final $build/b0
+# the b0 folder, or another one for a changed copy of the edits
+set final [expr {[info exists ::env(B0_FINAL_DIR)] ? $::env(B0_FINAL_DIR) : "$build/b0"}]
 
 # slow corner for setup, fast corner for hold
 define_corners slow fast
@@ -30,6 +31,12 @@ set places_before {}
 foreach inst [$block getInsts] {
     lappend places_before [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]
 }
+
+# Pins over their limits in a0, as this session times them: b0 may add none. This session reads one a0 net
+# (load_slew19205/A, 324 ps against 320) over the limit, where sign-off passes it.
+source flow/report.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set a0_violators [electrical_violators $final/eco_electrical_a0.txt]
 
 # rewire the spares
 source $final/edits.tcl
@@ -107,10 +114,23 @@ write_verilog -remove_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_AS
 
 # timing of the rerouted block
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-source flow/report.tcl
 report_stage $final/eco
 file delete $final/eco_late_fill.txt
 foreach net {b0_late_fill_n b0_late_fill_next b0_word_bit1} {
     report_checks -path_delay max -through [get_nets $net] -fields {slew cap} -digits 1 >> $final/eco_late_fill.txt
     report_checks -path_delay min -through [get_nets $net] -digits 1 >> $final/eco_late_fill.txt
 }
+
+# A pin over its limit that a0 does not have fails the stage, and the database goes, so that the next run
+# builds it again.
+set added {}
+foreach pin [electrical_violators $final/eco_electrical.txt] {
+    if {$pin ni $a0_violators} {
+        lappend added $pin
+    }
+}
+if {[llength $added]} {
+    file delete $final/refx.odb
+    error "eco_b0: [llength $added] pins over their slew or capacitance limit that a0 does not have: [join $added {, }]; see $final/eco_electrical.txt"
+}
+puts "eco_b0: no pin over its slew or capacitance limit beyond a0's [llength $a0_violators]"

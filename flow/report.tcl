@@ -32,3 +32,18 @@ proc report_stage {prefix} {
     report_checks -path_delay min -group_path_count 3 -digits 1 >> ${prefix}_paths.txt
     report_design_area
 }
+
+# Pins over their slew or capacitance limit at the loaded corners (Liberty and SDC): the report goes to FILE,
+# and the pins are returned.
+proc electrical_violators {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set pins {}
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
