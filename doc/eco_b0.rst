@@ -51,7 +51,7 @@ The flag's flip-flop keeps the flag inverted on QN (``Fn``), and the logic is
 
 Where repair has split the unreferenced net in two, the set gate is an OAI21 of both nets and the grant.
 
-The fill grant arrives late in the cycle, about 680 ps after the clock of its launching register at the slow corner. The flip-flop and the set logic therefore use the spares of the group nearest the grant, and the take, the clear and the word bit those of the group nearest the status register. Only two nets cross between the groups, the sticky clear (which comes from registers) and the flag, and each of them starts at a buffer.
+The fill grant arrives late in the cycle, about 680 ps after the clock of its launching register at the slow corner. The flip-flop and the set logic therefore use the spares of the group nearest the grant, and the take, the clear and the word bit those of the group nearest the status register. Only two nets cross between the groups, the sticky clear (which comes from registers) and the flag, and each of them starts at a buffer. An inverter that reads an ``a0`` net is taken from the spare group nearest that net's pins, so that the ``a0`` net gains only a short branch and the inverter drives the long wire. The first build on layout 6f took the take's inverter from the status group, 89.5 um from its net, and sign-off found five pins of that net at 0.345 to 0.349 ns of slew at the slow corner, against 0.32.
 
 The spare flip-flop is already clocked by a leaf of the core clock tree and stitched into its scan chain, so neither the tree nor the chains change.
 
@@ -79,17 +79,19 @@ The targets are in ``eco/eco.mk`` and the tool commands in ``tools/eco.mk``. Eve
      - the ``b0`` netlist proved against the patched RTL, in ``build/b0/equiv/b0/``
    * - ``b0-equiv-bad``
      - the same proof on a copy of the ``b0`` netlist with one gate of the flag changed, which must fail
+   * - ``b0-electrical-bad``
+     - the ECO stage on a copy of the edits with the take's inverter far from its net, which must stop on slew (Bad inputs of the check scripts)
    * - ``b0-xor``
      - ``build/flow/b0/xor.tsv``, the XOR of every layer of the ``b0`` GDS against ``a0``
    * - ``b0-doc``
      - ``doc/eco_b0_edits.rst``, the gate lists above, from the ``b0`` build as it stands
 
-``b0-xor`` fails if any layer other than M1 to M9 and V1 to V9 differs. ``b0-doc`` has no prerequisite in the build, so that writing the document never starts a layout run. It fails on a missing input and on any line of the edit report or of the two DEFs that it cannot parse. Sign-off of ``b0`` runs as ``signoff run signoff/refx.toml -D stepping=b0``, with ``signoff/b0.toml`` giving its files and the frozen rules.
+The ECO stage stops, and deletes its database, if the route leaves a violation, if any cell is added, moved or changed, or if any pin is over its slew or capacitance limit that is not over it in ``a0`` in the same session. ``b0-xor`` fails if any layer other than M1 to M9 and V1 to V9 differs. ``b0-doc`` has no prerequisite in the build, so that writing the document never starts a layout run. It fails on a missing input and on any line of the edit report or of the two DEFs that it cannot parse. Sign-off of ``b0`` runs as ``signoff run signoff/refx.toml -D stepping=b0``, with ``signoff/b0.toml`` giving its files and the frozen rules.
 
 Results
 -------
 
-The results below are of the ``b0`` build made from the ``a0`` DEF with sha256 prefix ``d48d149239cd4606`` (layout 6e). The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step. On layout 6f, whose ECO stage only drives the twelve SRAM clock leaves with a larger buffer, the ``b0`` ECO was built again with the gate lists above: its layer XOR is again equal below M2, ``b0-equiv`` proves it in 43 s, and ``b0-equiv-bad`` finds the changed gate (NOT-EQUIVALENT after 106 s). The table was not measured again on 6f.
+The results below are of the ``b0`` build on layout 6f (``a0`` DEF as built from commit 36c34b1; edits of commit 9ddd496, with the take's inverter in group 16), from the reports of ``make b0-layout``, ``b0-xor``, ``b0-equiv`` and ``b0-electrical-bad``. The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step.
 
 .. list-table::
    :header-rows: 1
@@ -102,16 +104,19 @@ The results below are of the ``b0`` build made from the ``a0`` DEF with sha256 p
      - 0, 0, 0
    * - nets rewired (wires destroyed)
      - none
-     - 25 (14)
+     - 26 (15)
    * - nets whose routing differs from a0
      - none
-     - 33 (8 beyond the rewired nets)
+     - 35 (9 beyond the rewired nets)
    * - DRC violations after the route
      - 0
-     - 0 (8 after the first pass)
+     - 0 (7 after the first pass)
    * - antenna violations
      - 0
      - 0
+   * - pins over their slew or capacitance limit in the stage's timing
+     - 1 (``load_slew19205/A``, 324 ps; passes in sign-off)
+     - the same one, none added
    * - core_clk setup WNS (ps)
      - 0.0
      - 0.0
@@ -123,16 +128,16 @@ The results below are of the ``b0`` build made from the ``a0`` DEF with sha256 p
      - 9.1
    * - setup slack at the flag flip-flop (ps)
      - none
-     - 141.5 (hold 32.7)
+     - 142.6 (hold 31.9)
    * - setup slack at ``cfg_sts_data[1]`` through the new word bit (ps)
      - none
-     - 105.9 (hold 78.4)
+     - 106.0 (hold 78.3)
 
-The route script stops with an error if any cell is added, moved or changed, and the generator of the gate lists finds the 406,875 components of the two DEFs equal. The routing of every net is compared as written in the two DEFs. Besides the 25 rewired nets, the detailed route moved the wires of eight signal nets: ``_028447_``, ``_040748_``, ``_048151_``, ``_076885_``, ``net13665``, ``net19374``, ``net19490`` and ``net19546``. None of them belongs to a clock tree, and one of them (``_048151_``) carries address bit 0 to the two SRAMs of bank 1. No M1 shape changes, because signals are routed from M2.
+The route script stops with an error if any cell is added, moved or changed, and the generator of the gate lists finds the components of the two DEFs equal. The routing of every net was compared as written in the two DEFs. Besides the 26 rewired nets, the detailed route moved the wires of nine signal nets: ``_025229_``, ``_028448_``, ``_040748_``, ``_042533_``, ``_048151_``, ``net13618``, ``net13665``, ``net19546`` and ``net19680``. None of them belongs to a clock tree, and one of them (``_048151_``) carries address bit 0 to the two SRAMs of bank 1. No M1 shape changes, because signals are routed from M2.
 
 All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. The same runs on the unpatched RTL fail the gate test (seed 5) and the miss test (seed 3), so both changes are exercised.
 
-``b0-equiv`` proves the routed ``b0`` netlist equivalent to the patched RTL (EQUIVALENT, exit 0, after 46 s). The flag's flip-flop keeps the name of its spare in the layout, so the checker's copy of the netlist first gives it the name of its RTL register. Note that the proof holds ``scan_en`` at 0. In ``b0-equiv-bad`` the OAI21 that drives ``b0_word_bit1`` becomes an OA21, and the checker finds the difference at ``cfg_sts_data[1]`` (NOT-EQUIVALENT, exit 1, after 87 s).
+``b0-equiv`` proves the routed ``b0`` netlist equivalent to the patched RTL (EQUIVALENT, exit 0, in 28 s on three cores). The flag's flip-flop keeps the name of its spare in the layout, so the checker's copy of the netlist first gives it the name of its RTL register. Note that the proof holds ``scan_en`` at 0. In ``b0-equiv-bad`` the OAI21 that drives ``b0_word_bit1`` becomes an OA21, and the checker finds the difference at ``cfg_sts_data[1]`` (NOT-EQUIVALENT, exit 1; 106 s on the first 6f build, not run again on this one). ``b0-electrical-bad`` stops the ECO stage on the five pins of the take net (Bad inputs of the check scripts).
 
 .. list-table:: Layer XOR of the b0 GDS against a0 (pieces of difference, cut at 40 um tiles)
    :header-rows: 1
@@ -151,52 +156,52 @@ All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. The 
      - 0
    * - M2 (20/0)
      - metal
-     - 147
-     - 2.785
+     - 177
+     - 3.023
    * - V1 (21/0)
      - metal
-     - 127
-     - 0.041
+     - 139
+     - 0.045
    * - V2 (25/0)
      - metal
-     - 227
-     - 0.074
+     - 282
+     - 0.091
    * - M3 (30/0)
      - metal
-     - 133
-     - 1.576
+     - 158
+     - 2.025
    * - V3 (35/0)
      - metal
-     - 86
-     - 0.037
+     - 98
+     - 0.042
    * - M4 (40/0)
      - metal
-     - 92
-     - 6.059
+     - 104
+     - 8.522
    * - V4 (45/0)
      - metal
-     - 82
-     - 0.047
+     - 94
+     - 0.054
    * - M5 (50/0)
      - metal
-     - 80
-     - 4.215
+     - 87
+     - 3.732
    * - V5 (55/0)
      - metal
-     - 68
-     - 0.052
+     - 72
+     - 0.055
    * - M6 (60/0)
      - metal
-     - 94
-     - 40.159
+     - 95
+     - 39.535
    * - V6 (65/0)
      - metal
-     - 86
-     - 0.088
+     - 83
+     - 0.085
    * - M7 (70/0)
      - metal
-     - 52
-     - 15.871
+     - 49
+     - 19.664
    * - V7, M8, V8, M9 and all pin and label layers
      - metal
      - 0
@@ -207,5 +212,5 @@ Sign-off's frozen check compares ``b0`` with the ``a0`` DEF. Placement, base lay
 Open items
 ----------
 
-* The wires of untouched nets are not held, and the route of this build moved eight of them. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
-* The result of sign-off on this build is not recorded here.
+* The wires of untouched nets are not held, and the route of this build moved nine of them. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
+* The result of sign-off on this build is in the README and in Runs, Sign-off of the final layout.

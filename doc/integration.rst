@@ -135,7 +135,7 @@ No register tells the steppings apart, so firmware must learn the stepping from 
 Spare cells
 -----------
 
-Spare groups lie on a grid with no site more than 30 um from one, and extra groups sit beside each port's needed-row adder and the status register. Each group holds 44 spare cells, scan flip-flops among them. Stepping ``b0`` uses 16 of the 2,948: one tie-high in each of the four adder groups, and 11 gates and one flip-flop in two groups of the status path. The 2,932 left, 350.2 um2 or 1.66% of the cell area on layout 6f, serve a later change. The gate lists of Second stepping b0 give the count by group.
+Spare groups lie on a grid with no site more than 30 um from one, and extra groups sit beside each port's needed-row adder and the status register. Each group holds 44 spare cells, scan flip-flops among them. Stepping ``b0`` uses 16 of the 2,948: one tie-high in each of the four adder groups, and 11 gates and one flip-flop in three groups of the status path. The 2,932 left, 350.2 um2 or 1.66% of the cell area on layout 6f, serve a later change. The gate lists of Second stepping b0 give the count by group.
 
 Rules the neighbors keep
 ------------------------

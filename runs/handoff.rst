@@ -40,3 +40,5 @@ The committed pin order ``doc/refx_pins.csv`` had not been written again after t
 
 On layout 6e (commit 9dcee11) the views of ``a0`` were built and read back again. The LEF check passes, and the model is at most 4.1 ps pessimistic (setup of ``axi_arready`` at FF) and at most 0.6 ps optimistic (clock-to-output minimum of ``cp3_job_data[0]`` at SS). The worst flat hold slack at a port is 16.2 ps at FF. The ``b0`` views on 6e pass the same read-back with the same extremes (+4.1 and -0.6 ps). 
 On layout 6f (commit 36c34b1) the views of both steppings were built and read back once more, with the same extremes (+4.1 and -0.6 ps) and a worst flat hold slack at a port of 16.3 ps at FF.
+
+The ``b0`` views were built and read back again on the second ``b0`` build of layout 6f (commit 9ddd496, the take's inverter in group 16): the LEF check passes, the extremes are the same (+4.1 and -0.6 ps), and the worst flat hold slack at a port is 16.3 ps at FF.
