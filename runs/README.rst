@@ -177,3 +177,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 21,126
+   * - b0 on layout 6f, first build, run refx-b0
+     - d24a715
+     - whole sign-off, stopped after electrical failed (slew 0.349 ns on the take net)
+     - met (slack 36 of 36 items)
+     - 0 / 0
+     - -
+     - -
+     - -
+     - 21,126
+   * - b0 on layout 6f, second build, run refx-b0 of make signoff
+     - 44a1b53
+     - whole sign-off, recorded, SIGNOFF PASS
+     - +48.7 (func, SS)
+     - 0 / 0
+     - func +8.3 FF; shift +4.1 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,126

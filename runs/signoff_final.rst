@@ -120,6 +120,38 @@ Layout 6f was built from a clean checkout of commit 36c34b1 in 7 minutes (both s
    * - cells
      - 90,901 synthesized, 140,549 placed, 21,126 um2
 
+Stepping b0 on layout 6f
+------------------------
+
+``make signoff SIGNOFF_STEPPINGS="b0 a0" SIGNOFF_FLAGS_b0=--record SIGNOFF_FLAGS_a0=--release`` was first started from a clean checkout of commit d24a715 with an empty ``build/``. Both layouts, the ``b0`` ECO and the ``b0`` synthesis took 4 minutes. Its ``b0`` run failed electrical after 16 minutes:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 985 s
+           fail slew/func/SS: 5 pins over; worst spare_g6_invx2_16/A 0.3488 ns (at most 0.32), _124832_/B1 0.345 ns (at most 0.32)
+           fail slew/shift/SS: 5 pins over; worst spare_g6_invx2_16/A 0.3488 ns (at most 0.32), _124832_/B1 0.345 ns (at most 0.32)
+
+The five pins are the loads of ``_050434_``, which the edit taps for the word 0 take. Its inverter had been taken from the status group, 89.5 um from the net, and that branch took the net's slew from 153 to 356 ps in the ECO stage's own timing. The generator now takes each inverter of an ``a0`` net from the spare group nearest that net's pins (group 16, 14.0 um away; 209 ps in the same timing), and the ECO stage now stops on any pin over its slew or capacitance limit that ``a0`` does not have (commit 9ddd496; ``make b0-electrical-bad`` shows it stopping on the old edit). The run was stopped once its ir, routing, frozen and gate-level checks had passed, since electrical had already failed.
+
+The target was then started again from a clean checkout of commit 44a1b53 (the same fix, with its documents), in an empty ``build/``. Both DEFs equal those of the trial builds in ``build/``, byte for byte. Run ``refx-b0`` (``signoff run signoff/refx.toml -D stepping=b0 -j 6 --record``) took 92 minutes, 75 of them in the two audits, and wrote the ``refx-b0`` rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 429 s
+   PASS  electrical   13 of 13 items passed, 994 s
+   PASS  slack        36 of 36 items passed, 997 s
+   PASS  drc          3 of 3 items passed, 2371 s
+   PASS  mutants      2 of 2 items passed, 2384 s
+   PASS  clocks       13 of 13 items passed, 5494 s
+   PASS  sdc          21 of 21 items passed, 5495 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS refx-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal those of ``refx-a0`` within a few tenths of a picosecond, since ``b0`` changes only 35 nets' routing: setup +48.7 ps at SS (func), hold +8.3 ps (func) and +4.1 ps (shift) at FF, clock slew 53.74 ps at TT, port skew 19.5 ps, IR drop 1.55%, power 104.8 mW, DRC 0 beyond the stock classes (108,150 stock markers), 91,441 synthesized cells (the patched RTL), mutants 29 of 30 and 20 of 20, coverage 100% of lines and 98.9% of branches. The frozen check holds placement, base layers, pins, pin order, outline and clock tree against the ``a0`` DEF, and V7 to M9 unchanged.
+
+The ``b0`` run is under the name ``refx-b0`` (``signoff/b0.toml``), so that its rows in ``runs/signoff.csv`` stand beside those of ``a0``, which keep the configuration's name ``refx``.
+
 Earlier runs
 ------------
 
