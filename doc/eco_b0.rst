@@ -137,7 +137,7 @@ The route script stops with an error if any cell is added, moved or changed, and
 
 All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. The same runs on the unpatched RTL fail the gate test (seed 5) and the miss test (seed 3), so both changes are exercised.
 
-``b0-equiv`` proves the routed ``b0`` netlist equivalent to the patched RTL (EQUIVALENT, exit 0, in 28 s on three cores). The flag's flip-flop keeps the name of its spare in the layout, so the checker's copy of the netlist first gives it the name of its RTL register. Note that the proof holds ``scan_en`` at 0. In ``b0-equiv-bad`` the OAI21 that drives ``b0_word_bit1`` becomes an OA21, and the checker finds the difference at ``cfg_sts_data[1]`` (NOT-EQUIVALENT, exit 1; 106 s on the first 6f build, not run again on this one). ``b0-electrical-bad`` stops the ECO stage on the five pins of the take net (Bad inputs of the check scripts).
+``b0-equiv`` proves the routed ``b0`` netlist equivalent to the patched RTL (EQUIVALENT, exit 0, in 28 s on three cores). The flag's flip-flop keeps the name of its spare in the layout, so the checker's copy of the netlist first gives it the name of its RTL register. Note that the proof holds ``scan_en`` at 0. In ``b0-equiv-bad`` the OAI21 that drives ``b0_word_bit1`` becomes an OA21, and the checker finds the difference at ``cfg_sts_data[1]`` (NOT-EQUIVALENT, exit 1, after 70 s on this build). ``b0-electrical-bad`` stops the ECO stage on the five pins of the take net (Bad inputs of the check scripts).
 
 .. list-table:: Layer XOR of the b0 GDS against a0 (pieces of difference, cut at 40 um tiles)
    :header-rows: 1
