@@ -195,3 +195,12 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 21,126
+   * - a0 on layout 6f, release run of make signoff
+     - 44a1b53
+     - whole sign-off with the release bars, SIGNOFF PASS, record 20 of 20
+     - +48.7 / +51.7
+     - 0 / 0
+     - func +8.2 FF; shift +4.1 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,126

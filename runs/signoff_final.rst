@@ -152,6 +152,24 @@ Its figures equal those of ``refx-a0`` within a few tenths of a picosecond, sinc
 
 The ``b0`` run is under the name ``refx-b0`` (``signoff/b0.toml``), so that its rows in ``runs/signoff.csv`` stand beside those of ``a0``, which keep the configuration's name ``refx``.
 
+Release runs and the clean make signoff
+---------------------------------------
+
+The same ``make signoff`` from commit 44a1b53 then ran the release run of ``a0`` (``signoff run signoff/refx.toml -D stepping=a0 -j 6 --release``), in 96 minutes, 77 of them in the two audits. It read the ``a0`` rows of ``runs/signoff.csv`` written by run ``refx-a0`` on layout 6f, and all of its figures equal them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1032 s
+   PASS  drc          3 of 3 items passed, 2422 s
+   PASS  mutants      2 of 2 items passed, 2449 s
+   PASS  clocks       13 of 13 items passed, 5732 s
+   PASS  sdc          21 of 21 items passed, 5734 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS refx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The target then ran the own checks of both steppings (scan shift through the eight chains, the four-state reset check, the SLVT share, spares and outline), the ``b0`` layer XOR (base layers equal, 12 metal layers differ) and the ``b0`` equivalence (EQUIVALENT in 28 s), and ended ``signoff: passed after 196 min``. Its largest process held 22.8 GB (the sign-off driver).
+
 Earlier runs
 ------------
 
