@@ -204,3 +204,12 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 21,126
+   * - b0 on layout 6f, release run
+     - 02f54df
+     - whole sign-off with the release bars, SIGNOFF PASS, record 20 of 20
+     - +48.7 (func, SS)
+     - 0 / 0
+     - func +8.3 FF; shift +4.1 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,126

@@ -170,6 +170,19 @@ The same ``make signoff`` from commit 44a1b53 then ran the release run of ``a0``
 
 The target then ran the own checks of both steppings (scan shift through the eight chains, the four-state reset check, the SLVT share, spares and outline), the ``b0`` layer XOR (base layers equal, 12 metal layers differ) and the ``b0`` equivalence (EQUIVALENT in 28 s), and ended ``signoff: passed after 196 min``. Its largest process held 22.8 GB (the sign-off driver).
 
+The release run of ``b0`` needs the ``refx-b0`` rows, so it was made from a checkout of commit 02f54df, which commits them, on the build of that ``make signoff`` (``signoff run signoff/refx.toml -D stepping=b0 -j 6 --release``), once the ``a0`` release run had ended. It took 88 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 430 s
+   PASS  slack        36 of 36 items passed, 803 s
+   PASS  drc          3 of 3 items passed, 2323 s
+   PASS  mutants      2 of 2 items passed, 2324 s
+   PASS  clocks       13 of 13 items passed, 5278 s
+   PASS  sdc          21 of 21 items passed, 5279 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS refx-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Earlier runs
 ------------
 
