@@ -1,0 +1,8 @@
+include = ["signoff/refx-c0.limits.toml", "signoff/block.toml", "signoff/c0.toml"]
+
+# the same audit as the other steppings, on the same ports
+patience = 3
+
+[vars]
+stepping = "c0"
+layout = "build/c0/flow/c0"
