@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set build $::env(FLOW_BUILD)
+source flow/settings.tcl
 
 # slow corner for setup, fast corner for hold
 define_corners slow fast
@@ -30,17 +31,24 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {!$tree_hang_macros || ![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
+
+    # a clock gate that serves this SRAM alone is hung with it
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && $driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]] \
+            && [llength [[$pin getNet] getITerms]] == 2} {
+        set pin [[$driver getInst] findITerm CLK]
+    }
     lappend macro_clocks $pin
     $pin disconnect
 }
 
 # BUFx12 through the tree and BUFx24 at the root drive the long M5 trunks across the 510 um core with little
 # insertion delay. The skew bound keeps the port registers of each quadrant close to the mean arrival.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-    -max_slew 45 -max_skew 25 -apply_ndr none
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+    -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
+    -max_slew $tree_max_slew -max_skew $tree_max_skew -apply_ndr none
 
 # Scan shift drives both clock ports from one test clock, and the fab_clk tree alone would reach its registers
 # about 150 ps before the core_clk tree. Every path from the fabric side into the core domain then misses hold in
@@ -116,9 +124,16 @@ foreach pin $macro_clocks {
     }
     dict set taken [$best getName] 1
     $pin connect $best
+    if {$tree_macro_gate ne "" && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+        replace_cell [get_cells [[$pin getInst] getName]] $tree_macro_gate
+    }
     puts $report [format "%s %s %.1f" [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 close $report
+
+if {$scan_restitch} {
+    source flow/scan_restitch.tcl
+}
 
 # timing repair against the built tree
 set ::clock_tree_built 1
@@ -134,7 +149,7 @@ repair_timing -setup -repair_tns 100
 # buffers do.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
@@ -171,7 +186,7 @@ foreach clock {core_clk fab_clk} {
     }
 }
 
-# every register clock pin reached by a tree; spare flops stay unclocked until an ECO uses them
+# every register clock pin reached by a tree, the spare flops' too
 set clocked {}
 foreach clock {core_clk fab_clk} {
     set clocked [dict merge $clocked [clock_arrivals [all_registers -clock $clock -clock_pins] $clock slow]]
@@ -179,7 +194,7 @@ foreach clock {core_clk fab_clk} {
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
     set inst [$pin instance]
-    if {[get_property $inst is_macro] || [string match spare_* [get_name $inst]]} continue
+    if {[get_property $inst is_macro]} continue
     if {![dict exists $clocked [get_full_name $pin]]} { lappend unclocked [get_full_name $pin] }
 }
 puts $report "registers_clocked [dict size $clocked] unclocked [llength $unclocked] [lrange $unclocked 0 9]"

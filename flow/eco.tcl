@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set build $::env(FLOW_BUILD)
+source flow/settings.tcl
 
 # slow corner for setup, fast corner for hold
 define_corners slow fast
@@ -42,8 +43,11 @@ global_route -start_incremental
 # reached 60.2 ps of clock slew at TT against the limit of 60 (layout 6e). Their drivers take the largest buffer.
 set macro_leaves 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {!$tree_hang_macros || ![[$inst getMaster] isBlock]} continue
     set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm CLK] getNet] getFirstOutput]
+    }
     if {[[[$driver getInst] getMaster] getName] eq "BUFx24_ASAP7_75t_L"} continue
     replace_cell [get_cells [[$driver getInst] getName]] BUFx24_ASAP7_75t_L
     incr macro_leaves
@@ -53,7 +57,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin $hold_margin
 
 # In shift both clock ports carry the test clock, so each synchronizer's first stage gets a hold check from the
 # other domain's flop that function mode does not make, and the repair above does not see it. A delay cell in
@@ -98,7 +102,7 @@ set_false_path -hold -from $functional_inputs
 set_false_path -hold -to $functional_outputs
 report_worst_slack -min -digits 1 > $build/12_1_eco_shift_hold_before.txt
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $shift_hold_margin
 set_dont_use $hold_cells
 report_worst_slack -min -digits 1 > $build/12_1_eco_shift_hold.txt
 

@@ -32,6 +32,9 @@ set site_width 0.054
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+if {[llength $core_size]} {
+    lassign $core_size core_width core_height
+}
 set center_width [expr {$core_width - 2 * $group_width - $west_end - $east_end}]
 set macro_margin [expr {($core_height - $data_height) / 2 - $macro_halo}]
 puts [format "floorplan: cells with scan %.1f um2, macros %.1f um2, core %.1f x %.1f um" \

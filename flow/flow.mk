@@ -1,9 +1,11 @@
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC = constraints/refx_func.sdc
 NETLIST = $(FLOW_BUILD)/synth/refx.v
+FLOW_SETTINGS ?=
+PIN_ORDER ?=
 STATUS_PATTERN ?= u_status.*
 PLACE_DENSITY ?= 0.6
-export NETLIST STATUS_PATTERN PLACE_DENSITY
+export NETLIST STATUS_PATTERN PLACE_DENSITY FLOW_SETTINGS
 
 .PHONY: synth floorplan place groute picture floorplan-picture pin-order ci-flow check-floorplan check-floorplan-bad
 
@@ -16,19 +18,19 @@ $(NETLIST): $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(FLOW_BUILD)/synth
 	$(SYNTH_RUN) $(FLOW_BUILD)/synth $(FLOW_SDC) $(FLOW_RTL) > $(FLOW_BUILD)/synth/log.txt 2>&1
 
-$(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/setup.tcl
+$(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl $(FLOW_SETTINGS)
 	$(call ROUTER_SCRIPT,flow/floorplan.tcl)
 
 $(FLOW_BUILD)/2_macros.odb: $(FLOW_BUILD)/1_floorplan.odb flow/macros.tcl
 	$(call ROUTER_SCRIPT,flow/macros.tcl)
 
-$(FLOW_BUILD)/3_pins.odb: $(FLOW_BUILD)/2_macros.odb flow/pins.tcl flow/pin_order.tcl
+$(FLOW_BUILD)/3_pins.odb: $(FLOW_BUILD)/2_macros.odb flow/pins.tcl flow/pin_order.tcl $(PIN_ORDER)
 	$(call ROUTER_SCRIPT,flow/pins.tcl)
 
 # the sign-off feed points follow the M9 straps, so they are written again with the grid
 $(FLOW_BUILD)/4_power.odb: $(FLOW_BUILD)/3_pins.odb flow/power.tcl flow/bump_sources.py
 	$(call ROUTER_SCRIPT,flow/power.tcl)
-	python3 flow/bump_sources.py --def $(FLOW_BUILD)/4_power.def --config signoff/refx.toml
+	python3 flow/bump_sources.py --def $(FLOW_BUILD)/4_power.def --config signoff/block.toml
 
 $(FLOW_BUILD)/5_scan.odb: $(FLOW_BUILD)/4_power.odb flow/scan_swap.tcl
 	$(call ROUTER_SCRIPT,flow/scan_swap.tcl)
@@ -39,7 +41,7 @@ $(FLOW_BUILD)/6_global_place.odb: $(FLOW_BUILD)/5_scan.odb flow/global_place.tcl
 $(FLOW_BUILD)/7_spares.odb: $(FLOW_BUILD)/6_global_place.odb flow/spares.tcl
 	$(call ROUTER_SCRIPT,flow/spares.tcl)
 
-$(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/7_spares.odb flow/scan_stitch.tcl
+$(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/7_spares.odb flow/scan_stitch.tcl flow/scan_units.tcl
 	$(call ROUTER_SCRIPT,flow/scan_stitch.tcl)
 
 $(FLOW_BUILD)/9_place.odb: $(FLOW_BUILD)/8_scan_stitch.odb flow/detail_place.tcl flow/report.tcl

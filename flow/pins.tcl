@@ -53,7 +53,37 @@ set_io_pin_constraint -pin_names [ports_like {cfg_*}] -region left:*
 set_io_pin_constraint -pin_names [concat [ports_like {axi_*}] {fab_clk fab_rst_n scan_in[7] scan_out[7]}] \
     -region right:*
 
-place_pins -hor_layers M4 -ver_layers {M5 M7} -corner_avoidance 4.0
+if {$pin_order_file eq ""} {
+    place_pins -hor_layers M4 -ver_layers {M5 M7} -corner_avoidance 4.0
+} else {
+    # Every pin goes where the agreed pin order puts it, on its layer and with the shape that place_pins gives
+    # that layer (in database units about the pin's place), so that the block can stand in for a released one.
+    set pin_boxes {M4 {-42 -12 42 12} M5 {-12 -42 12 42} M7 {-16 -34 16 35}}
+    set tech [[ord::get_db] getTech]
+    set placed 0
+    set stream [open $pin_order_file]
+    foreach line [split [read $stream] "\n"] {
+        set fields [split $line ,]
+        if {[string match #* $line] || [llength $fields] != 5 || [lindex $fields 0] eq "edge"} continue
+        lassign $fields edge name layer x y
+        set bterm [$block findBTerm $name]
+        foreach old [$bterm getBPins] {
+            odb::dbBPin_destroy $old
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        lassign [dict get $pin_boxes $layer] low_x low_y high_x high_y
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $low_x}] [expr {$y + $low_y}] \
+            [expr {$x + $high_x}] [expr {$y + $high_y}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    close $stream
+    if {$placed != [llength [$block getBTerms]]} {
+        error "pins: $pin_order_file places $placed of [llength [$block getBTerms]] ports"
+    }
+}
 
 source flow/pin_order.tcl
 write_pin_order $build/refx_pins.csv

@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set build $::env(FLOW_BUILD)
+source flow/settings.tcl
 
 # slow corner for setup, fast corner for hold
 define_corners slow fast
@@ -40,7 +41,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/12_congestion_repaired.rpt

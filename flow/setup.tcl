@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set build $::env(FLOW_BUILD)
+source flow/settings.tcl
 
 # libraries, slow corner
 foreach group {INVBUF SIMPLE AO OA} {

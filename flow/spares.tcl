@@ -149,7 +149,8 @@ foreach {cell count} $unit {
     set master [$db findMaster ${cell}_ASAP7_75t_L]
     set unit_area [expr {$unit_area + $count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set units [expr {int(ceil(0.02 * $cell_area / ([llength $places] * $unit_area)))}]
+set units [expr {int(ceil($spare_share * $cell_area / ([llength $places] * $unit_area)))}]
+set spread_units [expr {int(ceil($spare_share * $cell_area / $unit_area))}]
 
 # A group that lands in a region joins its cells, because placement keeps all other cells out of a region.
 set region_boxes {}
@@ -185,7 +186,11 @@ foreach place $places {
     }
     set clock [expr {$x > $east_end_x ? $fab_clock : $core_clock}]
     set index 0
-    for {set copy 0} {$copy < $units} {incr copy} {
+    set group_units $units
+    if {$spare_spread} {
+        set group_units [expr {$spread_units / [llength $places] + ($group < $spread_units % [llength $places])}]
+    }
+    for {set copy 0} {$copy < $group_units} {incr copy} {
         foreach {cell count} $unit {
             set master [$db findMaster ${cell}_ASAP7_75t_L]
             for {set k 0} {$k < $count} {incr k} {
@@ -215,8 +220,8 @@ foreach place $places {
     }
     incr group
 }
-puts [format "spares: %d groups of %d units, %.1f um2, %.2f%% of the cell area" \
-    $group $units $spare_area [expr {100.0 * $spare_area / $cell_area}]]
+puts [format "spares: %d groups, %d units, %.1f um2, %.2f%% of the cell area" \
+    $group [expr {$spare_spread ? $spread_units : $group * $units}] $spare_area [expr {100.0 * $spare_area / $cell_area}]]
 
 # Each adder gets a tie cell of its own on its carry, so the metal change can move one adder at a time.
 set count 0
@@ -231,15 +236,17 @@ foreach adder $adders {
                     set driver [[[$other getInst] getMaster] getName]
                 }
             }
-            if {$driver ne $tie_low} continue
+            if {$driver ne $carry_tie} continue
             if {![info exists carry($adder)]} {
-                set carry_tie [odb::dbInst_create $block $tie_master spare_carry_tie_$count]
+                set carry_cell [odb::dbInst_create $block [$db findMaster $carry_tie] spare_carry_tie_$count]
                 set carry($adder) [odb::dbNet_create $block spare_carry_$count]
-                [$carry_tie findITerm L] connect $carry($adder)
+                foreach tie_pin [$carry_cell getITerms] {
+                    if {[$tie_pin isOutputSignal]} { $tie_pin connect $carry($adder) }
+                }
                 lassign [centroid [dict get $adder_cells $adder]] x y
-                $carry_tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-                $carry_tie setPlacementStatus PLACED
-                $carry_tie setDoNotTouch 1
+                $carry_cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                $carry_cell setPlacementStatus PLACED
+                $carry_cell setDoNotTouch 1
                 incr count
             }
             $iterm disconnect

@@ -1,0 +1,39 @@
+# Settings of a0 and b0. A stepping with settings of its own names their file in FLOW_SETTINGS, which is read
+# last and sets only what differs.
+
+# floorplan: an empty core size is derived from the netlist at the starting utilization
+set core_size {}
+
+# pins: with no pin order file, place_pins finds the places
+set pin_order_file ""
+
+# spares: share of the cell area at global placement, and whether the units are spread over the groups one by
+# one rather than rounded up in every group
+set spare_share 0.02
+set spare_spread 0
+
+# the needed-row adders' carry tie, which the second stepping moves by metal
+set carry_tie TIELOx1_ASAP7_75t_L
+
+# clock tree
+set tree_root_buffer BUFx24_ASAP7_75t_L
+set tree_buffers {BUFx12_ASAP7_75t_L}
+set tree_cluster_size 24
+set tree_cluster_diameter 40
+set tree_max_slew 45
+set tree_max_skew 25
+
+# SRAM clock pins, or the clock gates in front of them, hung on the finished tree
+set tree_hang_macros 1
+set tree_macro_gate ""
+
+# scan chains stitched again along the clock leaves once the tree stands
+set scan_restitch 0
+
+# hold repair margins in ps: function mode at the tree and both routes, shift alone on the extracted route
+set hold_margin 2
+set shift_hold_margin 10
+
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
