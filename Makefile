@@ -6,11 +6,14 @@ include tools/tools.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include flow/c0.mk
 
 CONFIG = signoff/refx.toml
+C0_CONFIG = signoff/refx-c0.toml
 STEPPING ?= a0
+STEPPING_CONFIG = $(if $(filter c0,$(STEPPING)),$(C0_CONFIG),$(CONFIG))
 
-.PHONY: all bench ci ci-function ci-early signoff handoff handoff-check clean
+.PHONY: all bench ci ci-function ci-early signoff released-check handoff handoff-check clean
 
 all: signoff
 
@@ -19,7 +22,7 @@ build:
 
 # bench on the RTL, through the sign-off command
 bench: | build
-	$(SIGNOFF) run $(CONFIG) -D stepping=$(STEPPING) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(STEPPING_CONFIG) -D stepping=$(STEPPING) --only lock,design,bench --out build/signoff/bench
 
 # A sign-off run passes on its last line, and only on PASS or PARTIAL with exit 0, because OPEN also exits 0.
 define signoff_step
@@ -162,35 +165,48 @@ handoff-check:
 	if [ $$failed -eq 0 ]; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL"; fi; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of both steppings from a clean build: the whole sign-off run of each and the own checks. The b0 run
-# reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The runs go one after the
-# other at a fixed job count, because side by side at two jobs each their drivers alone held 13 and 17 GB and
-# the machine ran out of memory. Every step runs after a failure too, and the target passes only when both runs
-# say SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release, for both runs;
-# SIGNOFF_FLAGS_a0 and SIGNOFF_FLAGS_b0 set them for one stepping (--release needs that stepping's recorded rows).
-SIGNOFF_STEPPINGS = a0 b0
+# Sign-off of the three steppings from a clean build: the whole sign-off run of each and the own checks. The b0
+# run reads the patched RTL and its synthesis besides the b0 layout, which needs neither. a0 and b0 must come out
+# exactly as released: their routed DEFs are compared with the hashes in runs/release_1.0.sha256. The runs go one
+# after the other at a fixed job count, because side by side at two jobs each their drivers alone held 13 and
+# 17 GB and the machine ran out of memory. Every step runs after a failure too, and the target passes only when
+# every run says SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release, for every run;
+# SIGNOFF_FLAGS_a0, _b0 and _c0 set them for one stepping (--release needs that stepping's recorded rows).
+SIGNOFF_STEPPINGS = a0 b0 c0
 SIGNOFF_RUN_JOBS = 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_a0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_b0 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_c0 ?= $(SIGNOFF_FLAGS)
+RELEASED_HASHES = runs/release_1.0.sha256
+
+released-check:
+	sha256sum -c $(RELEASED_HASHES)
 
 signoff: | build
 	@start=$$(date +%s); failed=0; \
 	mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory layout b0-layout b0-rtl b0-synth || failed=1; \
+	$(MAKE) --no-print-directory layout b0-layout b0-rtl b0-synth c0-layout || failed=1; \
 	echo "signoff: layouts built after $$(( ($$(date +%s) - start) / 60 )) min"; \
+	$(MAKE) --no-print-directory released-check || failed=1; \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
-	    case $$stepping in a0) flags='$(SIGNOFF_FLAGS_a0)';; b0) flags='$(SIGNOFF_FLAGS_b0)';; *) flags='$(SIGNOFF_FLAGS)';; esac; \
-	    echo "signoff: refx-$$stepping started after $$(( ($$(date +%s) - start) / 60 )) min: signoff run $(CONFIG) -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags"; \
-	    $(SIGNOFF) run $(CONFIG) -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags \
+	    case $$stepping in \
+	        a0) flags='$(SIGNOFF_FLAGS_a0)'; config=$(CONFIG);; \
+	        b0) flags='$(SIGNOFF_FLAGS_b0)'; config=$(CONFIG);; \
+	        c0) flags='$(SIGNOFF_FLAGS_c0)'; config=$(C0_CONFIG);; \
+	    esac; \
+	    echo "signoff: refx-$$stepping started after $$(( ($$(date +%s) - start) / 60 )) min: signoff run $$config -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags"; \
+	    $(SIGNOFF) run $$config -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags \
 	        --out build/signoff/refx-$$stepping > build/signoff/refx-$$stepping.log 2>&1; \
 	    echo "signoff: refx-$$stepping ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	done; \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
 	    echo "refx-$$stepping: $$(tail -n 1 build/signoff/refx-$$stepping.log)"; \
 	    tail -n 1 build/signoff/refx-$$stepping.log | grep -q '^SIGNOFF PASS' || failed=1; \
-	    $(MAKE) --no-print-directory checks STEPPING=$$stepping CHECK_DEF=$(FLOW_BUILD)/$$stepping/refx.def || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory b0-xor b0-equiv || failed=1; \
+	$(MAKE) --no-print-directory checks STEPPING=a0 CHECK_DEF=$(FLOW_BUILD)/a0/refx.def || failed=1; \
+	$(MAKE) --no-print-directory checks STEPPING=b0 CHECK_DEF=$(FLOW_BUILD)/b0/refx.def || failed=1; \
+	$(MAKE) --no-print-directory c0-checks || failed=1; \
+	$(MAKE) --no-print-directory b0-xor b0-equiv c0-equiv-final || failed=1; \
 	echo "signoff: $$([ $$failed -eq 0 ] && echo passed || echo FAILED) after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	[ $$failed -eq 0 ]
