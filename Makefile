@@ -27,7 +27,7 @@ bench: | build
 # A sign-off run passes on its last line, and only on PASS or PARTIAL with exit 0, because OPEN also exits 0.
 define signoff_step
 	@mkdir -p build/signoff
-	@$(FLOW_PIN) $(SIGNOFF) run $(CONFIG) -D stepping=$(STEPPING) $(1) --out $(2) > $(2).log 2>&1; \
+	@$(FLOW_PIN) $(SIGNOFF) run $(STEPPING_CONFIG) -D stepping=$(STEPPING) $(1) --out $(2) > $(2).log 2>&1; \
 	status=$$?; \
 	verdict=$$(tail -n 1 $(2).log); \
 	echo "$(notdir $(2)): $$verdict (exit $$status), see $(2).log"; \
@@ -40,16 +40,16 @@ comma = ,
 SIGNOFF_JOBS ?= 3
 
 ci-function: | build
-	$(call signoff_step,--only $(CI_FUNCTION) -j $(SIGNOFF_JOBS),build/signoff/ci-function)
+	$(call signoff_step,--only $(CI_FUNCTION) -j $(SIGNOFF_JOBS),build/signoff/ci-function-$(STEPPING))
 
 ci-early: | build
 	@test -f $(FLOW_BUILD)/9_place.def || { echo "ci-early: FAIL: no placed design at $(FLOW_BUILD)/9_place.def"; exit 1; }
-	$(call signoff_step,--early $(FLOW_BUILD)/9_place.def,build/signoff/ci-early)
+	$(call signoff_step,--early $(FLOW_BUILD)/9_place.def,build/signoff/ci-early-$(STEPPING))
 
 # Each step runs even after a failure, so that one CI run reports all of them. The function checks need
 # nothing that the flow builds, so they run beside it on cores of their own.
 CI_BUILD = build/ci
-CI_STEPS = ci-flow equiv ci-early check-cases
+CI_STEPS = ci-flow equiv ci-early check-cases c0-ci-flow c0-equiv c0-ci-early
 CI_FUNCTION_CPUS ?= 8-14
 
 ci: | build
@@ -57,7 +57,10 @@ ci: | build
 	@rm -f $(CI_BUILD)/*.result
 	@( start=$$(date +%s); \
 	   if $(MAKE) --no-print-directory ci-function FLOW_CPUS=$(CI_FUNCTION_CPUS) SIGNOFF_JOBS=6 > $(CI_BUILD)/ci-function.log 2>&1; then result=passed; else result=FAILED; fi; \
-	   echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/ci-function.result ) & \
+	   echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/ci-function.result; \
+	   start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory ci-function STEPPING=c0 FLOW_CPUS=$(CI_FUNCTION_CPUS) SIGNOFF_JOBS=6 > $(CI_BUILD)/c0-ci-function.log 2>&1; then result=passed; else result=FAILED; fi; \
+	   echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/c0-ci-function.result ) & \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
@@ -66,7 +69,7 @@ ci: | build
 	wait; \
 	passed=0; \
 	failed=0; \
-	for step in ci-function $(CI_STEPS); do \
+	for step in ci-function c0-ci-function $(CI_STEPS); do \
 	    read result seconds < $(CI_BUILD)/$$step.result || { result=FAILED; seconds=0; }; \
 	    echo "ci: $$step $$result in $$seconds s, see $(CI_BUILD)/$$step.log"; \
 	    if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); tail -n 5 $(CI_BUILD)/$$step.log | sed 's/^/    /'; fi; \
@@ -80,7 +83,7 @@ clean:
 # hand-off views for chip integration: GDS, LEF, Liberty and SPEF by corner, netlist, constraints
 HANDOFF ?= build/handoff/$(STEPPING)
 HANDOFF_WORK = $(HANDOFF)/work
-HANDOFF_LAYOUT = $(FLOW_BUILD)/$(STEPPING)
+HANDOFF_LAYOUT = $(if $(filter c0,$(STEPPING)),$(C0_FLOW),$(FLOW_BUILD))/$(STEPPING)
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_PINS ?= doc/refx_pins.csv

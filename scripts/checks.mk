@@ -58,10 +58,12 @@ check-vt:
 check-spares:
 	$(CHECK_PYTHON) scripts/check_spares.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --area-share 1.5 --reach 30
 
-# outline against the synthesized netlist with scan flops
+# outline against the synthesized netlist with scan flops; a stepping that keeps another's outline names that
+# stepping's netlist
+OUTLINE_NETLIST ?= $(NETLIST)
 check-outline:
 	mkdir -p $(CHECKS_BUILD)
-	$(CHECK_PYTHON) scripts/check_outline.py --def $(CHECK_DEF) --netlist $(NETLIST) --lef $(CHECK_LEFS) \
+	$(CHECK_PYTHON) scripts/check_outline.py --def $(CHECK_DEF) --netlist $(OUTLINE_NETLIST) --lef $(CHECK_LEFS) \
 	    --aspect 4.0 --utilization 46 --report $(CHECKS_BUILD)/outline.txt
 
 # each bad input must fail its check, and for the reason that it was made for
