@@ -182,7 +182,7 @@ A read is held until the rows that it needs are done. The block keeps, for each 
 
 A request may proceed once its slot is complete or rows done is greater than its needed row. Held requests wait in the port's wait queue and do not block later requests of the same port that may proceed. A mark can release held requests on all four ports in the same cycle. The port takes one released request a cycle into its block walk, the oldest first.
 
-In stepping b0 the bottom line counts one further (``bottom = y + height + 1``), so that a read reaching into the last line row of a CTB row, which holds its last four luma sample rows, waits for one more CTB row. The complete bit releases such a read at the bottom of the picture.
+In steppings b0 and c0 the bottom line counts one further (``bottom = y + height + 1``), so that a read reaching into the last line row of a CTB row, which holds its last four luma sample rows, waits for one more CTB row. The complete bit releases such a read at the bottom of the picture.
 
 Hit latency
 ~~~~~~~~~~~
@@ -367,7 +367,7 @@ Each status request returns one word on ``cfg_sts_data``, in packet order. A wor
      - ``read_error``: sticky, an AXI read returned a response other than OKAY
    * - 0x00
      - 1
-     - ``late_fill`` (stepping b0; reserved in a0): sticky, a fill returned for a picture whose consumer count had reached zero
+     - ``late_fill`` (steppings b0 and c0; reserved in a0): sticky, a fill returned for a picture whose consumer count had reached zero
    * - 0x00
      - 12:8
      - miss table entries in use, 0 to 16
@@ -464,7 +464,7 @@ A line write or a fill places its pair in this order:
 #. Otherwise an unprotected way is replaced, the less recently used one if both are unprotected.
 #. Otherwise the pair is not cached. A write is then dropped from the cache, and a fill only returns its lines.
 
-A way is protected while the slot of its line has at least one pending consumer, its generation is the slot's current one, and its CTB row is not less than the slowest consumer's rows done less the vertical search margin. A fill is not cached at all when its own picture is unreferenced: its slot has no pending consumer, or the slot's generation has moved on since the miss. In stepping b0 such a fill also sets ``late_fill``.
+A way is protected while the slot of its line has at least one pending consumer, its generation is the slot's current one, and its CTB row is not less than the slowest consumer's rows done less the vertical search margin. A fill is not cached at all when its own picture is unreferenced: its slot has no pending consumer, or the slot's generation has moved on since the miss. In steppings b0 and c0 such a fill also sets ``late_fill``.
 
 Because the cache holds 1,024 lines, far fewer than a CTB row of a view, it fills with protected lines on real streams, and later lines then pass uncached. Reads still return correct data, through memory.
 

@@ -1,7 +1,7 @@
 Reference exchange plan
 =======================
 
-The reference exchange (``refx``) is one flat block in ASAP7 with a core clock of 1.0 GHz, a fabric clock of 800 MHz and twelve SRAM macros in four banks. It holds the reconstructed reference lines of the four decoder cores of a multiview decoder, returns hits at a fixed latency, holds reads whose rows are not finished, fetches misses over AXI4 and issues row jobs in view-dependency order. The ports, fields and rules are in the Reference exchange interface. This page gives the units, their pipeline, the hazards and how each is closed, the clocks and the floorplan. Stepping ``a0`` is the base; stepping ``b0`` is made from the routed ``a0`` by a metal-only change (see Second stepping).
+The reference exchange (``refx``) is one flat block in ASAP7 with a core clock of 1.0 GHz, a fabric clock of 800 MHz and twelve SRAM macros in four banks. It holds the reconstructed reference lines of the four decoder cores of a multiview decoder, returns hits at a fixed latency, holds reads whose rows are not finished, fetches misses over AXI4 and issues row jobs in view-dependency order. The ports, fields and rules are in the Reference exchange interface. This page gives the units, their pipeline, the hazards and how each is closed, the clocks and the floorplan. Stepping ``a0`` is the base; stepping ``b0`` is made from the routed ``a0`` by a metal-only change (see Second stepping), and stepping ``c0`` is an all-layer respin of the ``b0`` function that can stand in for either (see Third stepping).
 
 Units
 -----
@@ -182,7 +182,7 @@ The miss table has 16 entries, four for each bank, and entry ``4b + k`` reads on
 
 An entry records the pair, its generation, and one waiter for each port (tag, line mask and the two line indexes). A miss merges into an entry for the same pair whose fill has not yet been presented and that has no waiter for the same port; otherwise it takes its reserved entry, even if another entry already reads the same pair. Such a duplicate fill finds the pair cached and writes the same data again.
 
-The fabric side issues each entry's read as a two-beat burst, and the beats return through a crossing FIFO. Beat 0 waits in a buffer of the entry until beat 1 arrives, because beats of different IDs may interleave. The fill is then presented with both lines. It is marked not to allocate when its response was not OKAY, when its slot has no pending consumer, or when the slot's generation differs from the entry's. The last two conditions form the unreferenced signal, which also drives ``late_fill`` in ``b0``.
+The fabric side issues each entry's read as a two-beat burst, and the beats return through a crossing FIFO. Beat 0 waits in a buffer of the entry until beat 1 arrives, because beats of different IDs may interleave. The fill is then presented with both lines. It is marked not to allocate when its response was not OKAY, when its slot has no pending consumer, or when the slot's generation differs from the entry's. The last two conditions form the unreferenced signal, which also drives ``late_fill`` in ``b0`` and ``c0``.
 
 Replacement and sweep
 ~~~~~~~~~~~~~~~~~~~~~
@@ -402,3 +402,46 @@ Second stepping
 
 * The needed-row adder of each port takes its carry high, so a read that reaches into the last line row of a CTB row waits for the next row (a tie change on four adders, no gates).
 * A sticky ``late_fill`` bit in status word 0 is set by the fill's unreferenced signal when the fill is granted, and cleared by a status request with the clear bit. It takes one spare scan flip-flop and a few spare gates beside ``status_regs``.
+
+Third stepping
+--------------
+
+``c0`` is laid out anew from its own RTL and takes the place of ``a0`` or ``b0`` at the top level. It has the function of ``b0``, with both changes written into its RTL, and ``a0``'s outline, pins and pin order, clocks, modes and port budgets. Its purpose is to recover the power and cell area that ``a0`` spends on ungated clocks and on hold repair.
+
+The RTL of ``c0`` is ``a0``'s, with a full copy in ``rtl/c0/`` of each module that differs. ``designs/refx_c0.json`` lists the files, taking every other module from ``rtl/``. ``a0`` and ``b0`` are therefore built from exactly the files of release 1.0, while ``c0`` reads as plain RTL, one module per file, rather than as a second patch on top of ``eco/b0.patch``. A change to a module that ``c0`` overrides does not reach ``c0``, so such a change must be made in both copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change in ``c0``
+     - Figure that it moves
+   * - ``core_port``, ``miss_unit``, ``status_regs``, ``refx``
+     - the two ``b0`` changes (carry tied high, sticky ``late_fill``)
+     - function of ``b0``
+   * - ``sram_data``, ``sram_tag``
+     - each macro's clock behind its own ``clock_gate``, enabled by its chip enable
+     - macro power: the macro's Liberty charges 1.345 pJ at each clock edge whatever ``ce_in`` is
+   * - ``bank_arbiter``
+     - gates on the operation bus (any grant), on each stage of the return context and on the lookup context (the stage's valid)
+     - flip-flop clock power
+   * - ``bank``
+     - gates on the lookup stage (``op_valid``) and on the second-access registers (``look_valid``)
+     - flip-flop clock power
+   * - ``wait_queue``, ``block_walker``, ``write_intake``, ``slot_table``, ``scheduler``
+     - a gate on each entry or field that loads on a condition, in place of its hold mux
+     - flip-flop clock power and cell area (3,352 hold muxes fewer)
+   * - ``return_path``, ``progress_gate``
+     - gates on the line counts and on the staged marks
+     - flip-flop clock power
+
+Every enable is the register's own load condition, or the valid bit that every reader of the register masks it with, so no port sees a change in any cycle. Registers whose value reaches a port while its valid is low (``ret_tag``, ``ret_index``, ``ret_last``) stay ungated. ``c0`` has 236 clock gates against 83 in ``a0``, with 85% of its flip-flops behind one.
+
+The layout differs from ``a0``'s in settings alone (``flow/c0.tcl`` over ``flow/settings.tcl``):
+
+* The core keeps ``a0``'s size, which ``c0``'s smaller netlist would otherwise shrink, and every pin is placed where the agreed pin order (``doc/refx_pins.csv``) puts it.
+* The scan chains are stitched again once the clock tree stands, leaf by leaf, so that neighbours on a chain share a leaf. A link between two flops on different leaves has almost no logic delay, and the derate on the clock path that the two do not share (about 13 ps at FF) made it miss hold.
+* Leaves take up to 40 pins over 60 um, which takes a level out of the branches behind clock gates.
+* Each SRAM's gate is hung on a leaf of the finished tree, as ``a0``'s SRAM clock pins are, and is an ICGx4, which drives the macro's 25 fF clock pin.
+* Spares are laid out anew at 1.8% of the cell area at global placement, spread unit by unit over the same grid of groups.
+
