@@ -8,7 +8,7 @@ C0_SETTINGS = flow/c0.tcl
 C0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(C0_FLOW) STEPPING=c0 FLOW_RTL="$(C0_RTL)" \
     FLOW_SETTINGS=$(C0_SETTINGS) PIN_ORDER=doc/refx_pins.csv CHECK_RTL="$(C0_RTL)"
 
-.PHONY: c0-synth c0-place c0-cts c0-route c0-layout c0-checks c0-equiv c0-equiv-final c0-ci-flow c0-ci-early
+.PHONY: c0-synth c0-place c0-cts c0-route c0-layout c0-checks c0-equiv c0-equiv-final c0-ci-flow c0-ci-early c0-floorplan-picture
 
 c0-synth c0-place c0-cts c0-route c0-equiv c0-equiv-final c0-ci-flow c0-ci-early: c0-%:
 	$(C0_MAKE) $*
@@ -19,3 +19,6 @@ c0-layout:
 # The outline is a0's, fixed at a0's RTL freeze, so it is judged against a0's netlist.
 c0-checks:
 	$(C0_MAKE) checks CHECKS_BUILD=$(C0_BUILD)/checks OUTLINE_NETLIST=$(FLOW_BUILD)/synth/refx.v
+
+c0-floorplan-picture:
+	$(C0_MAKE) floorplan-picture FLOORPLAN_PICTURE=doc/refx_c0_floorplan.png

@@ -1,3 +1,4 @@
+STEPPING ?= a0
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC = constraints/refx_func.sdc
 NETLIST = $(FLOW_BUILD)/synth/refx.v
@@ -54,8 +55,9 @@ $(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/9_place.odb flow/global_route.t
 picture: $(FLOW_BUILD)/9_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/9_place.def PICTURE=$(CURDIR)/doc/refx_placement.png $(PICTURE_RUN) flow/picture.tcl
 
-floorplan-picture: $(FLOW_BUILD)/a0/refx.def flow/floorplan_picture.py
-	$(FLOW_PIN) python3 flow/floorplan_picture.py --def $(FLOW_BUILD)/a0/refx.def --out doc/refx_floorplan.png \
+FLOORPLAN_PICTURE ?= doc/refx_floorplan.png
+floorplan-picture: $(FLOW_BUILD)/$(STEPPING)/refx.def flow/floorplan_picture.py
+	$(FLOW_PIN) python3 flow/floorplan_picture.py --def $(FLOW_BUILD)/$(STEPPING)/refx.def --out $(FLOORPLAN_PICTURE) \
 		--lef $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
 		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_128x64.lef)
 
