@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The reference exchange is delivered as a hard block of 502.416 x 132.300 um with its origin at 0, 0. Both steppings, ``a0`` and ``b0``, have the same outline, pins and cell placement, because ``b0`` differs only in metal from M1 up. ``make handoff STEPPING=a0`` (or ``b0``) builds the views of a stepping from its routed database into ``build/handoff/STEPPING``, and ``make handoff-check`` reads them back.
+The reference exchange is delivered as a hard block of 502.416 x 132.300 um with its origin at 0, 0. Steppings ``a0`` and ``b0`` have the same outline, pins and cell placement, because ``b0`` differs only in metal from M1 up. Stepping ``c0`` has the function of ``b0`` and the same outline, pins and pin order, but is laid out anew (see Stepping c0). ``make handoff STEPPING=a0`` (or ``b0``, ``c0``) builds the views of a stepping from its routed database into ``build/handoff/STEPPING``, and ``make handoff-check`` reads them back.
 
 .. list-table:: Views
    :header-rows: 1
@@ -23,7 +23,7 @@ The reference exchange is delivered as a hard block of 502.416 x 132.300 um with
    * - ``refx_pins.csv``
      - the pin order (``doc/refx_pins.csv``)
 
-The read-back compares the LEF's 3,246 signal pins, their layers and positions, and its size with the pin order and the DEF, and it times the Liberty model in a fresh OpenSTA session against the flat routed netlist with its SPEF and the same constraints, for every port at each corner and mode. On both steppings of layout 6f the model was at most 4.1 ps pessimistic (setup of ``axi_arready`` at FF) and never more than 0.6 ps optimistic.
+The read-back compares the LEF's 3,246 signal pins, their layers and positions, and its size with the pin order and the DEF, and it times the Liberty model in a fresh OpenSTA session against the flat routed netlist with its SPEF and the same constraints, for every port at each corner and mode. On both steppings of layout 6f the model was at most 4.1 ps pessimistic (setup of ``axi_arready`` at FF) and never more than 0.6 ps optimistic. On ``c0`` it was at most 1.1 ps pessimistic (clock-to-output of ``cp0_job_valid``) and 0.5 ps optimistic.
 
 Placement in the chip
 ---------------------
@@ -136,6 +136,39 @@ Spare cells
 -----------
 
 Spare groups lie on a grid with no site more than 30 um from one, and extra groups sit beside each port's needed-row adder and the status register. Each group holds 44 spare cells, scan flip-flops among them. Stepping ``b0`` uses 16 of the 2,948: one tie-high in each of the four adder groups, and 11 gates and one flip-flop in three groups of the status path. The 2,932 left, 350.2 um2 or 1.66% of the cell area on layout 6f, serve a later change. The gate lists of Second stepping b0 give the count by group.
+
+Stepping c0
+-----------
+
+``c0`` can take the place of ``a0`` or ``b0`` in the same place of the floorplan. Its LEF has the same size and the same 3,248 pins, on the same layers and at the same places, because its pins are placed from the agreed pin order, and sign-off holds its outline, pins and pin order to ``a0``'s DEF. Firmware sees it as ``b0`` (a0 and b0 as firmware sees them). The clocks, modes, port budgets and supply straps are those of ``a0``.
+
+What changes for the top level is the clock insertion at the registers, which is shorter, and the power. Insertion of ``c0`` from the clock pin without a driving cell, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean
+     - 329.2
+     - 252.3
+     - 208.1
+   * - ``fab_clk``, mean
+     - 338.7
+     - 252.9
+     - 203.4
+   * - test clock in shift, mean
+     - 329.9
+     - 252.3
+     - 207.8
+
+The cores' port registers must be balanced to these figures in place of ``a0``'s, so a top level that takes ``c0`` must rebalance its clock tree to the block, about 30 ps earlier at SS and 18 ps earlier at FF.
+
+Every SRAM of ``c0`` is clocked through its own clock gate, so the SRAMs' clock energy is charged only in cycles that access them. The power at TT on the workload is 86.5 mW against 104.8 mW for ``a0``, and 56.5 mW of it comes from the cell and macro Liberty views, the rest from the stated macro figures. The macros' share rests on their typical-only view and is an estimate.
+
+``c0`` has its own spares: 67 groups on the same grid with 236 units of eleven cells (2,596 cells) and a tie cell in each group, 309.7 um2 or 1.57% of the cell area, with every site within 23.2 um of a group. None is used.
 
 Rules the neighbors keep
 ------------------------
