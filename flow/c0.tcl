@@ -21,8 +21,11 @@ set carry_tie TIEHIx1_ASAP7_75t_L
 set tree_cluster_size 40
 set tree_cluster_diameter 60
 
-# Each SRAM's own clock gate drives its 25 fF clock pin from where it hangs.
-set tree_macro_gate ICGx4_ASAP7_75t_L
+# Each SRAM's own clock gate drives its 25 fF clock pin, and hangs one level above a leaf. Hung on a leaf as an
+# ICGx4, it clocked the SRAMs about 60 ps after their registers at SS with an edge of 85 to 96 ps, and the tag to
+# data path kept 6.3 ps of the 48.7 that it has in a0.
+set tree_macro_gate ICGx8DC_ASAP7_75t_L
+set tree_gate_above_leaf 1
 
 # scan chains along the leaves
 set scan_restitch 1

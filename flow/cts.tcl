@@ -123,6 +123,14 @@ foreach pin $macro_clocks {
         }
     }
     dict set taken [$best getName] 1
+
+    # An SRAM's own gate takes the net above the leaf, so that its delay stands in for the leaf buffer's and the
+    # SRAM is clocked with the registers that read and write it.
+    if {$tree_gate_above_leaf && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+        foreach term [[[$best getFirstOutput] getInst] getITerms] {
+            if {[$term isInputSignal]} { set best [$term getNet] }
+        }
+    }
     $pin connect $best
     if {$tree_macro_gate ne "" && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
         replace_cell [get_cells [[$pin getInst] getName]] $tree_macro_gate

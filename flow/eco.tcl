@@ -45,9 +45,7 @@ set macro_leaves 0
 foreach inst [$block getInsts] {
     if {!$tree_hang_macros || ![[$inst getMaster] isBlock]} continue
     set driver [[[$inst findITerm clk] getNet] getFirstOutput]
-    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        set driver [[[[$driver getInst] findITerm CLK] getNet] getFirstOutput]
-    }
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} continue
     if {[[[$driver getInst] getMaster] getName] eq "BUFx24_ASAP7_75t_L"} continue
     replace_cell [get_cells [[$driver getInst] getName]] BUFx24_ASAP7_75t_L
     incr macro_leaves

@@ -26,6 +26,7 @@ set tree_max_skew 25
 # SRAM clock pins, or the clock gates in front of them, hung on the finished tree
 set tree_hang_macros 1
 set tree_macro_gate ""
+set tree_gate_above_leaf 0
 
 # scan chains stitched again along the clock leaves once the tree stands
 set scan_restitch 0
