@@ -98,3 +98,34 @@ Second round
      - low
      - None in the RTL. The two are acted on in one cycle, and the interface's rule for a status request and a counted event in one cycle gives the state before the event. The interface now names a description as such an event, and the bench reads the count one packet later.
      - ``misses`` (last consumer done during a fetch)
+
+Stepping c0
+-----------
+
+The ``c0`` RTL, its plan section and its layout settings were reviewed the same way. A side-by-side simulation of ``b0`` and ``c0`` compared every port on both edges of both clocks in 312 runs (the twelve bench runs and ten tests at 30 further seeds) and found no difference, while ``a0`` in place of ``b0`` gave 84. No functional fault was shown in the new clock gates. Three faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The SRAMs' own gates hung on leaves: each macro clock is the leaf's arrival plus the gate, so at SS bank 0's tag macro was clocked at 485.5 ps against a register mean of 360 ps, the tag to data path kept 6.3 ps of setup slack against 48.7 in ``a0``, and hold cells on SRAM pins rose.
+     - medium
+     - Each gate hangs one level above a leaf, so that its delay stands in for the leaf buffer's.
+     - layout 3 of ``c0`` and its sign-off run (Stepping c0: clock gates, scan order and the clock tree)
+   * - C2
+     - An ICGx4 driving the macro's 25 fF clock pin gave an edge of 85 to 96 ps at SS and up to 66.4 ps at TT at its output, over the tree's 45 ps aim.
+     - low
+     - The SRAM gates are ICGx8DC.
+     - layout 3 of ``c0``, gate output slew read at TT and SS
+   * - C3
+     - The bench's ``unpaired`` test with ``+stepping=b0`` and seeds 102 or 114 describes slots eight CTB rows high, marks four rows and draws a read at ``y`` 56 of eight lines. Its bottom line reaches CTB row 4, which never completes, and the test hangs. The configured seed 11 draws no such read. ``b0`` and ``c0`` behave alike.
+     - low
+     - None here. The testbench of release 1.0 is locked for this stepping, so the fault stands as a known weakness of the bench.
+     - none; listed in the README's open items
+

@@ -442,6 +442,6 @@ The layout differs from ``a0``'s in settings alone (``flow/c0.tcl`` over ``flow/
 * The core keeps ``a0``'s size, which ``c0``'s smaller netlist would otherwise shrink, and every pin is placed where the agreed pin order (``doc/refx_pins.csv``) puts it.
 * The scan chains are stitched again once the clock tree stands, leaf by leaf, so that neighbours on a chain share a leaf. A link between two flops on different leaves has almost no logic delay, and the derate on the clock path that the two do not share (about 13 ps at FF) made it miss hold.
 * Leaves take up to 40 pins over 60 um, which takes a level out of the branches behind clock gates.
-* Each SRAM's gate is hung on a leaf of the finished tree, as ``a0``'s SRAM clock pins are, and is an ICGx4, which drives the macro's 25 fF clock pin.
+* Each SRAM's gate is an ICGx8DC, which drives the macro's 25 fF clock pin with a sharp edge, and is hung on the finished tree one level above the nearest free leaf, so that its delay stands in for the leaf buffer's and the SRAM is clocked with the registers around it.
 * Spares are laid out anew at 1.8% of the cell area at global placement, spread unit by unit over the same grid of groups.
 

@@ -99,6 +99,27 @@ Each trial ran the clock-tree stage alone on one placed database. Trials A to D 
      - -0.1
      - 19,253
      - 22.0
+   * - layout 3
+     - SRAM gates as ICGx8DC, hung one level above the leaf
+     - 1,959
+     - 5,706
+     - 0
+     - 19,149
+     - 33.8
+   * - F
+     - layout 3 with the gates on the leaf
+     - 1,959
+     - 6,561
+     - 0
+     - 19,222
+     - 21.9
+   * - G
+     - layout 3 with the gates left to the tree builder
+     - 1,959
+     - 6,980
+     - -45.0
+     - 19,413
+     - 28.1
 
 Restitching the chains alone (A) halved the hold cells of the stage, from 17,807 in ``a0`` to 6,587. On the final RTL the fill path from ``u_miss.fill_entry`` into the arbiters' line registers missed by 85 ps. Its launch register hung on a chain of four leaf buffers (409 ps at SS) that the tree builder had added to match the branches behind the clock gates, while the gated line registers were clocked at 318 ps:
 
@@ -114,8 +135,8 @@ Restitching the chains alone (A) halved the hold cells of the stage, from 17,807
 
 Neither a useful-skew budget (E1), nor a tighter bound (D), nor evening out the built tree (E3) changed it. Larger leaves (E4) took a level out of the gated branches and brought the setup miss to the SRAM gates' enables, which the ICGx1 of the RTL reached late behind the 25 fF clock pin. With ICGx4 at the SRAMs the stage met setup.
 
-Layout 2
---------
+Layout 2, and the SRAM clocks
+-----------------------------
 
 ``make c0-layout`` at commit 43ce43d took 3 min 27 s from synthesis to GDS on 4 and 8 threads. The flow's own reports:
 
@@ -167,7 +188,59 @@ Layout 2
 
 The routing stage added 3,648 hold cells and the ECO stage 1,548 (552 in function mode, 996 in shift), against 3,756 and 7,296 in ``a0``. Global routing read setup 145 ps worse than the clock-tree stage's estimate, against 44 ps in ``a0``, and its repair closed it.
 
+Sign-off run ``refx-c0`` on layout 2 found setup met in every mode and corner, but its worst path, from bank 0's tag macro to its data macro, kept 6.3 ps at SS against 48.7 ps in ``a0`` (design review of stepping c0, C1 and C2). The SRAMs hung on leaves behind ICGx4 gates, which drove the 25 fF clock pin with an 85 to 96 ps edge at SS. The tag macro was clocked at 485.5 ps and the data macro at 383.4 ps, against a register mean of 360 ps, because the tag's leaf was one of the late ones:
+
+::
+
+    clknet leaf driving the tag gate   419.9
+    u_tag gate GCLK                    480.8   slew 84.8
+    u_tag.u_tag/clk                    485.5
+
+Layout 3 makes each SRAM gate an ICGx8DC and hangs it on the net above the nearest free leaf, so that the gate's delay stands in for the leaf buffer's. At TT the SRAM clock pins then read 22 to 36 ps of slew against 42 to 56 ps on layout 2, and the tag to data path, which layout 2's ECO stage reported worst at 2.9 ps, left that report's ten worst paths (all above 24 ps but the fill path into the line registers, at 16.9 ps). The hang adds a gate's load to a net of the tree's upper levels, which made four parser registers on a leaf below one such net 14 ps later, so the worst port register gap rose to 33.8 ps at SS, within the limit of 50 ps. Hanging on the leaf (F) gave 855 more hold cells, and leaving the gates to the tree builder (G) missed setup by 45 ps. Resizing the gates before the tree was built, in place of after hanging, gave a placement whose global route missed setup by 115 ps after repair, so the resize stays where it is.
+
+``make c0-layout`` of layout 3 took 9 min 22 s on three cores. The flow's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS core / fab (ps)
+     - TNS core / fab (ps)
+     - Hold (ps)
+     - Cells
+     - Cell area (um2)
+   * - clock tree
+     - 0 / 0
+     - 0 / 0
+     - +6.5
+     - 113,342
+     - 19,149.4
+   * - global route, before repair
+     - -106.8 / 0
+     - -23,924 / 0
+     - -14.9
+     - 113,342
+     - 19,149.4
+   * - global route, repaired
+     - -15.4 / 0
+     - -49.8 / 0
+     - +7.2
+     - 116,284
+     - 19,575.2
+   * - detailed route
+     - 0 / 0
+     - 0 / 0
+     - +2.5
+     - 116,284
+     - 19,575.2
+   * - ECO
+     - 0 / 0
+     - 0 / 0
+     - +7.2
+     - 117,827
+     - 19,665.0
+
 Not done
 --------
 
-The fabric tree still takes a chain of BUFx4 at its root to match the core tree in shift (six on layout 2, against eight in ``a0``). Hold repair still pads ends that meet hold narrowly in each of its passes. Neither was needed for the goals, and neither was changed.
+The fabric tree still takes a chain of BUFx4 at its root to match the core tree in shift (six on layouts 2 and 3, against eight in ``a0``). Hold repair still pads ends that meet hold narrowly in each of its passes. Neither was needed for the goals, and neither was changed.
