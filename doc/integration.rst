@@ -23,7 +23,7 @@ The reference exchange is delivered as a hard block of 502.416 x 132.300 um with
    * - ``refx_pins.csv``
      - the pin order (``doc/refx_pins.csv``)
 
-The read-back compares the LEF's 3,246 signal pins, their layers and positions, and its size with the pin order and the DEF, and it times the Liberty model in a fresh OpenSTA session against the flat routed netlist with its SPEF and the same constraints, for every port at each corner and mode. On both steppings of layout 6f the model was at most 4.1 ps pessimistic (setup of ``axi_arready`` at FF) and never more than 0.6 ps optimistic. On ``c0`` it was at most 1.1 ps pessimistic (clock-to-output of ``cp0_job_valid``) and 0.5 ps optimistic.
+The read-back compares the LEF's 3,246 signal pins, their layers and positions, and its size with the pin order and the DEF, and it times the Liberty model in a fresh OpenSTA session against the flat routed netlist with its SPEF and the same constraints, for every port at each corner and mode. On both steppings of layout 6f the model was at most 4.1 ps pessimistic (setup of ``axi_arready`` at FF) and never more than 0.6 ps optimistic. On layout 3 of ``c0`` it was at most 1.0 ps pessimistic (clock-to-output of ``cp0_ret_data[49]`` in shift) and 0.5 ps optimistic.
 
 Placement in the chip
 ---------------------
@@ -152,23 +152,23 @@ What changes for the top level is the clock insertion at the registers, which is
      - TT
      - FF
    * - ``core_clk``, mean
-     - 329.2
-     - 252.3
-     - 208.1
+     - 329.3
+     - 252.6
+     - 208.4
    * - ``fab_clk``, mean
-     - 338.7
-     - 252.9
-     - 203.4
+     - 338.5
+     - 252.7
+     - 203.2
    * - test clock in shift, mean
-     - 329.9
-     - 252.3
-     - 207.8
+     - 330.1
+     - 252.6
+     - 208.0
 
-The cores' port registers must be balanced to these figures in place of ``a0``'s, so a top level that takes ``c0`` must rebalance its clock tree to the block, about 30 ps earlier at SS and 18 ps earlier at FF.
+The cores' port registers must be balanced to these figures in place of ``a0``'s, so a top level that takes ``c0`` must rebalance its clock tree to the block, about 30 ps earlier at SS and 18 ps earlier at FF (layout 3).
 
 Every SRAM of ``c0`` is clocked through its own clock gate, so the SRAMs' clock energy is charged only in cycles that access them. The power at TT on the workload is 86.5 mW against 104.8 mW for ``a0``, and 56.5 mW of it comes from the cell and macro Liberty views, the rest from the stated macro figures. The macros' share rests on their typical-only view and is an estimate.
 
-``c0`` has its own spares: 67 groups on the same grid with 236 units of eleven cells (2,596 cells) and a tie cell in each group, 309.7 um2 or 1.57% of the cell area, with every site within 23.2 um of a group. None is used.
+``c0`` has its own spares: 67 groups on the same grid with 236 units of eleven cells (2,596 cells) and a tie cell in each group, 309.7 um2 or 1.58% of the cell area, with every site within 23.2 um of a group. None is used.
 
 Rules the neighbors keep
 ------------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the stage says sign-off; a dash is a figure that the stage does not make. Records: Trial synthesis and the wait-queue depth, Placement trials and the floorplan, Clock trees routing and the first sign-off run, Power grid port buffers and spares, Sign-off of the final layout, Shift hold repair and the setup margin, Timing audit of the whole block.
+One row for each run that decided something. Slack figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the stage says sign-off; a dash is a figure that the stage does not make. Records: Trial synthesis and the wait-queue depth, Placement trials and the floorplan, Clock trees routing and the first sign-off run, Power grid port buffers and spares, Sign-off of the final layout, Shift hold repair and the setup margin, Timing audit of the whole block, Clock tree hold repair and power of the released a0, Stepping c0: clock gates scan order and the clock tree, Stepping c0 against the released a0. ``release_1.0.sha256`` holds the SHA-256 of the routed ``a0`` and ``b0`` DEFs of release 1.0, written by ``sha256sum`` from a clean build of its commit, and ``make signoff`` checks every rebuild against it.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +213,48 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 21,126
+   * - a0 and b0 rebuilt by the scripts of commits 43ce43d and 85de266
+     - 43ce43d, 85de266
+     - GDS of both; DEFs equal to release 1.0 byte for byte
+     - as release 1.0
+     - as release 1.0
+     - as release 1.0
+     - -
+     - -
+     - 21,126
+   * - c0 clock-tree trials A to G
+     - 43ce43d
+     - clock tree
+     - 0 to -136.7
+     - -
+     - +1.8 to +6.6
+     - -
+     - -
+     - 19,149 to 19,709
+   * - c0 layout 1
+     - 5ed0c33 (RTL)
+     - global route, stopped (setup -145 ps before repair, -84.7 after the tree)
+     - -84.7 / -3.5 (tree)
+     - -11,114 / -5.5 (tree)
+     - +1.8
+     - -
+     - -
+     - 19,509 (tree)
+   * - c0 layout 2, run refx-c0 stopped with 24 checks passed
+     - 43ce43d
+     - GDS; sign-off slack 36 of 36 items, worst setup +6.3 (tag to data, SS)
+     - 0 / 0
+     - 0 / 0
+     - +7.3
+     - -
+     - 0 (deck, beyond stock)
+     - 19,737
+   * - c0 layout 3
+     - 85de266
+     - GDS
+     - 0 / 0
+     - 0 / 0
+     - +7.2
+     - -
+     - -
+     - 19,665
