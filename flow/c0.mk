@@ -8,9 +8,9 @@ C0_SETTINGS = flow/c0.tcl
 C0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(C0_FLOW) STEPPING=c0 FLOW_RTL="$(C0_RTL)" \
     FLOW_SETTINGS=$(C0_SETTINGS) PIN_ORDER=doc/refx_pins.csv CHECK_RTL="$(C0_RTL)"
 
-.PHONY: c0-synth c0-place c0-cts c0-route c0-layout c0-checks c0-equiv c0-equiv-final c0-ci-flow c0-ci-early c0-floorplan-picture c0-cts-unclocked-bad
+.PHONY: c0-synth c0-place c0-cts c0-route c0-layout c0-checks c0-equiv c0-equiv-final c0-ci-flow c0-ci-early c0-floorplan-picture
 
-c0-synth c0-place c0-cts c0-route c0-equiv c0-equiv-final c0-ci-flow c0-ci-early c0-cts-unclocked-bad: c0-%:
+c0-synth c0-place c0-cts c0-route c0-equiv c0-equiv-final c0-ci-flow c0-ci-early: c0-%:
 	$(C0_MAKE) $*
 
 c0-layout:
