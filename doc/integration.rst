@@ -166,7 +166,7 @@ What changes for the top level is the clock insertion at the registers, which is
 
 The cores' port registers must be balanced to these figures in place of ``a0``'s, so a top level that takes ``c0`` must rebalance its clock tree to the block, about 30 ps earlier at SS and 18 ps earlier at FF (layout 3).
 
-Every SRAM of ``c0`` is clocked through its own clock gate, so the SRAMs' clock energy is charged only in cycles that access them. The power at TT on the workload is 86.5 mW against 104.8 mW for ``a0``, and 56.5 mW of it comes from the cell and macro Liberty views, the rest from the stated macro figures. The macros' share rests on their typical-only view and is an estimate.
+Every SRAM of ``c0`` is clocked through its own clock gate, so the SRAMs' clock energy is charged only in cycles that access them. The power at TT on the workload is 86.6 mW on layout 3 against 104.8 mW for ``a0``, and 56.6 mW of it comes from the cell and macro Liberty views, the rest from the stated macro figures. The macros' share rests on their typical-only view and is an estimate.
 
 ``c0`` has its own spares: 67 groups on the same grid with 236 units of eleven cells (2,596 cells) and a tie cell in each group, 309.7 um2 or 1.58% of the cell area, with every site within 23.2 um of a group. None is used.
 
