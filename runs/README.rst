@@ -258,3 +258,13 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - -
      - 19,665
+   * - c0 layout 3, run refx-c0
+     - 7cc10e7
+     - whole sign-off, recorded, SIGNOFF PASS (29 passed), 80 minutes
+     - +23.8 / +45.2
+     - 0 / 0
+     - func +7.0 FF; shift +3.6 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 19,665
+
