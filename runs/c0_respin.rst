@@ -240,6 +240,8 @@ Layout 3 makes each SRAM gate an ICGx8DC and hangs it on the net above the neare
      - 117,827
      - 19,665.0
 
+The whole run ``refx-c0`` on layout 3 ended ``SIGNOFF PASS`` with 29 checks passed and both goals met, 86.56 mW against 97.0 and 19,665 um2 against 20,000 (Sign-off of c0). Its worst setup path is the fill path, at +23.8 ps at SS, and the tag to data path no longer limits.
+
 Not done
 --------
 
