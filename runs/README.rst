@@ -269,7 +269,7 @@ One row for each run that decided something. Slack figures are at the slow corne
      - 19,665
    * - c0 layout 3, release run
      - 246378b
-     - whole sign-off with the release bars, SIGNOFF PASS (30 passed), record 20 of 20, 76 minutes
+     - whole sign-off with the release bars, SIGNOFF PASS (30 passed), record 20 of 20, 71 minutes
      - +23.8 / +45.2
      - 0 / 0
      - func +7.0 FF; shift +3.6 FF (sign-off)

@@ -44,7 +44,7 @@ Verdict
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS refx-c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The release run (``--release``, from commit 246378b, which commits those rows, on the same build) took 76 minutes and gave the same figures:
+The release run (``--release``, from commit 246378b, which commits those rows, on the same build) took 71 minutes and gave the same figures:
 
 .. code-block:: text
 
