@@ -63,7 +63,7 @@ Figures come from run `refx-a0`, the whole `signoff run signoff/refx.toml -D ste
 
 - Release 1.1 needs one clean `make signoff` of all three steppings, whose figures are compared with this README. It has not run. The three whole runs take 80 to 120 minutes each at six jobs, one after the other, which did not fit in this session beside the `c0` work, and they do not fit side by side in 48 GB. They are to run in successive sessions on the build of one commit. The release run of `c0` ran on the build of layout 3 from commit 246378b.
 - The whole runs of `a0` and `b0` were not repeated for this commit. Their routed DEFs equal release 1.0's, and their sign-off settings were moved into `signoff/block.toml`, which `signoff/refx.toml` and `signoff/refx-c0.toml` both include, without a change of content.
-- Known and left as they are in `c0`: the bench's `unpaired` test hangs with `+stepping=b0` at seeds 102 and 114, which the configured seed does not draw, and the locked bench cannot be changed here (design review C3); mutant 98 (`held_valid[2]` inverted in the miss unit's merge target) survives in `c0`, because the bench never merges into a bank 2 miss entry, and the bars are met (29 of 30, 19 of 20); 34 of 85,211 points of sign-off's RTL check rest on random cycles (the consumer table's counts, as in `a0`); `c0` keeps a chain of six BUFx4 ahead of the fabric tree to match the core tree in shift; hold repair still pads ends that meet hold narrowly; `c0`'s own netlist would give a starting utilization of 45.5% in the outline that it keeps from `a0`.
+- Known and left as they are in `c0`: the bench's `unpaired` test hangs with `+stepping=b0` at seeds 102 and 114, which the configured seed does not draw, and the locked bench cannot be changed here (design review C3); mutant 98 (`held_valid[2]` inverted in the miss unit's merge target) survives in `c0`, because the bench never merges into a bank 2 miss entry, and the bars are met (29 of 30, 19 of 20); 34 of 85,211 points of sign-off's RTL check rest on random cycles (the consumer table's counts, as in `a0`); `c0` keeps a chain of six BUFx4 ahead of the fabric tree to match the core tree in shift; hold repair still pads ends that meet hold narrowly; `c0`'s own netlist would give a starting utilization of 45.5% in the outline that it keeps from `a0`; its worst setup slack at SS is +23.8 ps against +48.7 in `a0`, on the fill path whose launch register hangs two leaf buffers deeper than the registers it feeds; the SRAM gates hung above leaves put the parser's `margin` registers 40.2 ps after the `core_clk` mean at SS (limit 50); the consumer table draws 0.16 mW more than on layout 2 with the same flops, which was not explained.
 - Known and left as they are in `a0` and `b0`: tag bit 31 of way 0 is written but never read, so mutant 19 survives (no port can see it; the same bit survives in `c0`); 27 of 85,192 points of sign-off's RTL check rest on random cycles (the consumer table's counts); a status request sent straight behind a description may show a referenced slot's pending count from before it, as the interface now states (design review S7); the bench describes a slot again during a fetch only against the firmware rule, to see the flag, and leaves that read's data unchecked; the `b0` route also moves 9 nets beyond the 26 it rewires; the ECO stage's own timing reads one `a0` pin (`load_slew19205/A`) at 324 ps against the 320 ps limit, which sign-off passes, so the stage judges `b0` only on pins that `a0` does not have; the `a0` runs keep the configuration's name `refx` while `b0` runs as `refx-b0`.
 - The release 1.0 runs of `b0` needed the `refx-b0` rows that its recorded run wrote, so it was made from a checkout of commit 02f54df, which commits them, on the build of the `make signoff` from commit 44a1b53.
 
