@@ -169,8 +169,9 @@ handoff-check:
 	[ $$failed -eq 0 ]
 
 # Sign-off of the three steppings from a clean build: the whole sign-off run of each and the own checks. The b0
-# run reads the patched RTL and its synthesis besides the b0 layout, which needs neither. a0 and b0 must come out
-# exactly as released: their routed DEFs are compared with the hashes in runs/release_1.0.sha256. The runs go one
+# run reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The released steppings
+# must come out exactly as released: their routed DEFs are compared with the hashes in runs/release_1.0.sha256
+# (a0, b0) and runs/release_1.1.sha256 (a0, b0, c0). The runs go one
 # after the other at a fixed job count, because side by side at two jobs each their drivers alone held 13 and
 # 17 GB and the machine ran out of memory. Every step runs after a failure too, and the target passes only when
 # every run says SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release, for every run;
@@ -181,7 +182,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_a0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_b0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_c0 ?= $(SIGNOFF_FLAGS)
-RELEASED_HASHES = runs/release_1.0.sha256
+RELEASED_HASHES = runs/release_1.0.sha256 runs/release_1.1.sha256
 
 released-check:
 	sha256sum -c $(RELEASED_HASHES)
