@@ -101,6 +101,8 @@ The block's constraints give each interface a budget outside the block, counted 
 
 The timing models carry the block's derates in their setup and hold values but not in their delay arcs, so the top level must derate the block instance's cell delays by 5% as it does its own cells.
 
+The block's own hold margin inside it is small at FF: +8.2 ps in func and +4.1 ps in shift for ``a0`` and ``b0``, +7.0 and +3.6 ps for ``c0`` (sign-off, with 8 ps of uncertainty). The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in a top's flat timing than in the block alone. That was not measured on this block, since there is no top here; a top that times the block flat may therefore see a few shift-mode hold misses inside it, and these would be mended inside the block, not at the top.
+
 Power
 -----
 
