@@ -3,7 +3,8 @@ EQUIV_THREADS ?= $(FLOW_THREADS)
 EQUIV_WALL_S ?= 1800
 EQUIV_TIMEOUT = timeout $$(( $(EQUIV_WALL_S) + 600 ))
 EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-EQUIV_LIBS = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib.gz)) \
+EQUIV_VT ?= LVT
+EQUIV_LIBS = $(foreach vt,$(EQUIV_VT),$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
     $(addprefix $(EQUIV_LIB_DIR)/,asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib fakeram_256x128.lib fakeram7_128x64.lib)
 EQUIV_REF_LIBS = $(addprefix --lib $(EQUIV_LIB_DIR)/,asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib fakeram_256x128.lib \
     fakeram7_128x64.lib)

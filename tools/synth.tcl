@@ -5,7 +5,8 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 
 # libraries
-# The first Vt named gives the flops. Further flavors (SLVT) go into SYNTH_EXTRA_VT.
+# Further flavors of logic cells (SLVT) go into SYNTH_EXTRA_VT. Flops and clock gates come from LVT alone,
+# because gatesyn mixes every flavor that it reads and the scan swap knows only the LVT flops.
 set flavors [list LVT]
 if {[info exists ::env(SYNTH_EXTRA_VT)]} {
     lappend flavors {*}$::env(SYNTH_EXTRA_VT)
@@ -14,13 +15,16 @@ foreach flavor $flavors {
     foreach group {INVBUF SIMPLE AO OA} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib.gz]
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+if {"SLVT" in $flavors} {
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 flow_source $platform/setRC.tcl
