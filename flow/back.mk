@@ -18,7 +18,7 @@ $(BACK_STAGES): private FLOW_THREADS = 8
 $(BACK_STAGES): private FLOW_CPUS = 4-11
 
 $(FLOW_BUILD)/11_cts.odb: $(FLOW_BUILD)/9_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/scan_units.tcl flow/report.tcl \
-    constraints/refx_func.sdc flow/settings.tcl $(FLOW_SETTINGS)
+    $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS)
 	$(call ROUTER_SCRIPT,flow/cts.tcl)
 
 $(FLOW_BUILD)/12_route.odb: $(FLOW_BUILD)/11_cts.odb flow/route.tcl flow/report.tcl flow/settings.tcl $(FLOW_SETTINGS)

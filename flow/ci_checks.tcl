@@ -4,7 +4,7 @@ set failures 0
 
 # every endpoint constrained in the mode, every constraint matching something
 set mode $::env(CHECK_MODE)
-read_sdc constraints/refx_$mode.sdc
+read_sdc [set ${mode}_sdc]
 source $platform/setRC.tcl
 with_output_to_variable report {check_setup -verbose}
 if {[string trim $report] ne ""} {

@@ -6,8 +6,10 @@ source flow/settings.tcl
 # slow corner for setup, fast corner for hold
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_LVT_${tag}_nldm_2*.lib.gz]
+    foreach flavor $vt_flavors {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_2*.lib.gz]
+        }
     }
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
     read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
@@ -15,7 +17,7 @@ foreach {corner tag} {slow SS fast FF} {
 }
 
 read_db $build/9_place.odb
-read_sdc constraints/refx_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -145,7 +147,7 @@ if {$scan_restitch} {
 
 # timing repair against the built tree
 set ::clock_tree_built 1
-read_sdc constraints/refx_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $build/8_scan_stitch.odb
-read_sdc constraints/refx_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -6,8 +6,10 @@ source flow/settings.tcl
 # slow corner for setup, fast corner for hold
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_LVT_${tag}_nldm_2*.lib.gz]
+    foreach flavor $vt_flavors {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_2*.lib.gz]
+        }
     }
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
     read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
@@ -16,7 +18,7 @@ foreach {corner tag} {slow SS fast FF} {
 
 read_db $build/12_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/refx_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
@@ -91,7 +93,7 @@ foreach clock {core_clk fab_clk} {
 set functional_inputs [get_ports -filter "direction == input" {cp* cfg* axi*}]
 set functional_outputs [get_ports -filter "direction == output" {cp* cfg* axi*}]
 
-read_sdc constraints/refx_shift.sdc
+read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 foreach pair $same_domain_ends {
     set_false_path -hold -from [lindex $pair 0] -to [lindex $pair 1]
@@ -111,7 +113,7 @@ foreach pair $same_domain_ends {
 }
 unset_path_exceptions -hold -from $functional_inputs
 unset_path_exceptions -hold -to $functional_outputs
-read_sdc constraints/refx_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 

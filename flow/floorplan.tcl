@@ -4,7 +4,7 @@ foreach lef $lef_files {
 }
 read_verilog $::env(NETLIST)
 link_design refx
-read_sdc constraints/refx_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 
 # area with every flop as its scan twin

@@ -1,6 +1,6 @@
 STEPPING ?= a0
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
-FLOW_SDC = constraints/refx_func.sdc
+FLOW_SDC ?= constraints/refx_func.sdc
 NETLIST = $(FLOW_BUILD)/synth/refx.v
 FLOW_SETTINGS ?=
 PIN_ORDER ?=

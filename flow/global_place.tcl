@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $build/5_scan.odb
-read_sdc constraints/refx_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 
 # The flow leaves scan_en free so that shift paths are timed and repaired too. The modes hold it in sign-off.

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $build/9_place.odb
-read_sdc constraints/refx_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 

@@ -1,6 +1,13 @@
 # Settings of a0 and b0. A stepping with settings of its own names their file in FLOW_SETTINGS, which is read
 # last and sets only what differs.
 
+# constraints of the two modes
+set func_sdc constraints/refx_func.sdc
+set shift_sdc constraints/refx_shift.sdc
+
+# threshold flavors of the logic cells; flops, clock gates and the tree stay LVT
+set vt_flavors {LVT}
+
 # floorplan: an empty core size is derived from the netlist at the starting utilization
 set core_size {}
 

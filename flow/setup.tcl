@@ -4,8 +4,10 @@ set build $::env(FLOW_BUILD)
 source flow/settings.tcl
 
 # libraries, slow corner
-foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_2*.lib.gz]
+foreach flavor $vt_flavors {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib.gz]
+    }
 }
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 read_liberty $lib_dir/fakeram_256x128.lib
@@ -17,6 +19,9 @@ set lef_files [list \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/fakeram_256x128.lef \
     $platform/lef/fakeram7_128x64.lef]
+if {"SLVT" in $vt_flavors} {
+    lappend lef_files $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 
 # sizes in um
 set data_macro fakeram_256x128
