@@ -7,11 +7,14 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 -include flow/c0.mk
+-include flow/d0.mk
+-include scripts/layout_tables.mk
 
 CONFIG = signoff/refx.toml
 C0_CONFIG = signoff/refx-c0.toml
 STEPPING ?= a0
-STEPPING_CONFIG = $(if $(filter c0,$(STEPPING)),$(C0_CONFIG),$(CONFIG))
+D0_CONFIG = signoff/refx-d0.toml
+STEPPING_CONFIG = $(if $(filter c0,$(STEPPING)),$(C0_CONFIG),$(if $(filter d0,$(STEPPING)),$(D0_CONFIG),$(CONFIG)))
 
 .PHONY: all bench ci ci-function ci-early signoff released-check handoff handoff-check clean
 

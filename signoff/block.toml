@@ -1,6 +1,6 @@
 [[mode]]
 name = "func"
-sdc = ["constraints/refx_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

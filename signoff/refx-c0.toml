@@ -4,5 +4,6 @@ include = ["signoff/refx-c0.limits.toml", "signoff/block.toml", "signoff/c0.toml
 patience = 3
 
 [vars]
+func_sdc = "constraints/refx_func.sdc"
 stepping = "c0"
 layout = "build/c0/flow/c0"

@@ -5,5 +5,6 @@ include = ["signoff/refx.limits.toml", "signoff/block.toml", "signoff/$stepping.
 patience = 3
 
 [vars]
+func_sdc = "constraints/refx_func.sdc"
 stepping = "a0"
 layout = "build/flow/a0"

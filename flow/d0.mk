@@ -1,0 +1,27 @@
+# Stepping d0 is laid out anew from its own RTL at 1.2 GHz, in a0's outline and with a0's pins. Its stages are
+# those of a0, in a build folder of their own and with the settings of flow/d0.tcl.
+
+D0_BUILD = build/d0
+D0_FLOW = $(D0_BUILD)/flow
+D0_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/refx_d0.json'))['files']))")
+D0_SETTINGS = flow/d0.tcl
+D0_SDC = constraints/refx_d0_func.sdc
+D0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(D0_FLOW) STEPPING=d0 FLOW_RTL="$(D0_RTL)" \
+    FLOW_SETTINGS=$(D0_SETTINGS) FLOW_SDC=$(D0_SDC) SYNTH_EXTRA_VT=SLVT EQUIV_VT="LVT SLVT" \
+    PIN_ORDER=doc/refx_pins.csv CHECK_RTL="$(D0_RTL)"
+
+.PHONY: d0-synth d0-place d0-groute d0-cts d0-route d0-layout d0-checks d0-equiv d0-equiv-final d0-ci-flow d0-ci-early \
+    d0-floorplan-picture
+
+d0-synth d0-place d0-groute d0-cts d0-route d0-equiv d0-equiv-final d0-ci-flow d0-ci-early: d0-%:
+	$(D0_MAKE) $*
+
+d0-layout:
+	$(D0_MAKE) layout
+
+# The outline is a0's, fixed at a0's RTL freeze, so it is judged against a0's netlist.
+d0-checks:
+	$(D0_MAKE) checks CHECKS_BUILD=$(D0_BUILD)/checks OUTLINE_NETLIST=$(FLOW_BUILD)/synth/refx.v
+
+d0-floorplan-picture:
+	$(D0_MAKE) floorplan-picture FLOORPLAN_PICTURE=doc/refx_d0_floorplan.png

@@ -1,0 +1,29 @@
+# Settings of d0, read after flow/settings.tcl
+
+# the 1.2 GHz constraints
+set func_sdc constraints/refx_d0_func.sdc
+
+# SLVT logic cells where time is short
+set vt_flavors {LVT SLVT}
+
+# floorplan: a0's core, so that the outline and pins stay those of a0
+set core_size {498.096 127.98}
+
+# pins: those of a0, from the pin order agreed with the neighbours
+set pin_order_file doc/refx_pins.csv
+
+# spares as in c0
+set spare_share 0.018
+set spare_spread 1
+
+# The adders' carry is tied high in the RTL.
+set carry_tie TIEHIx1_ASAP7_75t_L
+
+# clock tree, as in c0
+set tree_cluster_size 40
+set tree_cluster_diameter 60
+set tree_macro_gate ICGx8DC_ASAP7_75t_L
+set tree_gate_above_leaf 1
+
+# scan chains along the leaves
+set scan_restitch 1
