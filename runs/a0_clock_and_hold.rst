@@ -3,7 +3,9 @@ Clock tree, hold repair and power of the released a0
 
 The released ``a0`` carries 28,848 hold buffers, a ``core_clk`` tree of eight to ten cells with an insertion delay of about 385 ps at SS, and 104.8 mW on the workload at TT, of which 64.3 mW is in the SRAMs. This record measures the three on a clean build of release 1.0 (layout 6f), traces each to its cause and corrects the figures given for them before. The build is the stage databases under ``build/flow`` and the final ``build/flow/a0/refx.odb``, whose DEF has the SHA-256 given in ``runs/release_1.0.sha256``.
 
-Timing was read with the router's own timer on the final database, with both libraries loaded as in ``flow/cts.tcl`` plus the TT libraries, the func SDC with its derates, and parasitics extracted with the platform's rules as the ECO stage extracts them. ``scan_en`` was released, as the clock-tree stage releases it when it repairs, so the scan inputs are timed on ``core_clk`` and ``fab_clk``. Instance and pin tables were written from each stage database and compared in Python. The tables were made by scratch scripts for the router and Python in ``build/diag`` of that build, named below as the source of each figure. They are not kept in the repository.
+Timing was read with the router's own timer on the final database, with both libraries loaded as in ``flow/cts.tcl`` plus the TT libraries, the func SDC with its derates, and parasitics extracted with the platform's rules as the ECO stage extracts them. ``scan_en`` was released, as the clock-tree stage releases it when it repairs, so the scan inputs are timed on ``core_clk`` and ``fab_clk``. Instance and pin tables were written from each stage database and compared in Python.
+
+The tables are written by ``make layout-tables STEPPING=a0`` into ``build/tables/a0``, with Tcl scripts for the router and Python scripts under ``scripts/layout_tables``, and the file that holds each figure is named below. Its timer session loads the libraries, the SDC and the parasitics in the same way, but keeps ``scan_en`` at 0 as the func SDC sets it, which changes no clock arrival. The target was run again on the clean build of release 1.1 (``TABLES_BUILD_ROOT`` set to that build, whose a0 DEF has the same SHA-256), and every figure that it writes is equal to the one given here. The split of hold cells between the passes of a stage, the scan-hop tables and the sampled hold paths were measured once by scripts that are not kept, and the target does not write them.
 
 Hold cells
 ----------
@@ -11,7 +13,7 @@ Hold cells
 Counts
 ~~~~~~
 
-Two sets of cells can be taken as hold cells: every cell of the HB masters, and every cell that the repair named ``hold<N>``. They overlap but are not the same. Of the HB cells, 751 carry other names. Of these, 735 are port and repair buffers that the repair resized to HB masters (``input`` 263, ``output`` 329, ``rebuffer`` 143), and 16 are the ``sync_hold_`` cells that the ECO stage puts in front of the synchronizers. Of the ``hold`` cells, 895 are plain buffers (BUFx2 474, BUFx4 410, BUFx3 6, BUFx6f 5). The earlier total of 28,848 counts ``hold`` cells, while the earlier split by master counts HB cells and adds up to 28,704. Source: ``final.insts.tsv`` from ``dump_db.tcl``, counted by ``hold_cells.py``.
+Two sets of cells can be taken as hold cells: every cell of the HB masters, and every cell that the repair named ``hold<N>``. They overlap but are not the same. Of the HB cells, 751 carry other names. Of these, 735 are port and repair buffers that the repair resized to HB masters (``input`` 263, ``output`` 329, ``rebuffer`` 143), and 16 are the ``sync_hold_`` cells that the ECO stage puts in front of the synchronizers. Of the ``hold`` cells, 895 are plain buffers (BUFx2 474, BUFx4 410, BUFx3 6, BUFx6f 5). The earlier total of 28,848 counts ``hold`` cells, while the earlier split by master counts HB cells and adds up to 28,704. Source: ``hold_cells.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +56,7 @@ The ``hold`` cells take 9.1% of the standard-cell area.
 Where the chains end
 ~~~~~~~~~~~~~~~~~~~~
 
-A chain is a run of ``hold`` cells from a cell whose input is driven by anything else, followed through every load. The 28,848 cells form 19,101 chains, of which 10,377 are one cell long, 7,806 two, 825 three and 93 four or more. The earlier end figures are counts of end pins, not of chains, and they match the measured end pins exactly. They leave out 1,277 end pins on logic gates, and 12 of the 1,000 write-data pins are on the tag macros. Source: ``hold_chains.py named`` on the final netlist.
+A chain is a run of ``hold`` cells from a cell whose input is driven by anything else, followed through every load. The 28,848 cells form 19,101 chains, of which 10,377 are one cell long, 7,806 two, 825 three and 93 four or more. The earlier end figures are counts of end pins, not of chains, and they match the measured end pins exactly. They leave out 1,277 end pins on logic gates, and 12 of the 1,000 write-data pins are on the tag macros. Source: ``hold_chains.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -88,12 +90,12 @@ A chain is a run of ``hold`` cells from a cell whose input is driven by anything
      - 1,277
      - 934
 
-The SI chains are fed straight from the previous flop's QN through buffers alone (14,687, and 8 from ``scan_in``). Of the 2,291 D chains, 1,288 are fed from input ports (``axi_rdata`` 493, the four ``cpN_wr_data`` 668, ``cfg_data`` 115, the other AXI read fields 12), 478 straight from a flop and 525 through logic. Every write-data chain is fed from a bank's line register (``chain_sources.py``).
+The SI chains are fed straight from the previous flop's QN through buffers alone (14,687, and 8 from ``scan_in``). Of the 2,291 D chains, 1,288 are fed from input ports (``axi_rdata`` 493, the four ``cpN_wr_data`` 668, ``cfg_data`` 115, the other AXI read fields 12), 478 straight from a flop and 525 through logic. Every write-data chain of the data macros is fed from a bank's line register, and the 12 of the tag macros are fed through logic (chain sources of ``hold_chains.rst``). The earlier version of this record gave every write-data chain as fed from a line register, which its own table of sources did not support for the tag macros.
 
 Where they were inserted
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each ``hold`` cell was attributed to the first stage database that holds it. Within a stage the cells were split between passes by the order of their names and the counts that the log gives, since the setup repair runs first and also inserts hold buffers. The clock-tree stage put in 17,807, not 16,922, because its setup repair added 885 before the hold repair added its 16,922 for 11,611 endpoints. The routing stage, which the earlier figures leave out, added 3,756. The ECO figures are confirmed. Eleven cells of the clock-tree stage were removed later. Source: ``hold_stages.py`` on ``9_place``, ``11_cts``, ``12_route`` and ``12_1_eco``, with the counts in ``cts.log``, ``route.log`` and ``eco.log``.
+Each ``hold`` cell was attributed to the first stage database that holds it. Within a stage the cells were split between passes by the order of their names and the counts that the log gives, since the setup repair runs first and also inserts hold buffers. The clock-tree stage put in 17,807, not 16,922, because its setup repair added 885 before the hold repair added its 16,922 for 11,611 endpoints. The routing stage, which the earlier figures leave out, added 3,756. The ECO figures are confirmed. Eleven cells of the clock-tree stage were removed later. The counts by first stage are in ``hold_cells.rst``. The split between passes used the counts in ``cts.log``, ``route.log`` and ``eco.log`` and was made once, by a script that is not kept.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +165,7 @@ Each ``hold`` cell was attributed to the first stage database that holds it. Wit
 Why scan inputs need them
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A scan hop has no logic. Its data delay is the launching flop's clock to QN, about 30 ps at FF, against the 8 ps hold uncertainty, the SI hold time of 4.8 to 7.0 ps and whatever the clock paths add. The chains are stitched by location in 10 um bands, while the tree clusters up to 24 registers within 40 um on each leaf, so three hops in four cross to another leaf. Once they do, the 5% early and late derates act on every cell and wire below the last common clock cell, and CRPR gives back only the common part. A pair that shares a leaf almost never needs a hold cell, and a pair that parts three or more cells above the capturing flop nearly always does. Source: ``scan_neighbours.py``, ``scan_skew.py`` and ``scan_depth.py``, spare flops left out.
+A scan hop has no logic. Its data delay is the launching flop's clock to QN, about 30 ps at FF, against the 8 ps hold uncertainty, the SI hold time of 4.8 to 7.0 ps and whatever the clock paths add. The chains are stitched by location in 10 um bands, while the tree clusters up to 24 registers within 40 um on each leaf, so three hops in four cross to another leaf. Once they do, the 5% early and late derates act on every cell and wire below the last common clock cell, and CRPR gives back only the common part. A pair that shares a leaf almost never needs a hold cell, and a pair that parts three or more cells above the capturing flop nearly always does. Spare flops are left out. These tables were made once, by scripts that are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +208,9 @@ A scan hop has no logic. Its data delay is the launching flop's clock to QN, abo
      - 9,284
      - 96.2% to 99.3%
 
-Nominal skew is not the cause. Over the different-leaf hops that carry hold cells, the nominal clock arrival of the capturing flop is only 0.5 ps later than that of the launching flop at FF on average. The late capture against the early launch, less CRPR, is 17.2 ps later. For hops without hold cells the same figures are -1.3 and +5.0 ps. The non-common clock path averages 190 ps over both sides, so the derates take about 9.5 ps of every cross-leaf hop. The clock-tree stage's own estimate (``11_cts.odb`` with placement parasitics and clock wires priced on M5, ``cts_timing.tcl``) gives 17.6 and 5.2 ps, so the routed tree did not change the picture.
+Nominal skew is not the cause. Over the different-leaf hops that carry hold cells, the nominal clock arrival of the capturing flop is only 0.5 ps later than that of the launching flop at FF on average. The late capture against the early launch, less CRPR, is 17.2 ps later. For hops without hold cells the same figures are -1.3 and +5.0 ps. The non-common clock path averages 190 ps over both sides, so the derates take about 9.5 ps of every cross-leaf hop. The clock-tree stage's own estimate (``11_cts.odb`` with placement parasitics and clock wires priced on M5, read once) gives 17.6 and 5.2 ps, so the routed tree did not change the picture.
 
-Forty SI chains were drawn at random (seed 7) and their worst hold path read at FF, once with the SDC's derates and once with every derate at 1.0 (``timing.tcl``, ``hold_paths.py``). No sampled pair shares a leaf. The derates cost 12.7 ps on the clock side after CRPR, which is 5.1% of the nominal non-common path, and 3.0 ps on the data side. Without its hold cells a sampled path would keep +1.8 ps on average, and 17 of the 40 would fail. One HB1xp67 adds 13 to 23 ps, so the repaired paths end far above their margin, at +25.7 ps on average.
+Forty SI chains were drawn at random (seed 7) and their worst hold path read at FF, once with the SDC's derates and once with every derate at 1.0, in a session that is not kept. No sampled pair shares a leaf. The derates cost 12.7 ps on the clock side after CRPR, which is 5.1% of the nominal non-common path, and 3.0 ps on the data side. Without its hold cells a sampled path would keep +1.8 ps on average, and 17 of the 40 would fail. One HB1xp67 adds 13 to 23 ps, so the repaired paths end far above their margin, at +25.7 ps on average.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +296,7 @@ The D chains fed from flops are not explained by this sample. Their sampled path
 Clock insertion delay
 ---------------------
 
-Both trees are built from BUFx12 under a BUFx24 root. ``core_clk`` has 1,939 buffers (1,854 BUFx12 and 85 BUFx24) and 75 clock gates. The BUFx24 are the root, the 72 buffers that each clock gate drives and the 12 SRAM leaves that the ECO stage upsizes. ``fab_clk`` has 178 buffers (169 BUFx12, 9 BUFx24), 8 clock gates and the eight BUFx4 ``fab_delay`` cells ahead of its root. Of the 2,039 BUFx12 in the design, 2,023 are in the trees and 16 are repair buffers. Source: ``clock_tree.py`` on the final netlist, and ``insertion.py`` on the arrivals that ``timing.tcl`` read (mean of early and late, so the derates cancel).
+Both trees are built from BUFx12 under a BUFx24 root. ``core_clk`` has 1,939 buffers (1,854 BUFx12 and 85 BUFx24) and 75 clock gates. The BUFx24 are the root, the 72 buffers that each clock gate drives and the 12 SRAM leaves that the ECO stage upsizes. ``fab_clk`` has 178 buffers (169 BUFx12, 9 BUFx24), 8 clock gates and the eight BUFx4 ``fab_delay`` cells ahead of its root. Of the 2,039 BUFx12 in the design, 2,023 are in the trees and 16 are repair buffers. Source: ``clock_tree.rst`` for the cells, ``insertion.tsv`` for the arrivals at the registers (mean of early and late, so the derates cancel) and ``clock_timing.rst`` for the SRAM pins, the slews and the wire share. The total of BUFx12 and the worst slew on a functional flop were read from the target's instance and pin tables.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +322,9 @@ Both trees are built from BUFx12 under a BUFx24 root. ``core_clk`` has 1,939 buf
    * - arrival, FF (ps)
      - 236.2 (215.3 to 267.8)
      - 237.3 (229.5 to 246.2)
+   * - port registers, largest distance from the mean arrival, SS (ps)
+     - 18.5 (6,112 registers)
+     - 9.7 (2,186 registers)
    * - arrival at the SRAM clock pins, SS and FF (ps)
      - 404.3 and 250.4
      - none
@@ -332,6 +337,8 @@ Both trees are built from BUFx12 under a BUFx24 root. ``core_clk`` has 1,939 buf
    * - wire share of the insertion delay, SS and FF
      - 18% and 26%
      - 7% and 11%
+
+The port registers are those that the ports feed or are fed by, found as the clock-tree stage finds them, and the mean is over the same registers as the arrivals above, with SRAMs and clock gates left out. Sign-off run ``refx-a0`` gives 18.8 and 10.0 ps on its own parasitics.
 
 The earlier 400 ps at SS and 248 ps at FF are the clock-tree stage's estimate in ``11_cts_skew.txt`` (399.7 and 247.8 ps). The routed and extracted tree reaches its registers 15 and 12 ps earlier. The tree stage's own summary:
 
@@ -386,7 +393,7 @@ The earlier 400 ps at SS and 248 ps at FF are the clock-tree stage's estimate in
 Stage by stage
 ~~~~~~~~~~~~~~
 
-For each clock the ungated register nearest the mean arrival at SS was followed from the port. The first wire includes the port's driving cell from the SDC. Every ``core_clk`` stage costs 29 to 46 ps at SS and 16 to 26 ps at FF, and the wires add little, so the insertion delay is set by the number of stages. In ``fab_clk`` the eight delay buffers take 213 ps at SS, more than half of its insertion delay, only to bring the tree up to ``core_clk``.
+For each clock the ungated register nearest the mean arrival at SS was followed from the port (``clock_timing.rst``). The first wire includes the port's driving cell from the SDC. Every ``core_clk`` stage costs 29 to 46 ps at SS and 16 to 26 ps at FF, and the wires add little, so the insertion delay is set by the number of stages. In ``fab_clk`` the eight delay buffers take 213 ps at SS, more than half of its insertion delay, only to bring the tree up to ``core_clk``.
 
 .. list-table:: ``core_clk`` to ``u_consumers.order[7]``
    :header-rows: 1
@@ -492,7 +499,7 @@ The sign-off command's power check was run on this build (``signoff run signoff/
            note: the power of fakeram_256x128, fakeram7_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
    figures: power_mw=104.83
 
-The instance table (``power/instances.tsv``) holds 74.83 mW. The other 30.0 mW are the stated macro figures of ``[power]`` in ``signoff/refx.limits.toml`` (eight data macros at 3.0 mW and four tag macros at 1.5 mW), which the check adds to the total. The groups were formed by ``power_groups.py``. Repair buffers are the ``rebuffer`` and ``load_slew`` cells, and the earlier 4.9 mW also counts the port buffers.
+The instance table (``power/instances.tsv``) holds 74.83 mW. The other 30.0 mW are the stated macro figures of ``[power]`` in ``signoff/refx.limits.toml`` (eight data macros at 3.0 mW and four tag macros at 1.5 mW), which the check adds to the total. The groups are those of ``power.rst``, which the make target forms from the instance table, and run ``refx-a0`` of the clean ``make signoff`` of release 1.1 gives the same groups to 0.01 mW. Repair buffers are the ``rebuffer`` and ``load_slew`` cells, and the earlier 4.9 mW also counts the port buffers.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +557,7 @@ The instance table (``power/instances.tsv``) holds 74.83 mW. The other 30.0 mW a
 
 Each SRAM draws 2.70 mW of internal power on the Liberty alone, which is the clock pin's 1.345 pJ on each edge at 1 GHz. The pin is charged every cycle whether the macro is accessed or not, because the SRAMs hang on ungated leaves, so the data and tag macros cost the same.
 
-The flip-flops split by whether a clock gate sits above them. The 9,751 ungated flops draw 12.76 mW of internal power (1.31 uW each), against 3.93 mW for the 17,671 gated ones. The clock tree follows the same line: the 442 ungated ``core_clk`` leaves draw 6.03 mW, the 85 ungated trunk buffers 1.44 mW, the 1,412 buffers below clock gates 1.60 mW and the whole ``fab_clk`` tree 0.25 mW, of which the delay buffers are 0.02 mW.
+The flip-flops split by whether a clock gate sits above them. The 9,751 ungated flops draw 12.76 mW of internal power (1.31 uW each), against 3.93 mW for the 17,671 gated ones. The clock tree follows the same line: the 442 ungated ``core_clk`` leaves draw 6.03 mW, the 85 ungated trunk buffers 1.44 mW, the 1,412 buffers below clock gates 1.60 mW and the whole ``fab_clk`` tree 0.25 mW, of which the delay buffers are 0.02 mW. These splits were summed once from the instance table and are not written by the target, while the units below are the flip-flop table of ``power.rst``.
 
 .. list-table:: Flip-flops by unit
    :header-rows: 1
@@ -639,7 +646,7 @@ The earlier unit figures are the internal power of bank arbiters, return paths a
 What was not measured
 ---------------------
 
-Shift mode was not read separately for the samples. The SI checks were timed on the functional clocks with ``scan_en`` released, which is how the clock-tree stage repairs them. Only 92 hold paths were read one by one, and "slack less the hold cells" subtracts the cells' delays without timing the path again, so it leaves out the change of load on the launching QN. Why flop-fed D pins carry hold cells was not traced. Parasitics are the router's extraction, not sign-off's SPEF, and the worst clock pin slew at TT reads 54.1 ps here against 53.7 ps in run ``refx-a0``. The power figures carry no glitch power, the SRAM figures are the Liberty's and the stated ones, and power was read at TT on the workload only. No change to the flow was tried.
+Shift mode was not read separately for the samples. The SI checks were timed on the functional clocks with ``scan_en`` released, which is how the clock-tree stage repairs them. Only 92 hold paths were read one by one, and "slack less the hold cells" subtracts the cells' delays without timing the path again, so it leaves out the change of load on the launching QN. Why flop-fed D pins carry hold cells was not traced. Parasitics are the router's extraction, not sign-off's SPEF, and the worst clock pin slew at TT reads 54.1 ps here against 53.7 ps in run ``refx-a0``, as the port-register gap reads 18.5 ps against 18.8 ps. The power figures carry no glitch power, the SRAM figures are the Liberty's and the stated ones, and power was read at TT on the workload only. No change to the flow was tried.
 
 For a respin with the same outline
 ----------------------------------
