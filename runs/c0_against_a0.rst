@@ -1,12 +1,14 @@
 Stepping c0 against the released a0
 ===================================
 
-The released ``a0`` (release 1.0, layout 6f) is compared here with layout 3 of ``c0``, built by ``make c0-layout`` from the scripts of commit 85de266, in which each SRAM's clock gate is an ICGx8DC hung one level above a clock leaf. Both have the same outline and pins. The a0 figures come from the clean build under ``build/flow`` that ``runs/a0_clock_and_hold.rst`` describes, and the c0 figures from ``build/c0/flow`` with its final database ``build/c0/flow/c0/refx.odb``. The c0 figures were measured with the scratch scripts of that record, copied to ``build/diag_c0_l3`` and pointed at the c0 files. None of these scripts is kept in the repository. Instance and pin tables were written from the databases by ``dump_db.tcl``, and clock arrivals were read by ``timing.tcl`` with the router's own timer and extraction. Power at TT on the workload is taken from the instance tables of the sign-off power check, ``build/signoff/a0-power`` for a0 and sign-off run ``refx-c0`` on layout 3 for c0, and both runs cover the same workload window of 9,184.5 ns. Wire length was summed from the final DEFs by ``wire_length.py``.
+The released ``a0`` (release 1.0, layout 6f) is compared here with layout 3 of ``c0``, built by ``make c0-layout`` from the scripts of commit 85de266, in which each SRAM's clock gate is an ICGx8DC hung one level above a clock leaf. Both have the same outline and pins. The a0 figures come from the clean build under ``build/flow`` that ``runs/a0_clock_and_hold.rst`` describes, and the c0 figures from ``build/c0/flow`` with its final database ``build/c0/flow/c0/refx.odb``. Power at TT on the workload is taken from the instance tables of the sign-off power check, ``build/signoff/a0-power`` for a0 and sign-off run ``refx-c0`` on layout 3 for c0, and both runs cover the same workload window of 9,184.5 ns.
+
+Every table below is written by ``make layout-tables`` with ``STEPPING=a0`` and ``STEPPING=c0``, into ``build/tables/a0`` and ``build/tables/c0``, by the Tcl and Python scripts under ``scripts/layout_tables``. Instance and pin tables are written from the databases, clock arrivals are read with the router's own timer on its own extraction of the final database, power is grouped from the instance table of the sign-off run named by the target, and wire length is summed from the final DEF. The target was run again on the clean build of release 1.1 (``TABLES_BUILD_ROOT`` set to that build, whose DEFs have the hashes of ``runs/release_1.1.sha256``), with power from its runs ``refx-a0`` and ``refx-c0``, and every figure that it writes is equal to the one given here.
 
 Hold cells
 ----------
 
-As in the a0 record, the HB rows count every cell of an HB master, whatever its name, and ``hold<N>`` counts the cells that the repair named so. Source: ``hold_cells.py`` on the final and stage databases.
+As in the a0 record, the HB rows count every cell of an HB master, whatever its name, and ``hold<N>`` counts the cells that the repair named so. Source: ``hold_cells.rst``.
 
 ==============================  ================  ===============  ==================
 Set                             a0, cells (um2)   c0, cells (um2)  Change
@@ -25,7 +27,7 @@ placed by the routing stage     3,756             2,440            -1,316
 placed by the ECO stage         7,296             1,527            -5,769
 ==============================  ================  ===============  ==================
 
-The end pins of the ``hold<N>`` chains were counted by ``hold_chains.py named``. A chain that reaches several kinds of pin adds one to each.
+The end pins of the ``hold<N>`` chains are those of ``hold_chains.rst``. A chain that reaches several kinds of pin adds one to each.
 
 ===========================  ========================  =========================  =======
 End pin                      a0                        c0                         Change
@@ -39,7 +41,7 @@ logic-gate inputs            1,277                     1,078                    
 total                        22,562                    11,383                     -11,179
 ===========================  ========================  =========================  =======
 
-The SI pins fall by 89% because c0 stitches its scan chains along the clock leaves after the tree is built, so that scan neighbours share a leaf where they can. The D pins rise. By ``chain_sources.py``, the D chains fed straight from a flop grow from 478 to 1,044, those fed through logic from 525 to 858 and those fed from input ports from 1,288 to 1,434, of which 134 now come from the ``cpN_wr_addr`` ports. Nearly every write-data bit of the data macros carries hold cells in both, because the 50 ps ``wd_in`` hold of these macros is unchanged. The hold repair of the clock-tree stage of c0 placed 5,093 cells for 4,681 endpoints, against 16,922 for 11,611 in a0:
+The SI pins fall by 89% because c0 stitches its scan chains along the clock leaves after the tree is built, so that scan neighbours share a leaf where they can. The D pins rise. By the chain sources of ``hold_chains.rst``, the D chains fed straight from a flop grow from 478 to 1,044, those fed through logic from 525 to 858 and those fed from input ports from 1,288 to 1,434, of which 134 now come from the ``cpN_wr_addr`` ports. Nearly every write-data bit of the data macros carries hold cells in both, because the 50 ps ``wd_in`` hold of these macros is unchanged. The hold repair of the clock-tree stage of c0 placed 5,093 cells for 4,681 endpoints, against 16,922 for 11,611 in a0:
 
 .. code-block:: text
 
@@ -51,7 +53,7 @@ Layout 3 holds 2,269 fewer ``hold<N>`` cells than layout 2, of which 1,040 come 
 Clock tree
 ----------
 
-Clock buffers are the cells that ``clock_tree.py`` finds on the walk from each clock port, clock gates excluded. Repair buffers hanging on clock nets are not in the tree and are left out.
+Clock buffers are the cells that the walk of ``clock_tree.rst`` finds from each clock port, clock gates excluded. Repair buffers hanging on clock nets are not in the tree and are left out.
 
 =====================================  ==============  ==============  ======
 Cells                                  a0              c0              Change
@@ -71,15 +73,19 @@ gates driving registers directly       0               24 (420 flops)  +24
 ``fab_clk`` registers behind a gate    2,104           2,104           0
 =====================================  ==============  ==============  ======
 
-Insertion delay is the mean register clock arrival with propagated clocks, spare flops included, taken as the mean of the early and late arrival so that the derates cancel (``insertion.py``). The typical register is the ungated one nearest the mean at SS, which in c0 is a register of the miss unit (``u_miss.sum_high[7]``) for ``core_clk`` and a spare flop (``spare_g47_sdfhx1_11``) for ``fab_clk``. A leaf is a buffer that drives registers or SRAMs.
+Insertion delay is the mean register clock arrival with propagated clocks, spare flops included, taken as the mean of the early and late arrival so that the derates cancel (``insertion.tsv``, with SRAM pins, slews and the typical register in ``clock_timing.rst``). The typical register is the ungated one nearest the mean at SS, which in c0 is a register of the miss unit (``u_miss.sum_high[7]``) for ``core_clk`` and a spare flop (``spare_g47_sdfhx1_11``) for ``fab_clk``. A leaf is a buffer that drives registers or SRAMs.
 
 =======================================  ======================  ======================  ===============
 Figure                                   a0                      c0                      Change
 =======================================  ======================  ======================  ===============
 ``core_clk`` arrival, SS (ps)            384.9 (360.9 to 425.1)  361.4 (339.2 to 412.3)  -23.5
+``core_clk`` arrival, TT (ps)            290.3 (269.3 to 325.1)  271.5 (250.4 to 314.0)  -18.8
 ``core_clk`` arrival, FF (ps)            236.2 (215.3 to 267.8)  220.6 (200.1 to 258.9)  -15.6
 ``fab_clk`` arrival, SS (ps)             396.9 (388.7 to 406.6)  346.1 (336.5 to 353.1)  -50.8
+``fab_clk`` arrival, TT (ps)             296.1 (288.6 to 305.2)  258.1 (249.3 to 265.9)  -38.0
 ``fab_clk`` arrival, FF (ps)             237.3 (229.5 to 246.2)  206.9 (198.2 to 215.3)  -30.4
+``core_clk`` port-register gap, SS (ps)  18.5                    34.4                    +15.9
+``fab_clk`` port-register gap, SS (ps)   9.7                     9.6                     -0.1
 SRAM clock pins, SS and FF (ps)          404.3 and 250.4         365.0 and 222.1         -39.3 and -28.3
 SRAM clock pin slew, SS, worst (ps)      51.0                    47.1                    -3.9
 register clock pin slew, SS, worst (ps)  61.5                    45.5                    -16.0
@@ -99,10 +105,12 @@ The larger leaves of c0 are offset by the clock gates, which split the registers
    [INFO CTS-0901]  Latency 212.0 - 220.8 ps, skew 8.8 ps, largest slew at a register 43.6 ps, wire 9592 um
    cts: mean latency core_clk 367.4 ps, fab_clk 355.7 ps after 6 delay buffers
 
+The port-register gap is the largest distance from the mean arrival of a register that a port feeds or is fed by, with the port registers found as the clock-tree stage finds them for ``11_cts_skew.txt`` and the mean taken over the registers of the table, SRAMs and clock gates left out. In c0 the farthest is ``u_parser.margin[2]`` on ``core_clk`` (of 6,113 port registers) and ``u_fab_reset.first_n`` on ``fab_clk`` (of 2,186). At TT the gap is 28.9 and 8.8 ps, and at FF 25.6 and 8.7 ps. Sign-off run ``refx-c0`` reports 40.2 and 9.2 ps at SS, because it times on the parasitics of its own extraction, not on the router's. With the SS parasitics of that run read in place of the router's extraction, in a session outside the make target, ``u_parser.margin[2]`` arrives 40.3 ps after the ``core_clk`` mean and ``u_fab_reset.third_n`` 9.2 ps before the ``fab_clk`` mean, as in sign-off.
+
 Area
 ----
 
-Cell area counts standard cells only, without macros, fill, decap and tap cells (``hold_cells.py``). The spare figures are those that the spares stage logs.
+Cell area counts standard cells only, without macros, fill, decap and tap cells (``hold_cells.rst``). The spare figures are those that the spares stage logs.
 
 =============================  ==========================  ==========================  ================
 Figure                         a0                          c0                          Change
@@ -116,7 +124,7 @@ spare area (um2)               351.7 (2.01% of cell area)  309.7 (1.80% of cell 
 Power
 -----
 
-Power is at TT on the workload. The macro figure is split into the Liberty part of the instance table and the 30.0 mW that ``[power]`` of the limits file states for eight data macros at 3.0 mW and four tag macros at 1.5 mW, which the check adds to its total. The groups were formed by ``power_groups.py`` and summed by ``power_summary.py``.
+Power is at TT on the workload. The macro figure is split into the Liberty part of the instance table and the 30.0 mW that ``[power]`` of the limits file states for eight data macros at 3.0 mW and four tag macros at 1.5 mW, which the check adds to its total. The groups are those of ``power.rst``. The unit table below keeps six units of its flip-flop table and sums the others.
 
 =================================  =======  =======  ======
 Group (mW)                         a0       c0       Change
@@ -188,33 +196,35 @@ floorplan to GDS                       3 min 2 s                    3 min 27 s  
 Setup and hold slack by mode and corner, DRC markers
 ----------------------------------------------------
 
-The a0 figures are from the report of sign-off run ``refx-a0`` (``/var/cache/refx-release3/signoff/refx-a0/report.json``), whose recorded cell count, wire length and power are the same as those of the clean build above.
+The figures are from the reports of the two sign-off runs of the clean ``make signoff`` of release 1.1, ``refx-a0`` and ``refx-c0``. The a0 figures are the same as in the report of run ``refx-a0`` that this table quoted first, whose recorded cell count, wire length and power are those of the clean build above. The c0 figures are the same as in the release run of ``c0`` (Sign-off of c0).
 
-=============================  ==========  ========================
-Check                          a0          c0
-=============================  ==========  ========================
-setup slack, func, SS (ps)     +48.7       see Sign-off of c0
-setup slack, func, TT (ps)     +181.6      see Sign-off of c0
-setup slack, func, FF (ps)     +253.8      see Sign-off of c0
-setup slack, shift, SS (ps)    +535.0      see Sign-off of c0
-setup slack, shift, TT (ps)    +652.5      see Sign-off of c0
-setup slack, shift, FF (ps)    +718.0      see Sign-off of c0
-hold slack, func, SS (ps)      +21.6       see Sign-off of c0
-hold slack, func, TT (ps)      +16.1       see Sign-off of c0
-hold slack, func, FF (ps)      +8.2        see Sign-off of c0
-hold slack, shift, SS (ps)     +20.0       see Sign-off of c0
-hold slack, shift, TT (ps)     +16.1       see Sign-off of c0
-hold slack, shift, FF (ps)     +4.1        see Sign-off of c0
-DRC violations                 0           see Sign-off of c0
-DRC stock markers              108,141     see Sign-off of c0
-=============================  ==========  ========================
+=============================  ==========  ==========  ======
+Check                          a0          c0          Change
+=============================  ==========  ==========  ======
+setup slack, func, SS (ps)     +48.7       +23.8       -24.9
+setup slack, func, TT (ps)     +181.6      +179.1      -2.5
+setup slack, func, FF (ps)     +253.8      +248.7      -5.1
+setup slack, shift, SS (ps)    +535.0      +561.3      +26.3
+setup slack, shift, TT (ps)    +652.5      +671.7      +19.2
+setup slack, shift, FF (ps)    +718.0      +735.2      +17.2
+hold slack, func, SS (ps)      +21.6       +20.2       -1.4
+hold slack, func, TT (ps)      +16.1       +18.0       +1.9
+hold slack, func, FF (ps)      +8.2        +7.0        -1.2
+hold slack, shift, SS (ps)     +20.0       +19.9       -0.1
+hold slack, shift, TT (ps)     +16.1       +17.4       +1.3
+hold slack, shift, FF (ps)     +4.1        +3.6        -0.5
+DRC violations                 0           0           0
+DRC stock markers              108,141     107,492     -649
+=============================  ==========  ==========  ======
+
+The worst setup path of c0, at SS in function mode, runs from the miss unit's fill entry into a write intake's counter, and its worst hold path, at FF in shift mode, is a hop from the beat FIFO into a fill beat buffer. The run record Sign-off of c0 traces both.
 
 Sign-off of c0
 --------------
 
-Run ``refx-c0`` signs off layout 3 of c0. When these tables were written it had passed every check that it had reached, among them the slack, corners, power and gate-level simulation checks, and its report with the slack and DRC figures had not been written yet.
+Run ``refx-c0`` signs off layout 3 of c0 with ``SIGNOFF PASS`` (30 passed in the release run and in the clean ``make signoff`` of release 1.1). Its clock check puts the port registers within 40.2 ps of the mean arrival on ``core_clk`` and 9.2 ps on ``fab_clk`` at SS, against limits of 50 and 62.5 ps.
 
 What was not measured
 ---------------------
 
-The hold samples, the scan-hop tables and the split of hold cells between setup and hold passes in a stage were not repeated for c0, and neither was ``cts_timing.tcl``. Hold cells are counted by the stage that first holds them. The c0 clock arrivals were read once at SS, TT and FF with the router's extraction, not with the sign-off parasitics. Power was read at TT on the workload only, without glitch power, and the SRAM figures are the Liberty's and the stated ones. The typical ``fab_clk`` register of c0 is a spare flop, so its path stands for the tree depth and not for a functional register.
+The hold samples, the scan-hop tables and the split of hold cells between setup and hold passes in a stage were not repeated for c0, and neither was the clock-tree stage's own estimate of the hold hops. Hold cells are counted by the stage that first holds them. The clock arrivals and the port-register gap are read at SS, TT and FF with the router's extraction, not with the sign-off parasitics, which were read in their place only once, for the two registers that sign-off names. Power was read at TT on the workload only, without glitch power, and the SRAM figures are the Liberty's and the stated ones. The typical ``fab_clk`` register of c0 is a spare flop, so its path stands for the tree depth and not for a functional register.
