@@ -338,7 +338,7 @@ Both trees are built from BUFx12 under a BUFx24 root. ``core_clk`` has 1,939 buf
      - 18% and 26%
      - 7% and 11%
 
-The port registers are those that the ports feed or are fed by, found as the clock-tree stage finds them, and the mean is over the same registers as the arrivals above, with SRAMs and clock gates left out. Sign-off run ``refx-a0`` gives 18.8 and 10.0 ps on its own parasitics.
+The port registers are those that the ports feed or are fed by, found as the clock-tree stage finds them, and the mean is over the same registers as the arrivals above, with SRAMs and clock gates left out. Run ``refx-a0`` of the clean ``make signoff`` of release 1.1 gives 18.8 and 10.0 ps on its own parasitics.
 
 The earlier 400 ps at SS and 248 ps at FF are the clock-tree stage's estimate in ``11_cts_skew.txt`` (399.7 and 247.8 ps). The routed and extracted tree reaches its registers 15 and 12 ps earlier. The tree stage's own summary:
 
