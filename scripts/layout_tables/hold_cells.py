@@ -42,7 +42,7 @@ others = collections.Counter()
 for name, (master, area) in standard.items():
     if master.startswith("HB") and not is_hold(name):
         others[(re.sub(r"\d+$", "", name), master.replace("_ASAP7_75t_L", ""))] += 1
-body = [(prefix, master, f"{count:,}") for (prefix, master), count in sorted(others.items(), key=lambda kv: -kv[1])]
+body = [(f"``{prefix}``", master, f"{count:,}") for (prefix, master), count in sorted(others.items(), key=lambda kv: -kv[1])]
 renamed = table(["Name", "Master", "Cells"], body, "HB cells with other names")
 
 # each hold<N> cell of the final database by the first stage database that holds it
