@@ -52,7 +52,7 @@ ci-early: | build
 # Each step runs even after a failure, so that one CI run reports all of them. The function checks need
 # nothing that the flow builds, so they run beside it on cores of their own.
 CI_BUILD = build/ci
-CI_STEPS = ci-flow equiv ci-early check-cases c0-ci-flow c0-equiv c0-ci-early
+CI_STEPS = ci-flow equiv ci-early check-cases c0-ci-flow c0-equiv c0-ci-early d0-ci-flow d0-equiv d0-ci-early d0-checks-ci layout-tables-bad
 CI_FUNCTION_CPUS ?= 8-14
 
 ci: | build
@@ -63,7 +63,10 @@ ci: | build
 	   echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/ci-function.result; \
 	   start=$$(date +%s); \
 	   if $(MAKE) --no-print-directory ci-function STEPPING=c0 FLOW_CPUS=$(CI_FUNCTION_CPUS) SIGNOFF_JOBS=6 > $(CI_BUILD)/c0-ci-function.log 2>&1; then result=passed; else result=FAILED; fi; \
-	   echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/c0-ci-function.result ) & \
+	   echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/c0-ci-function.result; \
+	   start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory ci-function STEPPING=d0 FLOW_CPUS=$(CI_FUNCTION_CPUS) SIGNOFF_JOBS=6 > $(CI_BUILD)/d0-ci-function.log 2>&1; then result=passed; else result=FAILED; fi; \
+	   echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/d0-ci-function.result ) & \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
@@ -72,7 +75,7 @@ ci: | build
 	wait; \
 	passed=0; \
 	failed=0; \
-	for step in ci-function c0-ci-function $(CI_STEPS); do \
+	for step in ci-function c0-ci-function d0-ci-function $(CI_STEPS); do \
 	    read result seconds < $(CI_BUILD)/$$step.result || { result=FAILED; seconds=0; }; \
 	    echo "ci: $$step $$result in $$seconds s, see $(CI_BUILD)/$$step.log"; \
 	    if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); tail -n 5 $(CI_BUILD)/$$step.log | sed 's/^/    /'; fi; \
@@ -86,7 +89,7 @@ clean:
 # hand-off views for chip integration: GDS, LEF, Liberty and SPEF by corner, netlist, constraints
 HANDOFF ?= build/handoff/$(STEPPING)
 HANDOFF_WORK = $(HANDOFF)/work
-HANDOFF_LAYOUT = $(if $(filter c0,$(STEPPING)),$(C0_FLOW),$(FLOW_BUILD))/$(STEPPING)
+HANDOFF_LAYOUT = $(if $(filter c0,$(STEPPING)),$(C0_FLOW),$(if $(filter d0,$(STEPPING)),$(D0_FLOW),$(FLOW_BUILD)))/$(STEPPING)
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_PINS ?= doc/refx_pins.csv
@@ -171,20 +174,21 @@ handoff-check:
 	if [ $$failed -eq 0 ]; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL"; fi; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of the three steppings from a clean build: the whole sign-off run of each and the own checks. The b0
+# Sign-off of the four steppings from a clean build: the whole sign-off run of each and the own checks. The b0
 # run reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The released steppings
 # must come out exactly as released: their routed DEFs are compared with the hashes in runs/release_1.0.sha256
 # (a0, b0) and runs/release_1.1.sha256 (a0, b0, c0). The runs go one
 # after the other at a fixed job count, because side by side at two jobs each their drivers alone held 13 and
 # 17 GB and the machine ran out of memory. Every step runs after a failure too, and the target passes only when
 # every run says SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release, for every run;
-# SIGNOFF_FLAGS_a0, _b0 and _c0 set them for one stepping (--release needs that stepping's recorded rows).
-SIGNOFF_STEPPINGS = a0 b0 c0
+# SIGNOFF_FLAGS_a0, _b0, _c0 and _d0 set them for one stepping (--release needs that stepping's recorded rows).
+SIGNOFF_STEPPINGS = a0 b0 c0 d0
 SIGNOFF_RUN_JOBS = 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_a0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_b0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_c0 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_d0 ?= $(SIGNOFF_FLAGS)
 RELEASED_HASHES = runs/release_1.0.sha256 runs/release_1.1.sha256
 
 released-check:
@@ -193,7 +197,7 @@ released-check:
 signoff: | build
 	@start=$$(date +%s); failed=0; \
 	mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory layout b0-layout b0-rtl b0-synth c0-layout || failed=1; \
+	$(MAKE) --no-print-directory layout b0-layout b0-rtl b0-synth c0-layout d0-layout || failed=1; \
 	echo "signoff: layouts built after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	$(MAKE) --no-print-directory released-check || failed=1; \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
@@ -201,6 +205,7 @@ signoff: | build
 	        a0) flags='$(SIGNOFF_FLAGS_a0)'; config=$(CONFIG);; \
 	        b0) flags='$(SIGNOFF_FLAGS_b0)'; config=$(CONFIG);; \
 	        c0) flags='$(SIGNOFF_FLAGS_c0)'; config=$(C0_CONFIG);; \
+	        d0) flags='$(SIGNOFF_FLAGS_d0)'; config=$(D0_CONFIG);; \
 	    esac; \
 	    echo "signoff: refx-$$stepping started after $$(( ($$(date +%s) - start) / 60 )) min: signoff run $$config -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags"; \
 	    $(SIGNOFF) run $$config -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags \
@@ -214,6 +219,7 @@ signoff: | build
 	$(MAKE) --no-print-directory checks STEPPING=a0 CHECK_DEF=$(FLOW_BUILD)/a0/refx.def || failed=1; \
 	$(MAKE) --no-print-directory checks STEPPING=b0 CHECK_DEF=$(FLOW_BUILD)/b0/refx.def || failed=1; \
 	$(MAKE) --no-print-directory c0-checks || failed=1; \
-	$(MAKE) --no-print-directory b0-xor b0-equiv c0-equiv-final || failed=1; \
+	$(MAKE) --no-print-directory d0-checks d0-measure || failed=1; \
+	$(MAKE) --no-print-directory b0-xor b0-equiv c0-equiv-final d0-equiv-final || failed=1; \
 	echo "signoff: $$([ $$failed -eq 0 ] && echo passed || echo FAILED) after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	[ $$failed -eq 0 ]

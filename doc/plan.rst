@@ -445,3 +445,15 @@ The layout differs from ``a0``'s in settings alone (``flow/c0.tcl`` over ``flow/
 * Each SRAM's gate is an ICGx8DC, which drives the macro's 25 fF clock pin with a sharp edge, and is hung on the finished tree one level above the nearest free leaf, so that its delay stands in for the leaf buffer's and the SRAM is clocked with the registers around it.
 * Spares are laid out anew at 1.8% of the cell area at global placement, spread unit by unit over the same grid of groups.
 
+
+Fourth stepping
+---------------
+
+``d0`` is the 1.2 GHz speed grade of ``c0``. Its core clock has a period of 833.3 ps, while the fabric clock stays at 800 MHz and the test clock at 100 MHz. It has ``c0``'s function and interface cycle for cycle, with the hit latency of 8 cycles, and ``a0``'s outline, pins and pin order, so the top level can take it in place of any earlier stepping. The core ports keep 40% of the core period as their budget (333 ps) and the configuration stream 45% (375 ps), as at 1.0 GHz, and AXI keeps 690 ps on the fabric clock. The constraints are ``constraints/refx_d0_func.sdc`` in function mode and the shared shift constraints.
+
+No module of ``d0`` differs from ``c0``. ``designs/refx_d0.json`` lists exactly the files of ``c0``, so the pipeline, the one-cycle bank grant, the hit latency and the floorplan are those of ``c0``, and the stepping adds no rows to the design review. The time comes from the cells. Synthesis and timing repair may take SLVT logic cells, while flip-flops, clock gates and the clock tree stay LVT. Built from ``c0``'s RTL and settings at 833.3 ps with LVT alone, the block missed setup by 147 ps on global routes, and with SLVT allowed it met setup at sign-off with 10.8% of its cells in SLVT (Runs, Stepping d0).
+
+The layout differs from ``c0``'s in settings alone (``flow/d0.tcl`` over ``flow/settings.tcl``):
+
+* The 1.2 GHz constraints, and the SLVT libraries at every stage, with fill cells of each implant.
+* Hold repair on the extracted route aims at 9 ps in function mode and 14 ps in shift, so that every mode and corner keeps the 6 ps of hold that flat timing at the top takes from a block.

@@ -27,3 +27,9 @@ set tree_gate_above_leaf 1
 
 # scan chains along the leaves
 set scan_restitch 1
+
+# Hold inside the block must keep 6 ps at every corner for flat timing at the top. The extracted route read the
+# SRAM write data 1.6 ps better than sign-off at FF, and the shift-only ends 6.4 ps better in c0, so each
+# margin is the 6 ps plus that gap, rounded up.
+set extracted_hold_margin 9
+set shift_hold_margin 14

@@ -57,7 +57,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $extracted_hold_margin
 
 # In shift both clock ports carry the test clock, so each synchronizer's first stage gets a hold check from the
 # other domain's flop that function mode does not make, and the repair above does not see it. A delay cell in

@@ -38,8 +38,10 @@ set tree_gate_above_leaf 0
 # scan chains stitched again along the clock leaves once the tree stands
 set scan_restitch 0
 
-# hold repair margins in ps: function mode at the tree and both routes, shift alone on the extracted route
+# hold repair margins in ps: function mode at the tree and the global route, function mode on the extracted
+# route, and shift alone on the extracted route
 set hold_margin 2
+set extracted_hold_margin 2
 set shift_hold_margin 10
 
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
