@@ -11,7 +11,7 @@ D0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(D0_FLOW) STEPPING=d0 FLOW_RT
     PIN_ORDER=doc/refx_pins.csv CHECK_RTL="$(D0_RTL)"
 
 .PHONY: d0-synth d0-place d0-groute d0-cts d0-route d0-layout d0-checks d0-checks-ci d0-equiv d0-equiv-final d0-ci-flow \
-    d0-ci-early d0-floorplan-picture d0-measure d0-path-classes
+    d0-ci-early d0-floorplan-picture d0-measure d0-path-classes d0-lvt-route
 
 d0-synth d0-place d0-groute d0-cts d0-route d0-equiv d0-equiv-final d0-ci-flow d0-ci-early: d0-%:
 	$(D0_MAKE) $*
@@ -54,3 +54,10 @@ d0-path-classes:
 	        > $(CLASSES_OUT)/$$database.classes.tsv || exit 1; \
 	    echo "path-classes: $(CLASSES_OUT)/$$database.classes.tsv"; \
 	done
+
+# c0's RTL and settings at 1.2 GHz with LVT alone, as the diagnosis of d0 started from. The route stage stops on
+# global routes when setup misses by over 50 ps.
+D0_LVT_FLOW = $(D0_BUILD)/lvt
+d0-lvt-route:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(D0_LVT_FLOW) STEPPING=d0 FLOW_RTL="$(D0_RTL)" \
+	    FLOW_SETTINGS=flow/d0_lvt.tcl FLOW_SDC=$(D0_SDC) PIN_ORDER=doc/refx_pins.csv route

@@ -56,6 +56,7 @@ layout-tables:
 	    --cells $(TABLES_WORK)/clock_cells.tsv --power $(TABLES_SIGNOFF)/power/instances.tsv \
 	    --report $(TABLES_SIGNOFF)/report.json --limits $(TABLES_LIMITS) --out $(TABLES_OUT)/power.rst
 	$(TABLES_PYTHON) $(TABLES_SCRIPTS)/wire_length.py --def $(TABLES_FINAL)/refx.def --out $(TABLES_OUT)/wire_length.rst
+	$(TABLES_PYTHON) $(TABLES_SCRIPTS)/vt_regions.py --insts $(TABLES_WORK)/final.insts.tsv --out $(TABLES_OUT)/vt_regions.rst
 	@echo "layout-tables: tables of $(STEPPING) in $(TABLES_OUT)"
 
 # The case holds a stand-in for every input but the sign-off power report, and the target must stop on it.
