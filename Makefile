@@ -93,7 +93,9 @@ HANDOFF_LAYOUT = $(if $(filter c0,$(STEPPING)),$(C0_FLOW),$(if $(filter d0,$(STE
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_PINS ?= doc/refx_pins.csv
-export STEPPING
+HANDOFF_VT = $(if $(filter d0,$(STEPPING)),LVT SLVT,LVT)
+HANDOFF_FUNC_SDC = $(if $(filter d0,$(STEPPING)),$(D0_SDC),constraints/refx_func.sdc)
+export STEPPING HANDOFF_VT
 
 # The routed layout is built by its own targets, so that the views never start a layout run. Every view is
 # written from copies of the layout files, because a layout run in another session can replace them midway, and
@@ -105,18 +107,17 @@ handoff: | build
 	mkdir -p $(HANDOFF_WORK)
 	cp $(HANDOFF_LAYOUT)/refx.odb $(HANDOFF_LAYOUT)/refx.def $(HANDOFF_WORK)/
 	cp $(HANDOFF_LAYOUT)/refx.gds $(HANDOFF_LAYOUT)/refx.v $(HANDOFF)/
-	for mode in $(HANDOFF_MODES); do \
-	    grep -v '^set_driving_cell' constraints/refx_$$mode.sdc > $(HANDOFF_WORK)/refx_$${mode}_view.sdc || exit 1; \
-	done
+	grep -v '^set_driving_cell' $(HANDOFF_FUNC_SDC) > $(HANDOFF_WORK)/refx_func_view.sdc
+	grep -v '^set_driving_cell' constraints/refx_shift.sdc > $(HANDOFF_WORK)/refx_shift_view.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	    HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CORNER=$$corner \
 	        $(call ROUTER_SCRIPT_LOG,flow/handoff.tcl,$(HANDOFF_WORK)/views_$$corner.log) || exit 1; \
 	    HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CORNER=$$corner \
 	        $(call ROUTER_SCRIPT_LOG,flow/handoff_shift.tcl,$(HANDOFF_WORK)/shift_$$corner.log) || exit 1; \
-	    for mode in $(HANDOFF_MODES); do \
-	        python3 flow/handoff_sdc.py constraints/refx_$$mode.sdc $(HANDOFF_WORK)/arrival_$${mode}_$$corner.txt \
-	            $$corner $(HANDOFF)/refx_$${mode}_$$corner.sdc || exit 1; \
-	    done; \
+	    python3 flow/handoff_sdc.py $(HANDOFF_FUNC_SDC) $(HANDOFF_WORK)/arrival_func_$$corner.txt \
+	        $$corner $(HANDOFF)/refx_func_$$corner.sdc || exit 1; \
+	    python3 flow/handoff_sdc.py constraints/refx_shift.sdc $(HANDOFF_WORK)/arrival_shift_$$corner.txt \
+	        $$corner $(HANDOFF)/refx_shift_$$corner.sdc || exit 1; \
 	done
 	! grep -E 'STA-0366|STA-0471|STA-0350|not found' $(HANDOFF_WORK)/views_*.log $(HANDOFF_WORK)/shift_*.log
 	cp $(HANDOFF_PINS) $(HANDOFF)/refx_pins.csv

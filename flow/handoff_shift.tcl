@@ -1,11 +1,14 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
+set vt_flavors [expr {[info exists ::env(HANDOFF_VT)] ? $::env(HANDOFF_VT) : "LVT"}]
 set out $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 set corner $::env(HANDOFF_CORNER)
 
-foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_${corner}_nldm_2*.lib.gz]
+foreach flavor $vt_flavors {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib.gz]
+    }
 }
 read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_2*.lib]
 read_liberty $lib_dir/fakeram_256x128.lib

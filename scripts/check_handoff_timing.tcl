@@ -1,4 +1,5 @@
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set vt_flavors [expr {[info exists ::env(HANDOFF_VT)] ? $::env(HANDOFF_VT) : "LVT"}]
 set views $::env(HANDOFF_DIR)
 set corner $::env(CHECK_CORNER)
 set view $::env(CHECK_VIEW)
@@ -9,8 +10,10 @@ set mode $::env(CHECK_MODE)
 if {$view eq "model"} {
     read_liberty $views/refx_${corner}.lib
 } else {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_${corner}_nldm_2*.lib.gz]
+    foreach flavor $vt_flavors {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib.gz]
+        }
     }
     read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_2*.lib]
 }
