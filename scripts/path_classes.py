@@ -83,10 +83,13 @@ def parse(path):
         launch_latency = 0.0
         data_rows = []
         capture_latency = 0.0
-        seen_start = start_is_port
+        # an input port's data starts after its external delay, which follows the reference clock's path
+        seen_start = False
         arrival_index = arrival_end[0]
-        row_index = 0
         for line_number, line in enumerate(lines):
+            if start_is_port and not seen_start:
+                seen_start = 'input external delay' in line
+                continue
             match = re.match(r'^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+([v^])\s+(\S+)\s+\((\S+)\)', line) \
                 or re.match(r'^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+([v^])\s+(\S+)\s+\(in\)', line)
             if not match:
