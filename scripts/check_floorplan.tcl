@@ -1,6 +1,7 @@
 # holds a placed layout (CHECK_DEF) and the flow's settings to the floorplan and scan targets
 set platform $::env(PLATFORM_DIR)
-foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x128.lef fakeram7_128x64.lef] {
+foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+        fakeram_256x128.lef fakeram7_128x64.lef] {
     read_lef $platform/lef/$lef
 }
 read_def $::env(CHECK_DEF)
