@@ -50,32 +50,35 @@ ci-early: | build
 	$(call signoff_step,--early $(FLOW_BUILD)/9_place.def,build/signoff/ci-early-$(STEPPING))
 
 # Each step runs even after a failure, so that one CI run reports all of them. The function checks need
-# nothing that the flow builds, so they run beside it on cores of their own.
+# nothing that the flow builds, so they run beside it on cores of their own, and the flows of c0 and d0 run
+# beside a0's on four more. The d0 checks judge the outline against a0's netlist, so they run last.
 CI_BUILD = build/ci
-CI_STEPS = ci-flow equiv ci-early check-cases c0-ci-flow c0-equiv c0-ci-early d0-ci-flow d0-equiv d0-ci-early d0-checks-ci layout-tables-bad
+CI_STEPS = ci-flow equiv ci-early check-cases layout-tables-bad
+CI_RESPIN_STEPS = c0-ci-flow c0-equiv c0-ci-early d0-ci-flow d0-equiv d0-ci-early
+CI_LAST_STEPS = d0-checks-ci
 CI_FUNCTION_CPUS ?= 8-14
+CI_RESPIN_CPUS ?= 4-7
+
+# $(1) step, $(2) make arguments
+define ci_step
+start=$$(date +%s); \
+if $(MAKE) --no-print-directory $(2) > $(CI_BUILD)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
+echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/$(1).result
+endef
 
 ci: | build
 	@mkdir -p $(CI_BUILD)
 	@rm -f $(CI_BUILD)/*.result
-	@( start=$$(date +%s); \
-	   if $(MAKE) --no-print-directory ci-function FLOW_CPUS=$(CI_FUNCTION_CPUS) SIGNOFF_JOBS=6 > $(CI_BUILD)/ci-function.log 2>&1; then result=passed; else result=FAILED; fi; \
-	   echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/ci-function.result; \
-	   start=$$(date +%s); \
-	   if $(MAKE) --no-print-directory ci-function STEPPING=c0 FLOW_CPUS=$(CI_FUNCTION_CPUS) SIGNOFF_JOBS=6 > $(CI_BUILD)/c0-ci-function.log 2>&1; then result=passed; else result=FAILED; fi; \
-	   echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/c0-ci-function.result; \
-	   start=$$(date +%s); \
-	   if $(MAKE) --no-print-directory ci-function STEPPING=d0 FLOW_CPUS=$(CI_FUNCTION_CPUS) SIGNOFF_JOBS=6 > $(CI_BUILD)/d0-ci-function.log 2>&1; then result=passed; else result=FAILED; fi; \
-	   echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/d0-ci-function.result ) & \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
-	    echo "$$result $$(( $$(date +%s) - start ))" > $(CI_BUILD)/$$step.result; \
-	done; \
+	@( $(call ci_step,ci-function,ci-function FLOW_CPUS=$(CI_FUNCTION_CPUS) SIGNOFF_JOBS=6); \
+	   $(call ci_step,c0-ci-function,ci-function STEPPING=c0 FLOW_CPUS=$(CI_FUNCTION_CPUS) SIGNOFF_JOBS=6); \
+	   $(call ci_step,d0-ci-function,ci-function STEPPING=d0 FLOW_CPUS=$(CI_FUNCTION_CPUS) SIGNOFF_JOBS=6) ) & \
+	( for step in $(CI_RESPIN_STEPS); do $(call ci_step,$$step,$$step FLOW_CPUS=$(CI_RESPIN_CPUS)); done ) & \
+	for step in $(CI_STEPS); do $(call ci_step,$$step,$$step); done; \
 	wait; \
+	for step in $(CI_LAST_STEPS); do $(call ci_step,$$step,$$step); done; \
 	passed=0; \
 	failed=0; \
-	for step in ci-function c0-ci-function d0-ci-function $(CI_STEPS); do \
+	for step in ci-function c0-ci-function d0-ci-function $(CI_STEPS) $(CI_RESPIN_STEPS) $(CI_LAST_STEPS); do \
 	    read result seconds < $(CI_BUILD)/$$step.result || { result=FAILED; seconds=0; }; \
 	    echo "ci: $$step $$result in $$seconds s, see $(CI_BUILD)/$$step.log"; \
 	    if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); tail -n 5 $(CI_BUILD)/$$step.log | sed 's/^/    /'; fi; \
