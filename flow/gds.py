@@ -10,11 +10,12 @@ lef_files = [
     for name in (
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram_256x128.lef",
         "fakeram7_128x64.lef",
     )
 ]
-cell_gds = [os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds")]
+cell_gds = [os.path.join(platform, "gds", name) for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds")]
 
 # The platform's .lyt names its LEF relative to the DEF's folder, and a DEF read from elsewhere then loses every
 # via with only a warning. The LEF files are therefore given with full paths.
