@@ -11,7 +11,7 @@ D0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(D0_FLOW) STEPPING=d0 FLOW_RT
     PIN_ORDER=doc/refx_pins.csv CHECK_RTL="$(D0_RTL)"
 
 .PHONY: d0-synth d0-place d0-groute d0-cts d0-route d0-layout d0-checks d0-checks-ci d0-equiv d0-equiv-final d0-ci-flow \
-    d0-ci-early d0-floorplan-picture d0-measure d0-path-classes d0-lvt-route
+    d0-ci-early d0-floorplan-picture d0-measure d0-path-classes d0-lvt-route d0-signoff-classes
 
 d0-synth d0-place d0-groute d0-cts d0-route d0-equiv d0-equiv-final d0-ci-flow d0-ci-early: d0-%:
 	$(D0_MAKE) $*
@@ -61,3 +61,11 @@ D0_LVT_FLOW = $(D0_BUILD)/lvt
 d0-lvt-route:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(D0_LVT_FLOW) STEPPING=d0 FLOW_RTL="$(D0_RTL)" \
 	    FLOW_SETTINGS=flow/d0_lvt.tcl FLOW_SDC=$(D0_SDC) PIN_ORDER=doc/refx_pins.csv route
+
+# the same classes on the timing table of a sign-off run, every endpoint at SS in function mode
+CLASSES_RUN ?= build/signoff/refx-d0
+d0-signoff-classes:
+	@test -f $(CLASSES_RUN)/timing/func/SS/sta.tsv || { echo "path-classes: FAIL: no $(CLASSES_RUN)/timing/func/SS/sta.tsv"; exit 1; }
+	@mkdir -p $(D0_BUILD)/classes
+	python3 scripts/path_classes.py --signoff --bins=-25,0,25,50,100,150 $(CLASSES_RUN)/timing/func/SS/sta.tsv \
+	    > $(D0_BUILD)/classes/$(notdir $(CLASSES_RUN)).tsv

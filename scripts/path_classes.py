@@ -141,13 +141,38 @@ def parse(path):
     return paths
 
 
+def parse_signoff(path):
+    # sign-off's timing table: one row per endpoint, its slack in ns, the end pin and the start pin
+    paths = []
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip('\n').split('\t')
+            if fields[:3] != ['slack', 'max', 'setup']:
+                continue
+            if len(fields) < 7:
+                raise SystemExit('path_classes: FAIL: unparsed row in %s: %s' % (path, line.strip()))
+            end_pin, start_pin = fields[5], fields[6]
+            start_is_port = '/' not in start_pin
+            end_is_port = '/' not in end_pin
+            start, end = instance(start_pin), instance(end_pin)
+            paths.append({
+                'slack': 1000.0 * float(fields[4]),
+                'start': start,
+                'end': end,
+                'class': classify(start, end, None, None, start_is_port, end_is_port),
+                'cell': 0.0, 'wire': 0.0, 'skew': 0.0, 'cells': 0, 'slvt': 0,
+            })
+    return paths
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('report')
+    parser.add_argument('--signoff', action='store_true', help="the report is sign-off's timing table")
     parser.add_argument('--bins', default='-100,-50,-25,0,25,50,100,150')
     parser.add_argument('--tsv')
     args = parser.parse_args()
-    paths = parse(args.report)
+    paths = parse_signoff(args.report) if args.signoff else parse(args.report)
     if not paths:
         raise SystemExit('path_classes: FAIL: no path in %s' % args.report)
     edges = [float(value) for value in args.bins.split(',')]
