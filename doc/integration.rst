@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The reference exchange is delivered as a hard block of 502.416 x 132.300 um with its origin at 0, 0. Steppings ``a0`` and ``b0`` have the same outline, pins and cell placement, because ``b0`` differs only in metal from M1 up. Stepping ``c0`` has the function of ``b0`` and the same outline, pins and pin order, but is laid out anew (see Stepping c0). ``make handoff STEPPING=a0`` (or ``b0``, ``c0``) builds the views of a stepping from its routed database into ``build/handoff/STEPPING``, and ``make handoff-check`` reads them back.
+The reference exchange is delivered as a hard block of 502.416 x 132.300 um with its origin at 0, 0. Steppings ``a0`` and ``b0`` have the same outline, pins and cell placement, because ``b0`` differs only in metal from M1 up. Stepping ``c0`` has the function of ``b0`` and the same outline, pins and pin order, but is laid out anew (see Stepping c0), and stepping ``d0`` is ``c0`` at a core clock of 1.2 GHz (see Stepping d0). ``make handoff STEPPING=a0`` (or ``b0``, ``c0``, ``d0``) builds the views of a stepping from its routed database into ``build/handoff/STEPPING``, and ``make handoff-check`` reads them back.
 
 .. list-table:: Views
    :header-rows: 1
@@ -23,7 +23,7 @@ The reference exchange is delivered as a hard block of 502.416 x 132.300 um with
    * - ``refx_pins.csv``
      - the pin order (``doc/refx_pins.csv``)
 
-The read-back compares the LEF's 3,246 signal pins, their layers and positions, and its size with the pin order and the DEF, and it times the Liberty model in a fresh OpenSTA session against the flat routed netlist with its SPEF and the same constraints, for every port at each corner and mode. On both steppings of layout 6f the model was at most 4.1 ps pessimistic (setup of ``axi_arready`` at FF) and never more than 0.6 ps optimistic. On layout 3 of ``c0`` it was at most 1.0 ps pessimistic (clock-to-output of ``cp0_ret_data[49]`` in shift) and 0.5 ps optimistic.
+The read-back compares the LEF's 3,246 signal pins, their layers and positions, and its size with the pin order and the DEF, and it times the Liberty model in a fresh OpenSTA session against the flat routed netlist with its SPEF and the same constraints, for every port at each corner and mode. On both steppings of layout 6f the model was at most 4.1 ps pessimistic (setup of ``axi_arready`` at FF) and never more than 0.6 ps optimistic. On layout 3 of ``c0`` it was at most 1.0 ps pessimistic (clock-to-output of ``cp0_ret_data[49]`` in shift) and 0.5 ps optimistic. On layout 2 of ``d0`` it was at most 1.1 ps pessimistic (clock-to-output of ``cp1_req_ready`` at SS) and 0.6 ps optimistic.
 
 Placement in the chip
 ---------------------
@@ -101,7 +101,7 @@ The block's constraints give each interface a budget outside the block, counted 
 
 The timing models carry the block's derates in their setup and hold values but not in their delay arcs, so the top level must derate the block instance's cell delays by 5% as it does its own cells.
 
-The block's own hold margin inside it is small at FF: +8.2 ps in func and +4.1 ps in shift for ``a0`` and ``b0``, +7.0 and +3.6 ps for ``c0`` (sign-off, with 8 ps of uncertainty). The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in a top's flat timing than in the block alone. That was not measured on this block, since there is no top here; a top that times the block flat may therefore see a few shift-mode hold misses inside it, and these would be mended inside the block, not at the top.
+The block's own hold margin inside it is small at FF: +8.2 ps in func and +4.1 ps in shift for ``a0`` and ``b0``, +7.0 and +3.6 ps for ``c0`` (sign-off, with 8 ps of uncertainty). ``d0`` is repaired to keep at least 6 ps at every corner in both modes (+7.1 ps at FF in both on layout 2). The sign-off command's notes on closing (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in a top's flat timing than in the block alone. That was not measured on this block, since there is no top here; a top that times the block flat may therefore see a few shift-mode hold misses inside it, and these would be mended inside the block, not at the top.
 
 Power
 -----
@@ -171,6 +171,37 @@ The cores' port registers must be balanced to these figures in place of ``a0``'s
 Every SRAM of ``c0`` is clocked through its own clock gate, so the SRAMs' clock energy is charged only in cycles that access them. The power at TT on the workload is 86.6 mW on layout 3 against 104.8 mW for ``a0``, and 56.6 mW of it comes from the cell and macro Liberty views, the rest from the stated macro figures. The macros' share rests on their typical-only view and is an estimate.
 
 ``c0`` has its own spares: 67 groups on the same grid with 236 units of eleven cells (2,596 cells) and a tie cell in each group, 309.7 um2 or 1.58% of the cell area, with every site within 23.2 um of a group. None is used.
+
+Stepping d0
+-----------
+
+``d0`` is the 1.2 GHz speed grade of ``c0``. It has ``c0``'s function and interface cycle for cycle, with the hit latency of 8 cycles, and the same LEF size, pins, layers and places, since sign-off holds its outline, pins and pin order to ``a0``'s DEF. Firmware sees it as ``b0``. It can take the place of any released stepping where the cores' clock runs at 1.2 GHz, and at 1.0 GHz as well, since every path that meets 833.3 ps meets 1 ns.
+
+Its core clock has a period of 833.3 ps with 30 ps of setup uncertainty. The fabric clock stays at 800 MHz and the test clock at 100 MHz. The port budgets keep their share of the core period: 333 ps on each side for the core ports (40%) and 375 ps for the configuration stream (45%), while AXI keeps 690 ps on the fabric clock. In the hand-off constraints at SS an input of the core ports has ``-max 678.8`` and ``-min 345.8``, and an output ``-max -12.8`` and ``-min -345.8``.
+
+Insertion of ``d0`` from the clock pin without a driving cell, in ps (layout 2, ``make handoff STEPPING=d0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean
+     - 345.8
+     - 265.5
+     - 219.4
+   * - ``fab_clk``, mean
+     - 358.5
+     - 267.7
+     - 214.8
+   * - test clock in shift, mean
+     - 346.8
+     - 265.7
+     - 219.0
+
+This is 16.5 ps later than ``c0`` at SS and 11.0 ps later at FF on ``core_clk``, so a top level that takes ``d0`` must balance its tree to these figures. SLVT logic cells make up 10.5% of the logic cells (limit 35%). Flip-flops, clock gates, the clock tree and the spares are LVT, so the clock insertion and the hold of the registers do not rest on SLVT cells. The block keeps at least 6 ps of hold at every corner in both modes, for the margin that flat timing at the top takes from a block.
 
 Rules the neighbors keep
 ------------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the stage says sign-off; a dash is a figure that the stage does not make. Records: Trial synthesis and the wait-queue depth, Placement trials and the floorplan, Clock trees routing and the first sign-off run, Power grid port buffers and spares, Sign-off of the final layout, Shift hold repair and the setup margin, Timing audit of the whole block, Clock tree hold repair and power of the released a0, Stepping c0: clock gates scan order and the clock tree, Stepping c0 against the released a0, Release 1.1: the clean sign-off of the three steppings. ``release_1.0.sha256`` holds the SHA-256 of the routed ``a0`` and ``b0`` DEFs of release 1.0, written by ``sha256sum`` from a clean build of its commit; ``release_1.1.sha256`` holds those of ``a0``, ``b0`` and ``c0``, written by ``sha256sum`` from the clean build of ``make signoff`` at commit 8ea3cb0 (the ``c0`` DEF equals that of layout 3, built at commit 7cc10e7). ``make signoff`` checks every rebuild against both files (``make released-check``).
+One row for each run that decided something. Slack figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the stage says sign-off; a dash is a figure that the stage does not make. Records: Trial synthesis and the wait-queue depth, Placement trials and the floorplan, Clock trees routing and the first sign-off run, Power grid port buffers and spares, Sign-off of the final layout, Shift hold repair and the setup margin, Timing audit of the whole block, Clock tree hold repair and power of the released a0, Stepping c0: clock gates scan order and the clock tree, Stepping c0 against the released a0, Release 1.1: the clean sign-off of the three steppings, Stepping d0: c0 at 1.2 GHz. ``release_1.0.sha256`` holds the SHA-256 of the routed ``a0`` and ``b0`` DEFs of release 1.0, written by ``sha256sum`` from a clean build of its commit; ``release_1.1.sha256`` holds those of ``a0``, ``b0`` and ``c0``, written by ``sha256sum`` from the clean build of ``make signoff`` at commit 8ea3cb0 (the ``c0`` DEF equals that of layout 3, built at commit 7cc10e7). ``make signoff`` checks every rebuild against both files (``make released-check``).
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +303,39 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 19,665
+   * - d0 LVT diagnosis (c0's RTL and settings at 833.3 ps, LVT alone)
+     - 5ca9f47 (``make d0-lvt-route``)
+     - global route, stopped (setup -147.3 ps after repair)
+     - -147.3 / 0 (global route); -123.8 / -5.1 (tree)
+     - -82,111 / 0 (global route)
+     - +6.5
+     - -
+     - -
+     - 19,697 (global route)
+   * - d0 layout 1 (c0's RTL at 833.3 ps, SLVT allowed)
+     - 40b3998
+     - GDS; sign-off slack 36 of 36 and electrical 13 of 13 (run d0-diag-slack), power 104.88 mW (run d0-diag-power)
+     - +8.4 / pass (sign-off, SS)
+     - 0 / 0
+     - func +0.4 FF; shift +0.4 FF (sign-off)
+     - -
+     - -
+     - 19,838
+   * - d0 layout 2 (hold margins 9 and 14 ps on the extracted route)
+     - ad2a01b
+     - GDS; sign-off slack 36 of 36 and electrical 13 of 13 (run d0-l2-timing, stopped in the timing audit)
+     - +8.4 / pass (sign-off, SS)
+     - 0 / 0
+     - func +7.1 FF; shift +7.1 FF (sign-off)
+     - -
+     - -
+     - 20,064
+   * - d0 layout 2, run refx-d0
+     - 47d755b
+     - whole sign-off, recorded, SIGNOFF PASS (29 passed, 7 of 7 goals), 95 minutes
+     - +8.4 / +101.7
+     - 0 / 0
+     - func +7.1 FF; shift +7.1 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 20,064
