@@ -203,6 +203,8 @@ Insertion of ``d0`` from the clock pin without a driving cell, in ps (layout 2, 
 
 This is 16.5 ps later than ``c0`` at SS and 11.0 ps later at FF on ``core_clk``, so a top level that takes ``d0`` must balance its tree to these figures. SLVT logic cells make up 10.5% of the logic cells (limit 35%). Flip-flops, clock gates, the clock tree and the spares are LVT, so the clock insertion and the hold of the registers do not rest on SLVT cells. The block keeps at least 6 ps of hold at every corner in both modes, for the margin that flat timing at the top takes from a block.
 
+The power at TT on the workload is 104.9 mW on layout 2 against 86.6 mW for ``c0`` at 1.0 GHz, of which 36.0 mW are the stated macro figures at 1.2 GHz (3.6 mW for each data macro and 1.8 mW for each tag macro), and the static drop is 1.44% on VDD and 1.42% on VSS under the same bump feed. The macros' share rests on their typical-only view and is an estimate. ``d0`` has its own spares, 67 groups on the same grid, 311.0 um2 or 1.55% of the cell area, with every site within 23.2 um of a group.
+
 Rules the neighbors keep
 ------------------------
 
