@@ -129,3 +129,8 @@ The ``c0`` RTL, its plan section and its layout settings were reviewed the same 
      - None here. The testbench of release 1.0 is locked for this stepping, so the fault stands as a known weakness of the bench.
      - none; listed in the README's open items
 
+
+Stepping d0
+-----------
+
+``d0`` takes ``c0``'s RTL file for file, its pipeline, floorplan and pins, and changes only the constraints, the threshold flavors of the logic cells and the hold repair margins. It changes no part of the architecture, so no review of it was made and it has no rows here. Its figures are checked by its sign-off run (Runs, Stepping d0: c0 at 1.2 GHz).
