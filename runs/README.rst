@@ -339,3 +339,12 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 20,064
+   * - d0 layout 2, release run
+     - 36f56ef
+     - whole sign-off with the release bars, SIGNOFF PASS (30 passed), record 20 of 20, 96 minutes
+     - +8.4 / +101.7
+     - 0 / 0
+     - func +7.1 FF; shift +7.1 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 20,064

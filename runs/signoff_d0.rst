@@ -44,6 +44,13 @@ Verdict
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS refx-d0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The release run (``--release``, from commit 36f56ef, which commits those rows, on the same build) took 96 minutes and gave the same figures, but for the RTL simulation's run time:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS refx-d0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The seven goals, from the goals check:
 
 .. code-block:: text
