@@ -93,7 +93,7 @@ The crossing class is now the tightest. Its worst path is the miss unit's addres
 Sign-off of layout 2
 --------------------
 
-The whole run ``refx-d0`` on layout 2 (commit 47d755b, recorded) said SIGNOFF PASS with 29 checks passed and all seven goals met, in 95 minutes (Sign-off of d0). Its first attempt, on the same layout before commit 47d755b, failed LVS on 40,934 cells, because the GDS merge read the LVT cells' layout alone and left the SLVT cells drawn from their abstracts. The merge now reads both flavors, and a layout comparison of ``c0``'s GDS from the old and the new script found them equal. That run was stopped, and the recorded run started on the new GDS. The first release run of ``d0`` was killed by the kernel after 18 minutes, when a second whole run started by mistake on the same machine took the memory, and it was started again from the beginning.
+The whole run ``refx-d0`` on layout 2 (commit 47d755b, recorded) said SIGNOFF PASS with 29 checks passed and all seven goals met, in 95 minutes (Sign-off of d0). Its first attempt, on the same layout before commit 47d755b, failed LVS on 40,934 cells, because the GDS merge read the LVT cells' layout alone and left the SLVT cells drawn from their abstracts. The merge now reads both flavors, and a layout comparison of ``c0``'s GDS from the old and the new script found them equal. That run was stopped, and the recorded run started on the new GDS. The first release run of ``d0`` was killed by the kernel after 18 minutes, when a second whole run started by mistake on the same machine took the memory, and it was started again from the beginning. The release run (``--release``, commit 36f56ef, on the same build) then said SIGNOFF PASS with 30 checks passed and record 20 of 20, every figure equal to the recorded run's but the RTL simulation's run time.
 
 Stepping d0 against c0
 ----------------------
