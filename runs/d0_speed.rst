@@ -155,7 +155,7 @@ spares                       0.30   0.35    +0.05
 total                        86.56  104.92  +18.36
 ===========================  =====  ======  ======
 
-Nearly all of the rise is the 20% higher clock rate on the same switching per cycle. Leakage rises from 1.73 to 1.93 mW, of which the SLVT logic takes most (other logic 0.06 to 0.16 mW, repair buffers 0.02 to 0.12 mW). The hold cells grow by 5,700, of which 3,400 come from the ECO stage's wider margins and end mostly on scan inputs, where the 14 ps shift margin pads links that met the old 10 ps narrowly. Their area (380 um2 more) is most of the 399 um2 by which ``d0``'s cell area exceeds ``c0``'s. Scaled by the clock rate alone, ``c0`` would draw 103.9 mW. The core clock arrives 15 ps later at SS than in ``c0``, with fewer buffers and leaves, and the cause was not traced. The port registers lie within 26.7 ps of the mean, against 40.2 ps in ``c0``, where the SRAM gates hung above leaves delayed the parser's registers.
+Nearly all of the rise is the 20% higher clock rate on the same switching per cycle. Leakage rises from 1.73 to 1.93 mW, of which the SLVT logic takes most (other logic 0.06 to 0.16 mW, repair buffers 0.02 to 0.12 mW). The hold cells grow by 5,700, of which 3,400 come from the ECO stage's wider margins and end mostly on scan inputs, where the 14 ps shift margin pads links that met the old 10 ps narrowly. Their area (380 um2 more) is most of the 399 um2 by which ``d0``'s cell area exceeds ``c0``'s. Scaled by the clock rate alone, ``c0`` would draw 103.9 mW. The core clock arrives 14.7 ps later at SS than in ``c0`` (376.1 against 361.4 ps at the flops), with fewer buffers and leaves. From the tables of ``make layout-tables`` on both layouts (Clock tree cells, Clock arrival and slew): ``d0``'s tree puts 24,629 of its 25,447 registers 8 cells from the port and 275 at 7, where ``c0``'s puts 19,615 at 8 and 4,295 at 7, so the mean depth is 8.01 cells against 7.89, about 5 ps at the 31 to 44 ps of a stage; the wire share of the insertion rose from 20% to 21%, about 7 ps. Why the tree builder made a deeper tree from ``d0``'s placement with ``c0``'s tree settings was not traced, and about 3 ps are not accounted for. ``fab_clk`` arrives 20.1 ps later for a reason that was traced: the tree stage lengthens the delay chain ahead of the ``fab_clk`` tree until its mean latency is within 15 ps of ``core_clk``'s, and it took 8 BUFx4 in ``d0`` against 6 in ``c0``. The port registers lie within 26.7 ps of the mean, against 40.2 ps in ``c0``, where the SRAM gates hung above leaves delayed the parser's registers.
 
 What was not run
 ----------------
