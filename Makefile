@@ -181,18 +181,15 @@ handoff-check:
 # Sign-off of the four steppings from a clean build: the whole sign-off run of each and the own checks. The b0
 # run reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The released steppings
 # must come out exactly as released: their routed DEFs are compared with the hashes in runs/release_1.0.sha256
-# (a0, b0) and runs/release_1.1.sha256 (a0, b0, c0). Each run spends its first 37 to 43 minutes on the
-# memory-heavy checks and the rest on two single-threaded timing audits. Side by side from the start, at two
-# jobs each, their drivers alone held 13 and 17 GB and the machine ran out of memory, so the runs start
-# SIGNOFF_STAGGER_MIN minutes apart, each only once SIGNOFF_START_FREE_GB of memory is free, at a fixed job
-# count; the own checks start after the last run's heavy part in the same way, and the layout tables, which
-# read d0's run, after every run has ended. Every step runs after a failure too, and the target passes only
-# when every run says SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release, for every run;
+# (a0, b0) and runs/release_1.1.sha256 (a0, b0, c0). The runs go one
+# after the other at a fixed job count, because side by side at two jobs each their drivers alone held 13 and
+# 17 GB and the machine ran out of memory. Starting each run 45 minutes after the one before, once 28 GB were
+# free, failed too: the a0 run's driver kept 13.7 GB through its last hour, and the kernel killed the b0 run's
+# driver (17 GB) eight minutes after it started. Every step runs after a failure too, and the target passes only when
+# every run says SIGNOFF PASS and every check passes. SIGNOFF_FLAGS takes --record or --release, for every run;
 # SIGNOFF_FLAGS_a0, _b0, _c0 and _d0 set them for one stepping (--release needs that stepping's recorded rows).
 SIGNOFF_STEPPINGS = a0 b0 c0 d0
 SIGNOFF_RUN_JOBS = 6
-SIGNOFF_STAGGER_MIN ?= 45
-SIGNOFF_START_FREE_GB ?= 28
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_a0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_b0 ?= $(SIGNOFF_FLAGS)
@@ -209,36 +206,26 @@ signoff: | build
 	$(MAKE) --no-print-directory layout b0-layout b0-rtl b0-synth c0-layout d0-layout || failed=1; \
 	echo "signoff: layouts built after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	$(MAKE) --no-print-directory released-check || failed=1; \
-	free_gb() { awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo; }; \
-	next_start() { sleep $$(( $(SIGNOFF_STAGGER_MIN) * 60 )); \
-	    while [ $$(free_gb) -lt $(SIGNOFF_START_FREE_GB) ]; do sleep 60; done; }; \
-	pids=; n=0; \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
-	    [ $$n -eq 0 ] || next_start; n=$$((n + 1)); \
 	    case $$stepping in \
 	        a0) flags='$(SIGNOFF_FLAGS_a0)'; config=$(CONFIG);; \
 	        b0) flags='$(SIGNOFF_FLAGS_b0)'; config=$(CONFIG);; \
 	        c0) flags='$(SIGNOFF_FLAGS_c0)'; config=$(C0_CONFIG);; \
 	        d0) flags='$(SIGNOFF_FLAGS_d0)'; config=$(D0_CONFIG);; \
 	    esac; \
-	    echo "signoff: refx-$$stepping started after $$(( ($$(date +%s) - start) / 60 )) min with $$(free_gb) GB free: signoff run $$config -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags"; \
-	    ( $(SIGNOFF) run $$config -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags \
+	    echo "signoff: refx-$$stepping started after $$(( ($$(date +%s) - start) / 60 )) min: signoff run $$config -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags"; \
+	    $(SIGNOFF) run $$config -D stepping=$$stepping -j $(SIGNOFF_RUN_JOBS) $$flags \
 	        --out build/signoff/refx-$$stepping > build/signoff/refx-$$stepping.log 2>&1; \
-	      echo "signoff: refx-$$stepping ended after $$(( ($$(date +%s) - start) / 60 )) min" ) & \
-	    pids="$$pids $$!"; \
+	    echo "signoff: refx-$$stepping ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	done; \
-	next_start; \
-	echo "signoff: own checks started after $$(( ($$(date +%s) - start) / 60 )) min with $$(free_gb) GB free"; \
-	$(MAKE) --no-print-directory checks STEPPING=a0 CHECK_DEF=$(FLOW_BUILD)/a0/refx.def || failed=1; \
-	$(MAKE) --no-print-directory checks STEPPING=b0 CHECK_DEF=$(FLOW_BUILD)/b0/refx.def || failed=1; \
-	$(MAKE) --no-print-directory c0-checks || failed=1; \
-	$(MAKE) --no-print-directory d0-checks || failed=1; \
-	$(MAKE) --no-print-directory b0-xor b0-equiv c0-equiv-final d0-equiv-final || failed=1; \
-	for pid in $$pids; do wait $$pid; done; \
-	$(MAKE) --no-print-directory d0-measure || failed=1; \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
 	    echo "refx-$$stepping: $$(tail -n 1 build/signoff/refx-$$stepping.log)"; \
 	    tail -n 1 build/signoff/refx-$$stepping.log | grep -q '^SIGNOFF PASS' || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory checks STEPPING=a0 CHECK_DEF=$(FLOW_BUILD)/a0/refx.def || failed=1; \
+	$(MAKE) --no-print-directory checks STEPPING=b0 CHECK_DEF=$(FLOW_BUILD)/b0/refx.def || failed=1; \
+	$(MAKE) --no-print-directory c0-checks || failed=1; \
+	$(MAKE) --no-print-directory d0-checks d0-measure || failed=1; \
+	$(MAKE) --no-print-directory b0-xor b0-equiv c0-equiv-final d0-equiv-final || failed=1; \
 	echo "signoff: $$([ $$failed -eq 0 ] && echo passed || echo FAILED) after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	[ $$failed -eq 0 ]
