@@ -181,7 +181,7 @@ handoff-check:
 # Sign-off of the four steppings from a clean build: the whole sign-off run of each and the own checks. The b0
 # run reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The released steppings
 # must come out exactly as released: their routed DEFs are compared with the hashes in runs/release_1.0.sha256
-# (a0, b0) and runs/release_1.1.sha256 (a0, b0, c0). The runs go one
+# (a0, b0), runs/release_1.1.sha256 (a0, b0, c0) and runs/release_1.2.sha256 (the four). The runs go one
 # after the other at a fixed job count, because side by side at two jobs each their drivers alone held 13 and
 # 17 GB and the machine ran out of memory. Starting each run 45 minutes after the one before, once 28 GB were
 # free, failed too: the a0 run's driver kept 13.7 GB through its last hour, and the kernel killed the b0 run's
@@ -195,7 +195,7 @@ SIGNOFF_FLAGS_a0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_b0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_c0 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_d0 ?= $(SIGNOFF_FLAGS)
-RELEASED_HASHES = runs/release_1.0.sha256 runs/release_1.1.sha256
+RELEASED_HASHES = runs/release_1.0.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256
 
 released-check:
 	sha256sum -c $(RELEASED_HASHES)
