@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the stage says sign-off; a dash is a figure that the stage does not make. Records: Trial synthesis and the wait-queue depth, Placement trials and the floorplan, Clock trees routing and the first sign-off run, Power grid port buffers and spares, Sign-off of the final layout, Shift hold repair and the setup margin, Timing audit of the whole block, Clock tree hold repair and power of the released a0, Stepping c0: clock gates scan order and the clock tree, Stepping c0 against the released a0, Release 1.1: the clean sign-off of the three steppings, Stepping d0: c0 at 1.2 GHz. ``release_1.0.sha256`` holds the SHA-256 of the routed ``a0`` and ``b0`` DEFs of release 1.0, written by ``sha256sum`` from a clean build of its commit; ``release_1.1.sha256`` holds those of ``a0``, ``b0`` and ``c0``, written by ``sha256sum`` from the clean build of ``make signoff`` at commit 8ea3cb0 (the ``c0`` DEF equals that of layout 3, built at commit 7cc10e7). ``make signoff`` checks every rebuild against both files (``make released-check``).
+One row for each run that decided something. Slack figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the stage says sign-off; a dash is a figure that the stage does not make. Records: Trial synthesis and the wait-queue depth, Placement trials and the floorplan, Clock trees routing and the first sign-off run, Power grid port buffers and spares, Sign-off of the final layout, Shift hold repair and the setup margin, Timing audit of the whole block, Clock tree hold repair and power of the released a0, Stepping c0: clock gates scan order and the clock tree, Stepping c0 against the released a0, Release 1.1: the clean sign-off of the three steppings, Stepping d0: c0 at 1.2 GHz, Release 1.2: the clean sign-off of the four steppings. ``release_1.0.sha256`` holds the SHA-256 of the routed ``a0`` and ``b0`` DEFs of release 1.0, written by ``sha256sum`` from a clean build of its commit; ``release_1.1.sha256`` holds those of ``a0``, ``b0`` and ``c0``, written by ``sha256sum`` from the clean build of ``make signoff`` at commit 8ea3cb0 (the ``c0`` DEF equals that of layout 3, built at commit 7cc10e7). ``release_1.2.sha256`` holds those of ``a0``, ``b0``, ``c0`` and ``d0``, written by ``sha256sum`` from the clean build of ``make signoff`` at commit dec21ef (the ``d0`` DEF equals that of layout 2, which its recorded run and its release run signed off). ``make signoff`` checks every rebuild against the three files (``make released-check``).
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +348,39 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 20,064
+   * - a0, run refx-a0 of make signoff for release 1.2
+     - dec21ef
+     - whole sign-off from a clean build, SIGNOFF PASS (29 passed), record 20 of 20, 102 minutes (the b0 run's start slowed it); figures equal to release 1.1's
+     - +48.7 / +51.7
+     - 0 / 0
+     - func +8.2 FF; shift +4.1 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,126
+   * - b0, run refx-b0 of make signoff for release 1.2, first start
+     - dec21ef
+     - started 45 minutes after a0's run with 30 GB free; its driver killed by the kernel for memory after 8 minutes, no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - b0, run refx-b0 on the release 1.2 build, by hand
+     - dec21ef
+     - whole sign-off with the target's command line after a0's run ended, SIGNOFF PASS (30 passed, frozen included), record 20 of 20, 96 minutes; figures equal to release 1.1's
+     - +48.7 (func, SS)
+     - 0 / 0
+     - func +8.3 FF; shift +4.1 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,126
+   * - c0, run refx-c0 on the release 1.2 build, by hand
+     - dec21ef
+     - whole sign-off with the target's command line, SIGNOFF PASS (30 passed, goals and frozen included), record 20 of 20, 76 minutes; figures equal to release 1.1's
+     - +23.8 / +45.2
+     - 0 / 0
+     - func +7.0 FF; shift +3.6 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 19,665
