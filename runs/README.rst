@@ -384,3 +384,12 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 19,665
+   * - d0, run refx-d0 on the release 1.2 build, by hand
+     - dec21ef
+     - whole sign-off with the target's command line, SIGNOFF PASS (30 passed, 7 of 7 goals and frozen included), record 20 of 20, 89 minutes; figures equal to those of the recorded and release runs on layout 2, but the RTL simulation's run time
+     - +8.4 / +101.7
+     - 0 / 0
+     - func +7.1 FF; shift +7.1 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 20,064

@@ -8,7 +8,7 @@ What ran
 
 The rest of the target then ran on the same build, in the same checkout of dec21ef, by hand and with the target's own lines: the own checks of the four steppings, the ``b0`` XOR and equivalence and the proofs of the ``c0`` and ``d0`` routed netlists (``make checks STEPPING=a0 CHECK_DEF=build/flow/a0/refx.def``, the same for ``b0``, ``make c0-checks d0-checks``, ``make b0-xor b0-equiv c0-equiv-final d0-equiv-final``), while the ``a0`` run finished its audits and the ``b0`` run began; then the whole runs of ``b0`` and ``c0`` one after the other, each ``signoff run CONFIG -D stepping=S -j 6 --out build/signoff/refx-S``, written to start once the ``a0`` run's driver had ended.
 
-The whole run of ``d0`` on this build and ``make d0-measure``, which reads it, were not started: the ``c0`` run ended at 19:30 UTC, and the ``d0`` run takes about 95 minutes, which would not have ended in the time left. They are the remaining steps of release 1.2, on the same build and checkout. Until then ``d0`` rests on its recorded run and its release run on layout 2, below.
+The whole run of ``d0`` on this build and ``make d0-measure``, which reads it, ran after the ``c0`` run, on 2026-12-26 from 20:08 UTC, in the same checkout of dec21ef with no file changed: ``signoff run signoff/refx-d0.toml -D stepping=d0 -j 6 --out build/signoff/refx-d0``, the target's command line for ``d0``, and then ``make d0-measure``, the target's own line. Beside the run, and before its heavy checks, only ``make handoff STEPPING=d0`` and ``make handoff-check STEPPING=d0`` ran on this build (4 minutes, on four cores). The target's whole runs, own checks, proofs and layout tables have thus all run on the one build of dec21ef, in three parts: the target itself, the by-hand steps up to the ``c0`` run, and the ``d0`` run with its tables.
 
 The release run of ``d0`` (``--release``) had run before, from commit 36f56ef on the build of layout 2 (Sign-off of d0). That build's ``d0`` DEF and routed netlist are the same files as this build's (SHA-256 45e0df79...c44993 for the DEF); the two GDS files differ only in the dates that each cell's record carries (1,410 bytes in the first 3.3 MB), and KLayout's layout comparison finds their 236 cells equal.
 
@@ -43,8 +43,11 @@ Verdicts and run times
     rest: refx-b0 ended at 18:14:38: SIGNOFF PASS refx-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
     rest: refx-c0 started at 18:14:38: signoff run signoff/refx-c0.toml -D stepping=c0 -j 6
     SIGNOFF PASS refx-c0: 30 passed; not applicable: antenna, rebuilt, levels, faults        (report written at 19:30:37)
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS refx-d0: 30 passed; not applicable: antenna, rebuilt, levels, faults        (started at 20:08:20, report written at 21:37:27)
 
-Each run's ``record`` check compared its 20 recorded figures with ``runs/signoff.csv`` and passed (20 of 20). The ``a0`` run took 102 minutes, against 94 in release 1.1, since the ``b0`` run's start took memory and cores from it; ``b0`` took 96 and ``c0`` 76 minutes.
+Each run's ``record`` check compared its 20 recorded figures with ``runs/signoff.csv`` and passed (20 of 20). The ``a0`` run took 102 minutes, against 94 in release 1.1, since the ``b0`` run's start took memory and cores from it; ``b0`` took 96, ``c0`` 76 and ``d0`` 89 minutes.
 
 Figures against the earlier runs and the README
 -----------------------------------------------
@@ -74,8 +77,13 @@ Each report was compared, figure by figure and check item by check item (the ite
      - 104 of 105
      - 281 of 282
      - the RTL simulation's run time (1.82 s, now 1.83 s); the lock check as for ``a0``
+   * - d0
+     - the release run of ``d0`` on the build of layout 2 (commit 36f56ef, Sign-off of d0)
+     - 104 of 105
+     - 283 of 283
+     - the RTL simulation's run time (1.90 s, now 1.73 s). Against the recorded run ``refx-d0`` (commit 47d755b) the figures are the same 104 of 105 (1.72 s there), and the check items differ only in the 20 items of the ``record`` check, which that run wrote rather than compared
 
-The check items are counted here by check and item name, so the counts differ from release 1.1's, which counted them with their texts. Every figure that the README gives for ``a0``, ``b0`` and ``c0`` from sign-off (setup and hold slack, clock slew, port registers, IR drop, power, cell area, DRC and LVS, mutants and coverage) is therefore that of these runs, at the README's rounding, as the table of Release 1.1: the clean sign-off of the three steppings gives it.
+The check items are counted here by check and item name, so the counts differ from release 1.1's, which counted them with their texts. Every figure that the README gives for ``a0``, ``b0`` and ``c0`` from sign-off (setup and hold slack, clock slew, port registers, IR drop, power, cell area, DRC and LVS, mutants and coverage) is therefore that of these runs, at the README's rounding, as the table of Release 1.1: the clean sign-off of the three steppings gives it, and every figure that it gives for ``d0`` from sign-off is that of this build's ``d0`` run, whose seven goals pass with the recorded figures (104.92 mW, 20,064 um2 of cells, hold +7.1 ps, die 66,470 um2, 2,109 and 1,000 lines per kcycle, hit latency 8 cycles).
 
 Own checks, XOR and equivalence
 -------------------------------
@@ -98,3 +106,24 @@ Own checks, XOR and equivalence
     checks: passed at 16:40:49
 
 The ``b0`` equivalence against the patched RTL and the proofs of the ``c0`` and ``d0`` routed netlists against their RTL all ended equivalent with exit 0; their verdict lines are the equivalence tool's own messages and stand in the make log only. Every figure of the own checks equals release 1.1's for ``a0``, ``b0`` and ``c0`` and the figures of Sign-off of d0 for ``d0``.
+
+Layout tables of d0
+-------------------
+
+::
+
+    make --no-print-directory layout-tables STEPPING=d0
+    layout-tables: tables of d0 in build/tables/d0
+
+``make d0-measure`` read this build's routed ``d0`` stages and the power report of its ``d0`` run and exited 0. Its nine outputs (hold cells, hold chains, clock tree, clock timing, insertion delay, SLVT cells by region, power by group, wire length and the input hashes) are byte for byte those made on the build of layout 2, from which the tables of Stepping d0: d0 against c0 were taken.
+
+Hand-off of d0
+--------------
+
+::
+
+    check_handoff timing SS func: clock-to-out max: 1234 ports, largest difference +1.1 ps at cp1_req_ready, worst flat slack 52.9 ps
+    check_handoff timing FF func: hold: 1684 ports, largest difference +0.0 ps at cfg_data[64], worst flat slack 18.7 ps
+    handoff-check: PASS
+
+``make handoff STEPPING=d0`` and ``make handoff-check STEPPING=d0`` ran on this build and exited 0, each corner's views written in a timing session of their own. The LEF abstract, the netlist, the three Liberty models, the three SPEF files and the twelve constraint files are byte for byte those handed off from layout 2; the GDS differs from that one only in the cells' dates, as above. The model stays within +1.1 and -0.6 ps of flat timing at every port, in both modes and at the three corners.
