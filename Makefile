@@ -9,6 +9,7 @@ include tools/tools.mk
 -include flow/c0.mk
 -include flow/d0.mk
 -include scripts/layout_tables.mk
+-include scripts/port_compare.mk
 
 CONFIG = signoff/refx.toml
 C0_CONFIG = signoff/refx-c0.toml
@@ -51,11 +52,12 @@ ci-early: | build
 
 # Each step runs even after a failure, so that one CI run reports all of them. The function checks need
 # nothing that the flow builds, so they run beside it on cores of their own, and the flows of c0 and d0 run
-# beside a0's on four more. The d0 checks judge the outline against a0's netlist, so they run last.
+# beside a0's on four more. The d0 checks judge the outline against a0's netlist, and the port comparison of d0
+# with c0 reads both respins' placed netlists, so they run last.
 CI_BUILD = build/ci
 CI_STEPS = ci-flow equiv ci-early check-cases layout-tables-bad
 CI_RESPIN_STEPS = c0-ci-flow c0-equiv c0-ci-early d0-ci-flow d0-equiv d0-ci-early
-CI_LAST_STEPS = d0-checks-ci
+CI_LAST_STEPS = d0-checks-ci d0-compare-ci
 CI_FUNCTION_CPUS ?= 8-14
 CI_RESPIN_CPUS ?= 4-7
 
@@ -178,7 +180,8 @@ handoff-check:
 	if [ $$failed -eq 0 ]; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL"; fi; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of the four steppings from a clean build: the whole sign-off run of each and the own checks. The b0
+# Sign-off of the four steppings from a clean build: the whole sign-off run of each, the own checks and the
+# port-by-port comparison of d0's routed netlist with c0's RTL and routed netlist over the bench's runs. The b0
 # run reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The released steppings
 # must come out exactly as released: their routed DEFs are compared with the hashes in runs/release_1.0.sha256
 # (a0, b0), runs/release_1.1.sha256 (a0, b0, c0) and runs/release_1.2.sha256 (the four). The runs go one
@@ -227,5 +230,6 @@ signoff: | build
 	$(MAKE) --no-print-directory c0-checks || failed=1; \
 	$(MAKE) --no-print-directory d0-checks d0-measure || failed=1; \
 	$(MAKE) --no-print-directory b0-xor b0-equiv c0-equiv-final d0-equiv-final || failed=1; \
+	$(MAKE) --no-print-directory d0-compare d0-compare-bad || failed=1; \
 	echo "signoff: $$([ $$failed -eq 0 ] && echo passed || echo FAILED) after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	[ $$failed -eq 0 ]
