@@ -157,7 +157,31 @@ total                        86.56  104.92  +18.36
 
 Nearly all of the rise is the 20% higher clock rate on the same switching per cycle. Leakage rises from 1.73 to 1.93 mW, of which the SLVT logic takes most (other logic 0.06 to 0.16 mW, repair buffers 0.02 to 0.12 mW). The hold cells grow by 5,700, of which 3,400 come from the ECO stage's wider margins and end mostly on scan inputs, where the 14 ps shift margin pads links that met the old 10 ps narrowly. Their area (380 um2 more) is most of the 399 um2 by which ``d0``'s cell area exceeds ``c0``'s. Scaled by the clock rate alone, ``c0`` would draw 103.9 mW. The core clock arrives 14.7 ps later at SS than in ``c0`` (376.1 against 361.4 ps at the flops), with fewer buffers and leaves. From the tables of ``make layout-tables`` on both layouts (Clock tree cells, Clock arrival and slew): ``d0``'s tree puts 24,629 of its 25,447 registers 8 cells from the port and 275 at 7, where ``c0``'s puts 19,615 at 8 and 4,295 at 7, so the mean depth is 8.01 cells against 7.89, about 5 ps at the 31 to 44 ps of a stage; the wire share of the insertion rose from 20% to 21%, about 7 ps. Why the tree builder made a deeper tree from ``d0``'s placement with ``c0``'s tree settings was not traced, and about 3 ps are not accounted for. ``fab_clk`` arrives 20.1 ps later for a reason that was traced: the tree stage lengthens the delay chain ahead of the ``fab_clk`` tree until its mean latency is within 15 ps of ``core_clk``'s, and it took 8 BUFx4 in ``d0`` against 6 in ``c0``. The port registers lie within 26.7 ps of the mean, against 40.2 ps in ``c0``, where the SRAM gates hung above leaves delayed the parser's registers.
 
+At the ports
+------------
+
+``make d0-compare`` (``scripts/port_compare.mk``, ``scripts/port_compare.py``) runs the locked bench, unchanged, on three designs: ``d0``'s routed netlist, ``c0``'s RTL and ``c0``'s routed netlist, each netlist with the kit's cell models, in four states from the unknown state and without timing paths. A generated trace module, bound to ``refx``, prints every one of the block's 92 ports once a cycle of each clock, at the falling edge after every other event of that time step. It runs the twelve bench runs of ``d0``'s design file (``+period_ns=0.8333``) and the twelve of ``c0``'s (the bench's default period of 1 ns), and compares ``d0``'s netlist with each of the other two, line by line: a bit known in both must be equal, and a bit unknown in one design alone passes only in the first 8 cycles of its clock. ``scan_out`` is left out, since the RTL ties it low and in each layout it is the last flop of a chain. ``make d0-compare-bad`` sees the comparison fail on a trace with one known bit of ``cp0_ret_data`` flipped, a trace cut short, a log without the bench's pass line, and the good pair of run 2 judged with the unknown allowed for 3 cycles alone.
+
+On layout 2 of ``d0`` and layout 3 of ``c0`` (the routed netlists of this build, the same files as the release 1.2 build's), from commit b7a1a96, in 80 seconds on four cores:
+
+.. code-block:: text
+
+   port_compare: PASS: 48 comparisons equal at every port but scan_out
+
+==========================================  ===========  ======================  ====================
+Comparison                                  Runs         Core and fabric cycles  Unknown in one alone
+==========================================  ===========  ======================  ====================
+``d0`` netlist against ``c0`` RTL           12, d0 list  70,299 and 46,789       ``cfg_sts_valid`` in ``d0``, core cycle 3 (12 runs) and fabric cycle 2 (8 runs)
+``d0`` netlist against ``c0`` RTL           12, c0 list  67,693 and 54,063       the same, core cycle 3 and fabric cycle 2 (12 runs each)
+``d0`` netlist against ``c0`` netlist       12, d0 list  70,299 and 46,789       none
+``d0`` netlist against ``c0`` netlist       12, c0 list  67,693 and 54,063       none
+==========================================  ===========  ======================  ====================
+
+The one unknown is ``cfg_sts_valid`` in ``d0``'s netlist at core cycle 3 and fabric cycle 2, near the start of a run, where the RTL reads 0; why the netlist holds it unknown one sample longer was not traced. With the runs' mid-run resets included, no other bit of any port differs in any run. CI runs the same comparison on the placed netlists of ``c0`` and ``d0`` (``make d0-compare-ci``), with the same result on this build.
+
+As a probe, by hand and not committed, the comparison was run on the routed netlist of ``a0``, whose function lacks ``b0``'s two changes, against ``d0``'s routed netlist over the ``d0`` list: runs 3, 4 and 5 fail the bench itself (a status word and a release before its mark), and run 8 (``parser``) passes the bench but differs at ``cfg_sts_data`` in fabric cycle 347; the eight other runs are equal at every port. The comparison thus sees a difference that the bench's own checks let pass there.
+
 What was not run
 ----------------
 
-No RTL change, no change to the floorplan, the pins or the clock tree's settings, and no Vt swap after routing were tried, because the block met every target without them. The per-class figures of the flow's own extraction are not used for the routed block, because they read setup 30 to 40 ps better than sign-off on both steppings. The side-by-side comparison of ``d0`` with ``c0`` port by port is the comparison of one RTL with itself, since ``d0`` lists exactly ``c0``'s files, so no side-by-side simulation was run. The netlists of ``d0`` were proved equivalent to that RTL, and the bench passes on them.
+No RTL change, no change to the floorplan, the pins or the clock tree's settings, and no Vt swap after routing were tried, because the block met every target without them. The per-class figures of the flow's own extraction are not used for the routed block, because they read setup 30 to 40 ps better than sign-off on both steppings. ``d0`` lists exactly ``c0``'s RTL files, so the comparison at the ports (above) sets ``d0``'s netlists against ``c0``'s RTL and routed netlist; it does not compare the synthesized netlist of ``d0``, which is proved equivalent to the RTL, and it runs every netlist from the unknown state only, where sign-off's gate-level check also runs three random starts and one of all ones. The netlists of ``d0`` were proved equivalent to that RTL, and the bench passes on them.

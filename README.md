@@ -58,7 +58,7 @@ Figures come from run `refx-a0`, the whole `signoff run signoff/refx.toml -D ste
 | c0: hold cells | none | 9,322 HB cells (638 um2), against 28,704 (1,903 um2) in a0; 1,628 chain ends on scan inputs against 14,743 | runs/c0_against_a0.rst | recorded |
 | c0: sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed) | refx-c0 | met |
 | c0: release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, record 20 of 20, figures equal to the recorded ones | c0 release run (246378b, build of layout 3) | met |
-| d0: function | that of c0 at every port, hit latency 8 cycles | RTL of `c0` file for file (`designs/refx_d0.json`); the locked bench passes at `+period_ns=0.8333` with the `b0` function (12 runs) | refx-d0 | met |
+| d0: function | that of c0 at every port, hit latency 8 cycles | RTL of `c0` file for file (`designs/refx_d0.json`); the locked bench passes at `+period_ns=0.8333` with the `b0` function (12 runs); the routed `d0` netlist equals `c0`'s RTL and routed netlist at every port but `scan_out` in every cycle of the 24 runs of both design files, but for `cfg_sts_valid` unknown in `d0` at cycles 3 and 2 (Stepping d0, At the ports) | refx-d0; make d0-compare (b7a1a96) | met |
 | d0: setup at SS with 5% OCV | 1.2 GHz (833.3 ps, 30 ps uncertainty) and 800 MHz | +8.4 ps worst slack on `core_clk` (miss-unit address sum into a request FIFO word), +101.7 ps on `fab_clk`; TT +144.3, FF +198.0 | refx-d0 | met |
 | d0: hold, func / shift, SS / TT / FF | 8 ps uncertainty; goal: at least 6 ps everywhere | +23.8 / +21.0 / +7.1 ps; +24.5 / +18.3 / +7.1 ps | refx-d0 | met |
 | d0: port budgets | 333 / 375 / 690 ps | sdc, constrained and exceptions pass in every mode and corner | refx-d0 | met |
@@ -84,7 +84,7 @@ Figures come from run `refx-a0`, the whole `signoff run signoff/refx.toml -D ste
 - Known and left as they are in `a0` and `b0`: tag bit 31 of way 0 is written but never read, so mutant 19 survives (no port can see it; the same bit survives in `c0`); 27 of 85,192 points of sign-off's RTL check rest on random cycles (the consumer table's counts); a status request sent straight behind a description may show a referenced slot's pending count from before it, as the interface now states (design review S7); the bench describes a slot again during a fetch only against the firmware rule, to see the flag, and leaves that read's data unchecked; the `b0` route also moves 9 nets beyond the 26 it rewires; the ECO stage's own timing reads one `a0` pin (`load_slew19205/A`) at 324 ps against the 320 ps limit, which sign-off passes, so the stage judges `b0` only on pins that `a0` does not have; the `a0` runs keep the configuration's name `refx` while `b0` runs as `refx-b0`.
 - The release 1.0 runs of `b0` needed the `refx-b0` rows that its recorded run wrote, so it was made from a checkout of commit 02f54df, which commits them, on the build of the `make signoff` from commit 44a1b53.
 
-- Known and left as they are in `d0`: its RTL is `c0`'s, so `c0`'s open items on the bench, mutant 98 and the RTL check's random cycles apply to it too; two hold cells of the clock-tree stage's repair (59 ps) sit on the worst setup path at SS, the miss unit's address sum into a request FIFO word, because the same D pin also ends a short path; setup at SS keeps 8.4 ps there, against 23.8 ps in `c0` at 1.0 GHz; the router's own extraction reads the routed block's setup 30 to 40 ps better than sign-off, so the flow's stage reports of `d0` are judged against sign-off's figures; spares are 1.55% of the cell area, close to the 1.5% limit, since hold repair grows the cell area after the spares are placed; `core_clk` reaches the flops 14.7 ps later than in `c0`, of which a deeper tree and more clock wire explain about 12 ps and the cause of the deeper tree was not traced (Stepping d0, d0 against c0).
+- Known and left as they are in `d0`: its RTL is `c0`'s, so `c0`'s open items on the bench, mutant 98 and the RTL check's random cycles apply to it too; the port comparison with `c0` lets a bit that is unknown in one design alone pass in the first 8 cycles of its clock (`cfg_sts_valid` at cycles 3 and 2, cause not traced), and runs each netlist from the unknown state only; two hold cells of the clock-tree stage's repair (59 ps) sit on the worst setup path at SS, the miss unit's address sum into a request FIFO word, because the same D pin also ends a short path; setup at SS keeps 8.4 ps there, against 23.8 ps in `c0` at 1.0 GHz; the router's own extraction reads the routed block's setup 30 to 40 ps better than sign-off, so the flow's stage reports of `d0` are judged against sign-off's figures; spares are 1.55% of the cell area, close to the 1.5% limit, since hold repair grows the cell area after the spares are placed; `core_clk` reaches the flops 14.7 ps later than in `c0`, of which a deeper tree and more clock wire explain about 12 ps and the cause of the deeper tree was not traced (Stepping d0, d0 against c0).
 
 ## Releases
 
@@ -131,13 +131,14 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which CI runs: for `a0`, `c0` and `d0`, sign-off's lock, design, bench, mutant and coverage checks beside synthesis and the flow through placement with its checks, equivalence of the placed netlist to the RTL and sign-off's early run on the placed design, the own checks of `d0` on its placed design, and the own checks' bad inputs; ends with one line `ci: N passed, M failed` |
+| `make ci` | the test command, which CI runs: for `a0`, `c0` and `d0`, sign-off's lock, design, bench, mutant and coverage checks beside synthesis and the flow through placement with its checks, equivalence of the placed netlist to the RTL and sign-off's early run on the placed design, the own checks of `d0` on its placed design, the port comparison of `d0`'s placed netlist with `c0`'s RTL and placed netlist, and the own checks' bad inputs; ends with one line `ci: N passed, M failed` |
 | `make bench` | the testbench's twelve runs through the sign-off command |
 | `make layout` | synthesis to the GDS of stepping `a0` |
-| `make signoff` | every level from a clean build to GDS, the four steppings, the check that the four routed DEFs equal those of releases 1.0 and 1.1 and of the release 1.2 build, their whole sign-off runs one after the other (94, 89 and 75 minutes at six jobs for `a0`, `b0` and `c0`, 271 minutes in all from an empty `build/`, in the release 1.1 run; 96, 76 and 89 minutes for `b0`, `c0` and `d0` on the release 1.2 build, so the four take about six and a half hours; side by side, even 45 minutes apart, they do not fit in 48 GB), the own checks, the `d0` layout tables, the `b0` XOR and equivalence and the `c0` and `d0` equivalence; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars, and `SIGNOFF_FLAGS_a0`, `_b0`, `_c0` or `_d0` set them for one stepping |
+| `make signoff` | every level from a clean build to GDS, the four steppings, the check that the four routed DEFs equal those of releases 1.0 and 1.1 and of the release 1.2 build, their whole sign-off runs one after the other (94, 89 and 75 minutes at six jobs for `a0`, `b0` and `c0`, 271 minutes in all from an empty `build/`, in the release 1.1 run; 96, 76 and 89 minutes for `b0`, `c0` and `d0` on the release 1.2 build, so the four take about six and a half hours; side by side, even 45 minutes apart, they do not fit in 48 GB), the own checks, the port comparison of `d0` with `c0`, the `d0` layout tables, the `b0` XOR and equivalence and the `c0` and `d0` equivalence; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars, and `SIGNOFF_FLAGS_a0`, `_b0`, `_c0` or `_d0` set them for one stepping |
 | `make checks` | the own checks on the final layout: scan shift through all eight chains, the four-state reset check, the SLVT share, spare area and coverage, utilization and outline |
 | `make b0-layout b0-xor b0-equiv` | stepping `b0` from the routed `a0` (the ECO stage stops on a slew or capacitance miss that `a0` lacks), the layer XOR below M1 against `a0`, and its equivalence to the patched RTL (`b0-equiv-bad` shows the proof failing on a changed gate, `b0-electrical-bad` the ECO stage stopping on a long branch) |
 | `make d0-layout d0-checks d0-equiv-final` | stepping `d0` from its RTL to GDS in `build/d0/flow` (about 4 minutes), its own checks, and the proof of its routed netlist against its RTL; `make d0-lvt-route` builds the LVT-only start of the diagnosis, `make d0-path-classes` and `d0-signoff-classes` sort the paths by class |
+| `make d0-compare d0-compare-bad` | the locked bench on `d0`'s routed netlist, `c0`'s RTL and `c0`'s routed netlist over the 24 runs of both design files, with every port traced once a cycle of each clock, and `d0` compared with each, port by port and cycle by cycle (80 seconds); the bad traces that the comparison must fail on; `d0-compare-ci` does both on the placed netlists |
 | `make layout-tables STEPPING=a0`, `c0` or `d0` | hold cells and chains, the clock tree, insertion delay by clock and corner with the port-register gap, SLVT cells by region, power by group and wire length of a routed stepping, into `build/tables`; it stops on a missing input (`layout-tables-bad`) |
 | `make c0-layout c0-checks c0-equiv-final` | stepping `c0` from its RTL to GDS in `build/c0/flow`, its own checks, and the proof of its routed netlist against its RTL (`cts-unclocked-bad` shows the clock-tree stage stopping on a spare flop off the clock) |
 | `make handoff handoff-check` | the hand-off views of a stepping (`STEPPING=a0`, `b0` or `c0`) and their read-back |
