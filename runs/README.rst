@@ -393,3 +393,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 20,064
+   * - d0, release run on the release 1.2 build, first start
+     - dec21ef
+     - killed by the kernel for memory 23 minutes in (18 checks passed, none failed), when a second whole run was started beside it; no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - d0, release run on the release 1.2 build
+     - dec21ef
+     - whole sign-off with the release bars, alone, SIGNOFF PASS (30 passed, 7 of 7 goals and frozen included), record 20 of 20, 91 minutes; figures equal to the other d0 runs', but the RTL simulation's run time
+     - +8.4 / +101.7
+     - 0 / 0
+     - func +7.1 FF; shift +7.1 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 20,064

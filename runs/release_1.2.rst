@@ -12,6 +12,8 @@ The whole run of ``d0`` on this build and ``make d0-measure``, which reads it, r
 
 The release run of ``d0`` (``--release``) had run before, from commit 36f56ef on the build of layout 2 (Sign-off of d0). That build's ``d0`` DEF and routed netlist are the same files as this build's (SHA-256 45e0df79...c44993 for the DEF); the two GDS files differ only in the dates that each cell's record carries (1,410 bytes in the first 3.3 MB), and KLayout's layout comparison finds their 236 cells equal.
 
+The release run of ``d0`` then ran on this build too, in the same checkout: ``signoff run signoff/refx-d0.toml -D stepping=d0 -j 6 --release --out build/signoff/refx-d0-release``. Its first start, at 21:42 UTC, was killed by the kernel for want of memory at about 22:05, 23 minutes in, with 18 checks passed and none failed: a second whole sign-off run had been started beside it on the same machine, against the rule of one whole run at a time, by a dry run of ``make signoff`` in another checkout (``make -n`` still runs a recipe line that calls ``$(MAKE)``, and the target's loop, which starts the runs, is such a line). That second run was stopped, the first start's two orphaned timing audits were ended, and the release run started again from an empty folder at 22:30:58 UTC, alone; it said SIGNOFF PASS at 00:02:23 UTC on 2026-12-27, after 91 minutes.
+
 The lines below are copied from the make log, the logs of the by-hand steps and the logs and reports of the runs under ``build/signoff``.
 
 Layouts and the released DEFs
@@ -46,8 +48,9 @@ Verdicts and run times
     PASS  goals        7 of 7 items passed, 0 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS refx-d0: 30 passed; not applicable: antenna, rebuilt, levels, faults        (started at 20:08:20, report written at 21:37:27)
+    SIGNOFF PASS refx-d0: 30 passed; not applicable: antenna, rebuilt, levels, faults        (--release, started at 22:30:58, report written at 00:02:23)
 
-Each run's ``record`` check compared its 20 recorded figures with ``runs/signoff.csv`` and passed (20 of 20). The ``a0`` run took 102 minutes, against 94 in release 1.1, since the ``b0`` run's start took memory and cores from it; ``b0`` took 96, ``c0`` 76 and ``d0`` 89 minutes.
+Each run's ``record`` check compared its 20 recorded figures with ``runs/signoff.csv`` and passed (20 of 20). The ``a0`` run took 102 minutes, against 94 in release 1.1, since the ``b0`` run's start took memory and cores from it; ``b0`` took 96, ``c0`` 76 and ``d0`` 89 minutes, and the release run of ``d0`` 91, each its record check with 20 of 20 items passed.
 
 Figures against the earlier runs and the README
 -----------------------------------------------
@@ -82,6 +85,11 @@ Each report was compared, figure by figure and check item by check item (the ite
      - 104 of 105
      - 283 of 283
      - the RTL simulation's run time (1.90 s, now 1.73 s). Against the recorded run ``refx-d0`` (commit 47d755b) the figures are the same 104 of 105 (1.72 s there), and the check items differ only in the 20 items of the ``record`` check, which that run wrote rather than compared
+   * - d0, release run
+     - the release run of ``d0`` on the build of layout 2 (commit 36f56ef), and this build's ``d0`` run
+     - 104 of 105, against each
+     - 283 of 283, against each
+     - the RTL simulation's run time (1.90 s and 1.73 s, now 1.69 s)
 
 The check items are counted here by check and item name, so the counts differ from release 1.1's, which counted them with their texts. Every figure that the README gives for ``a0``, ``b0`` and ``c0`` from sign-off (setup and hold slack, clock slew, port registers, IR drop, power, cell area, DRC and LVS, mutants and coverage) is therefore that of these runs, at the README's rounding, as the table of Release 1.1: the clean sign-off of the three steppings gives it, and every figure that it gives for ``d0`` from sign-off is that of this build's ``d0`` run, whose seven goals pass with the recorded figures (104.92 mW, 20,064 um2 of cells, hold +7.1 ps, die 66,470 um2, 2,109 and 1,000 lines per kcycle, hit latency 8 cycles).
 
