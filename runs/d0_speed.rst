@@ -177,7 +177,7 @@ Comparison                                  Runs         Core and fabric cycles 
 ``d0`` netlist against ``c0`` netlist       12, c0 list  67,693 and 54,063       none
 ==========================================  ===========  ======================  ====================
 
-The one unknown is ``cfg_sts_valid`` in ``d0``'s netlist at core cycle 3 and fabric cycle 2, near the start of a run, where the RTL reads 0; why the netlist holds it unknown one sample longer was not traced. With the runs' mid-run resets included, no other bit of any port differs in any run. CI runs the same comparison on the placed netlists of ``c0`` and ``d0`` (``make d0-compare-ci``), with the same result on this build.
+The one unknown is ``cfg_sts_valid`` in ``d0``'s netlist at core cycle 3 and fabric cycle 2, near the start of a run, where the RTL reads 0; ``c0``'s netlist holds it unknown there too. A probe, run by hand and not committed, traced it on run 2 of the ``c0`` list (``+test=latency +seed=2``), with ``d0``'s routed netlist and ``c0``'s RTL, by printing the core reset synchronizer's three stages, the status register's ``word_valid`` and the inputs of its next-state logic at each edge of the first eight core cycles. Core cycle 3 is the falling edge after the second rising edge of ``core_clk``, before the synchronizer's third stage has been clocked, so the core domain's reset is still unknown in both designs; the interface puts the logic into reset only three edges after the pin falls (Reference exchange interface, Clocks, resets and modes). At the second rising edge the RTL's ``if (rst)`` on that unknown reset, and its ``else if (status_take)`` on an unknown request, both take their ``else`` branch in the simulator, and ``cfg_sts_ready``, already high from the bench, loads ``word_valid`` with 0, so ``cfg_sts_valid = word_valid & ~rst`` reads 0. In the netlist the same choices are gates, which give an unknown from unknown selects, so ``word_valid`` stays unknown; at the third rising edge the reset becomes known, and the output's NOR gate, which takes the reset, reads 0 at core cycle 4, one sample after the RTL. The difference is thus the RTL simulation's optimism on an unknown ``if`` condition before the reset has reached the logic, not a difference of the designs; the fabric sample at cycle 2 falls in the same interval. With the runs' mid-run resets included, no other bit of any port differs in any run. CI runs the same comparison on the placed netlists of ``c0`` and ``d0`` (``make d0-compare-ci``), with the same result on this build.
 
 As a probe, by hand and not committed, the comparison was run on the routed netlist of ``a0``, whose function lacks ``b0``'s two changes, against ``d0``'s routed netlist over the ``d0`` list: runs 3, 4 and 5 fail the bench itself (a status word and a release before its mark), and run 8 (``parser``) passes the bench but differs at ``cfg_sts_data`` in fabric cycle 347; the eight other runs are equal at every port. The comparison thus sees a difference that the bench's own checks let pass there.
 

@@ -84,7 +84,7 @@ Figures come from run `refx-a0`, the whole `signoff run signoff/refx.toml -D ste
 - Known and left as they are in `a0` and `b0`: tag bit 31 of way 0 is written but never read, so mutant 19 survives (no port can see it; the same bit survives in `c0`); 27 of 85,192 points of sign-off's RTL check rest on random cycles (the consumer table's counts); a status request sent straight behind a description may show a referenced slot's pending count from before it, as the interface now states (design review S7); the bench describes a slot again during a fetch only against the firmware rule, to see the flag, and leaves that read's data unchecked; the `b0` route also moves 9 nets beyond the 26 it rewires; the ECO stage's own timing reads one `a0` pin (`load_slew19205/A`) at 324 ps against the 320 ps limit, which sign-off passes, so the stage judges `b0` only on pins that `a0` does not have; the `a0` runs keep the configuration's name `refx` while `b0` runs as `refx-b0`.
 - The release 1.0 runs of `b0` needed the `refx-b0` rows that its recorded run wrote, so it was made from a checkout of commit 02f54df, which commits them, on the build of the `make signoff` from commit 44a1b53.
 
-- Known and left as they are in `d0`: its RTL is `c0`'s, so `c0`'s open items on the bench, mutant 98 and the RTL check's random cycles apply to it too; the port comparison with `c0` lets a bit that is unknown in one design alone pass in the first 8 cycles of its clock (`cfg_sts_valid` at cycles 3 and 2, cause not traced), and runs each netlist from the unknown state only; two hold cells of the clock-tree stage's repair (59 ps) sit on the worst setup path at SS, the miss unit's address sum into a request FIFO word, because the same D pin also ends a short path; setup at SS keeps 8.4 ps there, against 23.8 ps in `c0` at 1.0 GHz; the router's own extraction reads the routed block's setup 30 to 40 ps better than sign-off, so the flow's stage reports of `d0` are judged against sign-off's figures; spares are 1.55% of the cell area, close to the 1.5% limit, since hold repair grows the cell area after the spares are placed; `core_clk` reaches the flops 14.7 ps later than in `c0`, of which a deeper tree and more clock wire explain about 12 ps and the cause of the deeper tree was not traced (Stepping d0, d0 against c0).
+- Known and left as they are in `d0`: its RTL is `c0`'s, so `c0`'s open items on the bench, mutant 98 and the RTL check's random cycles apply to it too; the port comparison with `c0` lets a bit that is unknown in one design alone pass in the first 8 cycles of its clock (`cfg_sts_valid` at cycles 3 and 2, before the reset synchronizer's third edge, where the RTL simulation resolves its unknown reset and request conditions to their `else` branches and reads 0 while the gates stay unknown, as a probe by hand traced it), and runs each netlist from the unknown state only; two hold cells of the clock-tree stage's repair (59 ps) sit on the worst setup path at SS, the miss unit's address sum into a request FIFO word, because the same D pin also ends a short path; setup at SS keeps 8.4 ps there, against 23.8 ps in `c0` at 1.0 GHz; the router's own extraction reads the routed block's setup 30 to 40 ps better than sign-off, so the flow's stage reports of `d0` are judged against sign-off's figures; spares are 1.55% of the cell area, close to the 1.5% limit, since hold repair grows the cell area after the spares are placed; `core_clk` reaches the flops 14.7 ps later than in `c0`, of which a deeper tree and more clock wire explain about 12 ps and the cause of the deeper tree was not traced (Stepping d0, d0 against c0).
 
 ## Releases
 
