@@ -1,6 +1,6 @@
 --- a/rtl/core_port.v
 +++ b/rtl/core_port.v
-@@ -105,7 +105,7 @@
+@@ -107,7 +107,7 @@
          .y      (request_y),
          .height (request_height),
          .plane  (request_plane),
@@ -29,7 +29,7 @@
      assign fill_wait_tag    = wait_tag[fill_entry];
 --- a/rtl/refx.v
 +++ b/rtl/refx.v
-@@ -534,6 +534,7 @@
+@@ -536,6 +536,7 @@
  
      // miss unit and memory reads
      wire         read_error;
@@ -37,7 +37,7 @@
      wire [4:0]   miss_in_use;
  
      miss_unit u_miss (
-@@ -579,6 +580,7 @@
+@@ -581,6 +582,7 @@
          .lookup_base      (lookup_base),
          .lookup_stride    (lookup_stride),
          .read_error       (read_error),
@@ -45,7 +45,7 @@
          .miss_in_use      (miss_in_use),
          .axi_arvalid      (axi_arvalid),
          .axi_arready      (axi_arready),
-@@ -607,6 +609,7 @@
+@@ -609,6 +611,7 @@
          .cfg_sts_ready    (cfg_sts_ready),
          .cfg_sts_data     (cfg_sts_data),
          .read_error       (read_error),

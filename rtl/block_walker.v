@@ -126,13 +126,16 @@ module block_walker (
         end
     end
 
-    // offer register: rotate through the buffer so that an operation
-    // waiting on a busy bank does not stall the others
+    // offer register: it keeps its operation until the bank grants it, so
+    // that the bank's round robin sees the operation in every cycle until
+    // its turn comes; then it takes the next valid entry of the buffer
     reg [1:0]  offer_entry;
     reg [51:0] offer_op;
     reg [1:0]  candidate;
     reg        candidate_found;
     reg [1:0]  probe;
+
+    wire       offer_hold = offer_valid & ~offer_grant;
 
     always @(*) begin
         candidate       = offer_entry;
@@ -151,7 +154,7 @@ module block_walker (
             offer_valid <= 1'b0;
             entry_valid <= 4'd0;
         end else begin
-            offer_valid <= candidate_found | emit | (offer_valid & ~offer_grant);
+            offer_valid <= offer_hold | candidate_found | emit;
             for (i = 0; i < 4; i = i + 1) begin
                 if (emit & (free_entry == i[1:0])) begin
                     entry_valid[i] <= 1'b1;
@@ -166,7 +169,10 @@ module block_walker (
         if (emit) begin
             entry_op[free_entry] <= step_op;
         end
-        if (candidate_found) begin
+        if (offer_hold) begin
+            offer_entry <= offer_entry;
+            offer_op    <= offer_op;
+        end else if (candidate_found) begin
             offer_entry <= candidate;
             offer_op    <= entry_op[candidate];
         end else if (emit) begin

@@ -260,6 +260,8 @@ module refx #(
                 .rows_done       (rows_done),
                 .slot_complete   (slot_complete),
                 .slot_gen        (slot_gen),
+                .slot_desc       (slot_desc),
+                .slot_desc_slot  (slot_desc_slot),
                 .offer_valid     (offer_valid[port]),
                 .offer_bank      (offer_bank[2*port +: 2]),
                 .offer_set       (offer_set[6*port +: 6]),

@@ -118,11 +118,19 @@ module bank_arbiter (
 
     wire any_grant = |request;
 
+    // The read requesters keep their own place in the order: a grant to a write, the fill or the sweep moves
+    // the pointer over those requesters alone. A read that is eligible only in the cycle after a fill's grant,
+    // when a miss entry has just been freed, then goes to the next port in turn, not to the lowest-numbered one.
+    wire read_grant = |grant[3:0];
+
     always @(posedge clk) begin
         if (rst) begin
             priority_mask <= 10'h3ff;
         end else if (any_grant) begin
-            priority_mask <= above & ~grant;
+            priority_mask[9:4] <= above[9:4] & ~grant[9:4];
+            if (read_grant) begin
+                priority_mask[3:0] <= above[3:0] & ~grant[3:0];
+            end
         end
     end
 

@@ -3,6 +3,8 @@ module write_intake (
     input  wire         rst,
     input  wire         scan_en,
     input  wire [31:0]  slot_gen,
+    input  wire         slot_desc,
+    input  wire [3:0]   slot_desc_slot,
     input  wire         wr_valid,
     output wire         wr_ready,
     input  wire         wr_mark,
@@ -43,7 +45,16 @@ module write_intake (
     wire        have_next = count[2] | count[1];
     wire [26:0] head_addr = entry_addr[27*head +: 27];
     wire [26:0] next_addr = entry_addr[27*next +: 27];
-    wire        head_line = have_head & ~entry_mark[head];
+
+    // An entry taken before a description of its slot belongs to the slot's
+    // earlier picture and is dropped at the head, a line or a mark alike.
+    // Its stale bit is set in the cycle after the description is taken, when
+    // the slot table already holds the new picture, and the head is compared
+    // with the description of that cycle too.
+    wire [3:0]  entry_stale;
+    wire        head_stale = entry_stale[head] | (slot_desc & (head_addr[26:23] == slot_desc_slot));
+    wire        head_line  = have_head & ~entry_mark[head] & ~head_stale;
+    wire        drop       = have_head & head_stale;
     wire        head_odd  = head_addr[0];
 
     wire pair = head_line & have_next & ~entry_mark[next] & ~head_odd & next_addr[0] & (next_addr[26:1] == head_addr[26:1]);
@@ -74,12 +85,12 @@ module write_intake (
     assign write_late_line = entry_line[256*late_entry +: 256];
 
     // marks
-    assign mark_valid = have_head & entry_mark[head];
+    assign mark_valid = have_head & entry_mark[head] & ~head_stale;
     assign mark_slot  = head_addr[26:23];
     assign mark_rows  = head_addr[6:0];
 
     wire granted = write_valid & write_grant;
-    wire [2:0] pop = mark_valid ? 3'd1 : (granted ? (pair ? 3'd2 : 3'd1) : 3'd0);
+    wire [2:0] pop = (mark_valid | drop) ? 3'd1 : (granted ? (pair ? 3'd2 : 3'd1) : 3'd0);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -123,6 +134,22 @@ module write_intake (
 
             assign entry_mark[e]          = mark;
             assign entry_addr[27*e +: 27] = addr;
+
+            wire stale_clk;
+            reg  stale;
+
+            clock_gate u_stale_gate (
+                .clk         (clk),
+                .enable      ((push & (tail == e)) | slot_desc),
+                .test_enable (scan_en),
+                .gated_clk   (stale_clk)
+            );
+
+            always @(posedge stale_clk) begin
+                stale <= ~(push & (tail == e)) & (stale | (addr[26:23] == slot_desc_slot));
+            end
+
+            assign entry_stale[e] = stale;
 
             clock_gate u_line_gate (
                 .clk         (clk),
