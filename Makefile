@@ -226,7 +226,7 @@ signoff: | build
 	    tail -n 1 build/signoff/refx-$$stepping.log | grep -q '^SIGNOFF PASS' || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory checks STEPPING=a0 CHECK_DEF=$(FLOW_BUILD)/a0/refx.def || failed=1; \
-	$(MAKE) --no-print-directory checks STEPPING=b0 CHECK_DEF=$(FLOW_BUILD)/b0/refx.def || failed=1; \
+	$(MAKE) --no-print-directory b0-checks || failed=1; \
 	$(MAKE) --no-print-directory c0-checks || failed=1; \
 	$(MAKE) --no-print-directory d0-checks d0-measure || failed=1; \
 	$(MAKE) --no-print-directory b0-xor b0-equiv c0-equiv-final d0-equiv-final || failed=1; \

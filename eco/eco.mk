@@ -1,6 +1,6 @@
 include tools/eco.mk
 
-.PHONY: b0-rtl b0-bench b0-synth b0-layout b0-equiv b0-equiv-bad b0-electrical-bad b0-xor b0-doc
+.PHONY: b0-rtl b0-bench b0-synth b0-layout b0-equiv b0-equiv-bad b0-electrical-bad b0-xor b0-doc b0-checks
 
 b0-rtl: $(B0_BUILD)/rtl/.patched
 b0-synth: $(B0_BUILD)/synth/refx.v
@@ -20,6 +20,11 @@ $(B0_BUILD)/rtl/.patched: $(sort $(wildcard rtl/*.v)) eco/b0.patch
 
 b0-bench: $(B0_BUILD)/rtl/.patched
 	$(b0_bench)
+
+# the own checks of the b0 layout, the four-state run on the patched RTL
+b0-checks: $(B0_BUILD)/rtl/.patched
+	$(MAKE) --no-print-directory checks STEPPING=b0 CHECK_DEF=$(FLOW_BUILD)/b0/refx.def \
+	    CHECK_RTL="$(B0_RTL)" XPROP_DEFINES=-DXPROP_LATE_FILL
 
 $(B0_BUILD)/synth/refx.v: private FLOW_BUILD = $(B0_BUILD)
 $(B0_BUILD)/synth/refx.v: $(B0_BUILD)/rtl/.patched $(FLOW_SDC) tools/synth.tcl

@@ -37,10 +37,11 @@ check-scan-shift:
 # four-state run of the RTL through both resets and some idle cycles
 XPROP_BUILD ?= $(CHECKS_BUILD)/xprop
 CHECK_RTL ?= $(sort $(wildcard rtl/*.v))
+XPROP_DEFINES ?=
 check-xprop:
 	rm -rf $(XPROP_BUILD)
 	mkdir -p $(XPROP_BUILD)
-	$(CHECK_TIMEOUT) $(FLOW_PIN) $(call SIM_SOURCES,scripts/xprop.sv $(CHECK_MODELS) $(CHECK_RTL),xprop,1) \
+	$(CHECK_TIMEOUT) $(FLOW_PIN) $(call SIM_SOURCES,$(XPROP_DEFINES) scripts/xprop.sv $(CHECK_MODELS) $(CHECK_RTL),xprop,1) \
 	    > $(XPROP_BUILD)/sim.log 2>&1; \
 	status=$$?; \
 	grep -o 'xprop: .*' $(XPROP_BUILD)/sim.log; \
@@ -87,6 +88,8 @@ check-cases:
 	    SCAN_SHIFT_BUILD=$(CASES_BUILD)/scan_shift_no_enable,chain 5: the pattern never came out)
 	$(call bad_case,xprop_no_reset,check-xprop XPROP_BUILD=$(CASES_BUILD)/xprop_no_reset \
 	    CHECK_RTL="$(XPROP_NO_RESET_RTL)",cfg_sts_valid unknown)
+	$(call bad_case,xprop_b0_unpatched,check-xprop XPROP_BUILD=$(CASES_BUILD)/xprop_b0_unpatched \
+	    XPROP_DEFINES=-DXPROP_LATE_FILL,the simulation stopped)
 	$(call bad_case,check_vt_slvt,check-vt CHECK_DEF=$(CASES)/check_vt_slvt/refx.def,SLVT is 40.0%)
 	$(call bad_case,check_spares_group_removed,check-spares \
 	    CHECK_DEF=$(CASES)/check_spares_group_removed/refx.def,sites lie over 30 um)

@@ -180,6 +180,9 @@ module xprop;
             if ($isunknown(cp_job_valid)) report("cpN_job_valid", core_cycles);
             if ($isunknown(cfg_ready)) report("cfg_ready", core_cycles);
             if ($isunknown(cfg_sts_valid)) report("cfg_sts_valid", core_cycles);
+`ifdef XPROP_LATE_FILL
+            if ($isunknown(dut.u_status.late_fill_flag)) report("late_fill_flag", core_cycles);
+`endif
             core_cycles = core_cycles + 1;
             if (core_cycles == IDLE_CYCLES) begin
                 if (unknown) begin
@@ -192,6 +195,19 @@ module xprop;
         end
     end
 
+`ifdef XPROP_LATE_FILL
+    // The late fill flag exists only in the patched RTL, so a run on any other RTL stops at elaboration.
+    initial begin
+        #0.1;
+        if (!$isunknown(dut.u_status.late_fill_flag)) begin
+            $display("xprop: FAIL: late_fill_flag known before the reset");
+            $finish;
+        end else begin
+            $display("xprop: late_fill_flag unknown before the reset");
+        end
+    end
+
+`endif
     always @(negedge fab_clk) begin
         if (released) begin
             if ($isunknown(axi_arvalid)) report("axi_arvalid", core_cycles);
