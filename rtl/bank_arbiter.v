@@ -42,6 +42,7 @@ module bank_arbiter (
     output wire [3:0]    read_granted,
     output wire [3:0]    write_granted,
     output wire          fill_granted,
+    output wire          closing,
     output reg           op_valid,
     output reg  [1:0]    op_kind,
     output reg           op_clear,
@@ -100,9 +101,14 @@ module bank_arbiter (
     assign request[9]   = sweep_pending & bank_open;
 
     // round robin
+    // The read requesters also keep a turn of their own, moved by read grants alone, which orders them when the
+    // pointer has passed them all. A read that is eligible only in the cycle after a fill's grant, when a miss
+    // entry has just been freed, then goes to the next port in turn rather than to the lowest-numbered one.
     reg  [9:0] priority_mask;
+    reg  [3:0] read_mask;
     wire [9:0] upper = request & priority_mask;
-    wire [9:0] chosen_from = (|upper) ? upper : request;
+    wire [3:0] read_turn = request[3:0] & read_mask;
+    wire [9:0] chosen_from = (|upper) ? upper : ((|read_turn) ? {6'd0, read_turn} : request);
     reg  [9:0] grant;
     reg  [9:0] above;
     reg        seen;
@@ -118,18 +124,14 @@ module bank_arbiter (
 
     wire any_grant = |request;
 
-    // The read requesters keep their own place in the order: a grant to a write, the fill or the sweep moves
-    // the pointer over those requesters alone. A read that is eligible only in the cycle after a fill's grant,
-    // when a miss entry has just been freed, then goes to the next port in turn, not to the lowest-numbered one.
-    wire read_grant = |grant[3:0];
-
     always @(posedge clk) begin
         if (rst) begin
             priority_mask <= 10'h3ff;
+            read_mask     <= 4'hf;
         end else if (any_grant) begin
-            priority_mask[9:4] <= above[9:4] & ~grant[9:4];
-            if (read_grant) begin
-                priority_mask[3:0] <= above[3:0] & ~grant[3:0];
+            priority_mask <= above & ~grant;
+            if (|grant[3:0]) begin
+                read_mask <= above[3:0] & ~grant[3:0];
             end
         end
     end
@@ -141,6 +143,8 @@ module bank_arbiter (
     wire sweep_granted = grant[9];
     wire read_two_line = |(grant[3:0] & {&offer_mask[7:6], &offer_mask[5:4], &offer_mask[3:2], &offer_mask[1:0]});
     wire long_grant    = (|grant[9:4]) | read_two_line;
+
+    assign closing = long_grant;
 
     always @(posedge clk) begin
         if (rst) begin

@@ -3,8 +3,8 @@ module write_intake (
     input  wire         rst,
     input  wire         scan_en,
     input  wire [31:0]  slot_gen,
-    input  wire         slot_desc,
-    input  wire [3:0]   slot_desc_slot,
+    input  wire         desc_take,
+    input  wire [3:0]   desc_slot,
     input  wire         wr_valid,
     output wire         wr_ready,
     input  wire         wr_mark,
@@ -46,13 +46,13 @@ module write_intake (
     wire [26:0] head_addr = entry_addr[head];
     wire [26:0] next_addr = entry_addr[next];
 
-    // An entry taken before a description of its slot belongs to the slot's
-    // earlier picture and is dropped at the head, a line or a mark alike.
-    // Its stale bit is set in the cycle after the description is taken, when
-    // the slot table already holds the new picture, and the head is compared
-    // with the description of that cycle too.
+    // An entry that waits here when a description of its slot is taken
+    // belongs to the slot's earlier picture, so it is dropped at the head, a
+    // line or a mark alike. Its stale bit is set with the slot table's new
+    // generation, and an entry taken in the description's cycle is the new
+    // picture's.
     wire [3:0]  entry_stale;
-    wire        head_stale = entry_stale[head] | (slot_desc & (head_addr[26:23] == slot_desc_slot));
+    wire        head_stale = entry_stale[head];
     wire        head_line  = have_head & ~entry_mark[head] & ~head_stale;
     wire        drop       = have_head & head_stale;
     wire        head_odd  = head_addr[0];
@@ -123,7 +123,7 @@ module write_intake (
             always @(posedge clk) begin
                 if (push & (tail == e)) begin
                     stale <= 1'b0;
-                end else if (slot_desc & (entry_addr[e][26:23] == slot_desc_slot)) begin
+                end else if (desc_take & (entry_addr[e][26:23] == desc_slot)) begin
                     stale <= 1'b1;
                 end
             end

@@ -18,7 +18,8 @@ module block_walker (
     output wire [3:0]  offer_tag,
     output wire [4:0]  offer_index0,
     output wire [4:0]  offer_index1,
-    input  wire        offer_grant
+    input  wire        offer_grant,
+    input  wire [3:0]  bank_closing
 );
 
     integer i;
@@ -134,16 +135,19 @@ module block_walker (
         end
     end
 
-    // offer register: it keeps its operation until the bank grants it, so
-    // that the bank's round robin sees the operation in every cycle until
-    // its turn comes; then it takes the next valid entry of the buffer
+    // The offer keeps its operation until the bank grants it, so that the
+    // bank's round robin sees it in every cycle in which the bank can grant.
+    // A bank that grants a two-cycle operation grants nothing in the next
+    // cycle, so for that cycle the offer shows the next one-line operation of
+    // the buffer and then returns. A two-line detour would claim the return
+    // slot that the returning operation needs.
     reg [1:0]  offer_entry;
     reg [51:0] offer_op;
+    reg        detour;
+    reg [1:0]  held_entry;
     reg [1:0]  candidate;
     reg        candidate_found;
     reg [1:0]  probe;
-
-    wire       offer_hold = offer_valid & ~offer_grant;
 
     always @(*) begin
         candidate       = offer_entry;
@@ -157,12 +161,19 @@ module block_walker (
         end
     end
 
+    wire [1:0] candidate_mask = entry_op[52*candidate + 14 +: 2];
+    wire       offer_wait     = offer_valid & ~offer_grant;
+    wire       detour_start   = ~detour & offer_wait & bank_closing[offer_op[51:50]] & candidate_found & ~(&candidate_mask);
+    wire [1:0] load_entry     = detour ? held_entry : candidate;
+
     always @(posedge clk) begin
         if (rst) begin
             offer_valid <= 1'b0;
             entry_valid <= 4'd0;
+            detour      <= 1'b0;
         end else begin
-            offer_valid <= offer_hold | candidate_found | emit;
+            offer_valid <= offer_wait | detour | candidate_found | emit;
+            detour      <= detour_start;
             for (i = 0; i < 4; i = i + 1) begin
                 if (emit & (free_entry == i[1:0])) begin
                     entry_valid[i] <= 1'b1;
@@ -201,18 +212,21 @@ module block_walker (
 
     clock_gate u_offer_gate (
         .clk         (clk),
-        .enable      (candidate_found | emit),
+        .enable      (detour | candidate_found | emit),
         .test_enable (scan_en),
         .gated_clk   (offer_clk)
     );
 
     always @(posedge offer_clk) begin
-        if (offer_hold) begin
+        if (detour_start) begin
+            held_entry <= offer_entry;
+        end
+        if (detour | detour_start | (~offer_wait & candidate_found)) begin
+            offer_entry <= load_entry;
+            offer_op    <= entry_op[52*load_entry +: 52];
+        end else if (offer_wait) begin
             offer_entry <= offer_entry;
             offer_op    <= offer_op;
-        end else if (candidate_found) begin
-            offer_entry <= candidate;
-            offer_op    <= entry_op[52*candidate +: 52];
         end else begin
             offer_entry <= free_entry;
             offer_op    <= step_op;

@@ -20,8 +20,8 @@ module core_port #(
     input  wire [111:0]  rows_done,
     input  wire [15:0]   slot_complete,
     input  wire [31:0]   slot_gen,
-    input  wire          slot_desc,
-    input  wire [3:0]    slot_desc_slot,
+    input  wire          desc_take,
+    input  wire [3:0]    desc_slot,
     output wire          offer_valid,
     output wire [1:0]    offer_bank,
     output wire [5:0]    offer_set,
@@ -35,6 +35,7 @@ module core_port #(
     output wire [4:0]    offer_index0,
     output wire [4:0]    offer_index1,
     input  wire          offer_grant,
+    input  wire [3:0]    bank_closing,
     output wire          write_valid,
     output wire [1:0]    write_bank,
     output wire [5:0]    write_set,
@@ -169,7 +170,8 @@ module core_port #(
         .offer_tag     (offer_tag),
         .offer_index0  (offer_index0),
         .offer_index1  (offer_index1),
-        .offer_grant   (offer_grant)
+        .offer_grant   (offer_grant),
+        .bank_closing  (bank_closing)
     );
 
     // lines due for the tag
@@ -200,8 +202,8 @@ module core_port #(
         .rst             (rst),
         .scan_en         (scan_en),
         .slot_gen        (slot_gen),
-        .slot_desc       (slot_desc),
-        .slot_desc_slot  (slot_desc_slot),
+        .desc_take       (desc_take),
+        .desc_slot       (desc_slot),
         .wr_valid        (wr_valid),
         .wr_ready        (wr_ready),
         .wr_mark         (wr_mark),

@@ -126,6 +126,8 @@ module refx #(
     wire [111:0] slot_height;
     wire         slot_desc;
     wire [3:0]   slot_desc_slot;
+    wire         desc_take;
+    wire [3:0]   desc_slot;
     wire [15:0]  prot_live;
     wire [111:0] prot_row;
     wire [79:0]  consumer_count;
@@ -181,6 +183,7 @@ module refx #(
     wire [19:0]   offer_index0;
     wire [19:0]   offer_index1;
     wire [3:0]    offer_grant;
+    wire [3:0]    bank_closing;
     wire [3:0]    write_valid;
     wire [7:0]    write_bank;
     wire [23:0]   write_set;
@@ -260,8 +263,8 @@ module refx #(
                 .rows_done       (rows_done),
                 .slot_complete   (slot_complete),
                 .slot_gen        (slot_gen),
-                .slot_desc       (slot_desc),
-                .slot_desc_slot  (slot_desc_slot),
+                .desc_take       (desc_take),
+                .desc_slot       (desc_slot),
                 .offer_valid     (offer_valid[port]),
                 .offer_bank      (offer_bank[2*port +: 2]),
                 .offer_set       (offer_set[6*port +: 6]),
@@ -275,6 +278,7 @@ module refx #(
                 .offer_index0    (offer_index0[5*port +: 5]),
                 .offer_index1    (offer_index1[5*port +: 5]),
                 .offer_grant     (offer_grant[port]),
+                .bank_closing    (bank_closing),
                 .write_valid     (write_valid[port]),
                 .write_bank      (write_bank[2*port +: 2]),
                 .write_set       (write_set[6*port +: 6]),
@@ -341,6 +345,7 @@ module refx #(
         .offer_index0     (offer_index0),
         .offer_index1     (offer_index1),
         .offer_grant      (offer_grant),
+        .bank_closing     (bank_closing),
         .write_valid      (write_valid),
         .write_bank       (write_bank),
         .write_set        (write_set),
@@ -436,7 +441,6 @@ module refx #(
     // configuration
     wire         desc_valid;
     wire         desc_ready;
-    wire [3:0]   desc_slot;
     wire [1:0]   desc_view;
     wire [6:0]   desc_height;
     wire [15:0]  desc_refs;
@@ -447,6 +451,8 @@ module refx #(
     wire         status_ready;
     wire [7:0]   status_index;
     wire         status_clear;
+
+    assign desc_take = desc_valid & desc_ready;
 
     config_parser u_parser (
         .clk          (core_clk),
