@@ -1,6 +1,6 @@
 --- a/rtl/core_port.v
 +++ b/rtl/core_port.v
-@@ -107,7 +107,7 @@
+@@ -108,7 +108,7 @@
          .y      (request_y),
          .height (request_height),
          .plane  (request_plane),
@@ -29,7 +29,7 @@
      assign fill_wait_tag    = wait_tag[fill_entry];
 --- a/rtl/refx.v
 +++ b/rtl/refx.v
-@@ -536,6 +536,7 @@
+@@ -542,6 +542,7 @@
  
      // miss unit and memory reads
      wire         read_error;
@@ -37,7 +37,7 @@
      wire [4:0]   miss_in_use;
  
      miss_unit u_miss (
-@@ -581,6 +582,7 @@
+@@ -587,6 +588,7 @@
          .lookup_base      (lookup_base),
          .lookup_stride    (lookup_stride),
          .read_error       (read_error),
@@ -45,7 +45,7 @@
          .miss_in_use      (miss_in_use),
          .axi_arvalid      (axi_arvalid),
          .axi_arready      (axi_arready),
-@@ -609,6 +611,7 @@
+@@ -615,6 +617,7 @@
          .cfg_sts_ready    (cfg_sts_ready),
          .cfg_sts_data     (cfg_sts_data),
          .read_error       (read_error),
