@@ -8,8 +8,8 @@ set shift_sdc constraints/refx_shift.sdc
 # threshold flavors of the logic cells; flops, clock gates and the tree stay LVT
 set vt_flavors {LVT}
 
-# floorplan: an empty core size is derived from the netlist at the starting utilization
-set core_size {}
+# floorplan: the core of the RTL freeze, 46.0% of its netlist's cells with scan flops and macros
+set core_size {498.096 127.98}
 
 # pins: with no pin order file, place_pins finds the places
 set pin_order_file ""
