@@ -72,7 +72,10 @@
       "+test=resets +seed=9",
       "+test=reset_sweep +seed=10",
       "+test=unpaired +seed=11",
-      "+test=resets +seed=12"
+      "+test=resets +seed=12",
+      "+test=read_turns +seed=13",
+      "+test=redescribe +seed=14",
+      "+test=busy_bank +seed=15"
     ],
     "timescale": "1ns/100fs"
   },

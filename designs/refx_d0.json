@@ -72,7 +72,10 @@
       "+test=resets +seed=9 +period_ns=0.8333 +stepping=b0",
       "+test=reset_sweep +seed=10 +period_ns=0.8333 +stepping=b0",
       "+test=unpaired +seed=11 +period_ns=0.8333 +stepping=b0",
-      "+test=resets +seed=12 +period_ns=0.8333 +stepping=b0"
+      "+test=resets +seed=12 +period_ns=0.8333 +stepping=b0",
+      "+test=read_turns +seed=13 +period_ns=0.8333 +stepping=b0",
+      "+test=redescribe +seed=14 +period_ns=0.8333 +stepping=b0",
+      "+test=busy_bank +seed=15 +period_ns=0.8333 +stepping=b0"
     ],
     "timescale": "1ns/100fs"
   },

@@ -18,6 +18,7 @@ package refx_model_pkg;
     bit gate_open;
     bit data_unchecked;
     longint accept_cycle;
+    longint first_line_cycle;
   endclass
 
   class description;

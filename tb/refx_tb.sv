@@ -1,6 +1,8 @@
 `timescale 1ns / 100fs
 
-module refx_tb;
+module refx_tb #(
+  parameter int WAIT_DEPTH = 8
+);
 
   import refx_model_pkg::*;
 
@@ -59,7 +61,9 @@ module refx_tb;
   logic [1:0] axi_rresp;
   logic axi_rlast;
 
-  refx dut (
+  refx #(
+    .WAIT_DEPTH (WAIT_DEPTH)
+  ) dut (
     .core_clk       (core_clk),
     .fab_clk        (fab_clk),
     .core_rst_n     (core_rst_n),
@@ -159,7 +163,7 @@ module refx_tb;
   int port_count = 4;
   int tag_count = 16;
   int slot_count = 16;
-  int wait_depth = 8;
+  int wait_depth = WAIT_DEPTH;
 
   // run settings
   string test_name;
@@ -249,6 +253,8 @@ module refx_tb;
   longint written_lines;
   longint accepted_requests [4];
   longint completed_requests;
+  longint slowest_read [4];
+  longint widest_spread [4];
   int last_latency;
   bit [7:0] cfg_bytes [$];
   bit [288:0] previous_write [4];
@@ -439,8 +445,10 @@ module refx_tb;
         fail($sformatf("port %0d tag %0d: line %0d (slot %0d plane %0d x %0d y %0d, address %h) data %h, expected %h",
                        port, tag, index, request.slot, request.plane, request.x + index % request.width,
                        request.y + index / request.width, request.address[index], data, expected));
-      if (request.count == 0)
+      if (request.count == 0) begin
         last_latency = core_cycle - request.accept_cycle;
+        request.first_line_cycle = core_cycle;
+      end
       request.returned[index] = 1;
       request.count++;
       returned_lines++;
@@ -450,6 +458,10 @@ module refx_tb;
         outstanding[port][tag] = null;
         tag_busy[port][tag] = 0;
         completed_requests++;
+        if (core_cycle - request.accept_cycle > slowest_read[port])
+          slowest_read[port] = core_cycle - request.accept_cycle;
+        if (core_cycle - request.first_line_cycle > widest_spread[port])
+          widest_spread[port] = core_cycle - request.first_line_cycle;
       end
     endfunction
 
@@ -686,6 +698,15 @@ module refx_tb;
         marks_sent[s] = 0;
         description_cycles[s].delete();
       end
+    endfunction
+
+    function bit port_idle(int port);
+      if (request_queue[port].size() > 0 || cp_req_valid[port])
+        return 0;
+      for (int t = 0; t < tag_count; t++)
+        if (outstanding[port][t] != null)
+          return 0;
+      return 1;
     endfunction
 
     function int requests_left();
@@ -1226,6 +1247,15 @@ module refx_tb;
     end
   endtask
 
+  // reads drawn from a list, depth of them always queued for the port
+  task automatic keep_reading(int port, int depth, bit [47:0] words [$]);
+    while (traffic_on) begin
+      if (request_queue[port].size() < depth)
+        request_queue[port].push_back(words[tools.random_range(0, words.size() - 1)]);
+      @(posedge core_clk);
+    end
+  endtask
+
   task automatic test_workload();
     longint lines_start;
     longint writes_start;
@@ -1271,6 +1301,50 @@ module refx_tb;
       for (int x = 0; x < 16; x += 2)
         if (tools.reads_of(0, 0, x, y) != 0)
           tools.fail($sformatf("protected cached line x %0d y %0d of slot 0 was read from memory", x, y));
+    three_port_workload();
+  endtask
+
+  // port 0 idle, so every return link but one must carry two lines in three cycles
+  task automatic three_port_workload();
+    bit [47:0] blocks [$];
+    longint lines_start;
+    longint writes_start;
+    longint window_start;
+    longint window;
+    int reads_before;
+    int return_rate;
+    int write_rate;
+    for (int y = 0; y < 16; y += 8)
+      for (int x = 0; x < 8; x += 4)
+        blocks.push_back(tools.request_word(0, 0, x, y, 4, 8));
+    reads_before = ar_total;
+    traffic_on = 1;
+    write_period = 8;
+    for (int p = 0; p < port_count; p++)
+      fork
+        automatic int port = p;
+        if (port > 0)
+          keep_reading(port, 3, blocks);
+        write_traffic(port, 1, 16, 63);
+      join_none
+    wait_cycles(600);
+    lines_start = returned_lines;
+    writes_start = written_lines;
+    window_start = core_cycle;
+    wait_cycles(4000);
+    window = core_cycle - window_start;
+    return_rate = ((returned_lines - lines_start) * 1000 + window / 2) / window;
+    write_rate = ((written_lines - writes_start) * 1000 + window / 2) / window;
+    $display("FIGURE return_lines_per_kcycle_3port %0d", return_rate);
+    if (return_rate < 2000 || write_rate < 1000)
+      tools.fail($sformatf("three ports reading: %0d lines returned and %0d written a kcycle, below two and one a cycle",
+                           return_rate, write_rate));
+    traffic_on = 0;
+    wait_cycles(2);
+    write_period = 0;
+    wait_quiet();
+    if (ar_total != reads_before)
+      tools.fail($sformatf("%0d memory reads while three ports read cached blocks", ar_total - reads_before));
   endtask
 
   // hit latency
@@ -2591,6 +2665,177 @@ module refx_tb;
     wait_quiet();
   endtask
 
+  // reads of higher ports beside a lower port's misses in one bank
+  task automatic test_read_turns();
+    bit [47:0] stream [$];
+    int miss_x [$];
+    int miss_y [$];
+    int hit_x;
+    int hit_y;
+    int round;
+    int waited;
+    memory_latency_min = 60;
+    memory_latency_max = 60;
+
+    // slot 1 is unreferenced, so every read of it misses
+    tools.describe(1, 0, 8, 16'h0000);
+    tools.describe(2, 1, 1, 16'h0000);
+    tools.describe(3, 2, 1, 16'h0004);
+    config_barrier(3);
+    tools.find_pair(2, 1, 3, -1, 0, 39, 0, 7, hit_x, hit_y);
+    tools.write_pair(0, 2, 1, hit_x, hit_y);
+    wait_writes();
+    tools.mark_complete(0, 1);
+    tools.mark_complete(0, 2);
+    wait_quiet();
+    for (int y = 0; y < 16; y++)
+      for (int x = 0; x < 40; x += 2)
+        if (tools.bank_of(1, 1, x, y) == 3) begin
+          if (stream.size() < 8)
+            stream.push_back(tools.request_word(1, 1, x, y, 1, 1));
+          else begin
+            miss_x.push_back(x + tools.random_range(0, 1));
+            miss_y.push_back(y);
+          end
+        end
+
+    // each lower port streams misses while one higher port sends a miss and a hit
+    round = 0;
+    for (int stream_port = 0; stream_port < 3; stream_port++)
+      for (int victim = stream_port + 1; victim < port_count; victim++) begin
+        traffic_on = 1;
+        fork
+          automatic int port = stream_port;
+          keep_reading(port, 2, stream);
+        join_none
+        wait_cycles(300);
+        slowest_read[stream_port] = 0;
+        slowest_read[victim] = 0;
+        tools.read(victim, 1, 1, miss_x[round], miss_y[round], 1, 1);
+        tools.read(victim, 2, 1, hit_x + round % 2, hit_y, 1, 1);
+        waited = 0;
+        while (!tools.port_idle(victim) && waited < 1500) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        traffic_on = 0;
+        wait_reads();
+        $display("stream on port %0d: slowest read %0d cycles, port %0d beside it %0d cycles",
+                 stream_port, slowest_read[stream_port], victim, slowest_read[victim]);
+        if (slowest_read[victim] > 500)
+          tools.fail($sformatf("port %0d waited %0d cycles for reads of bank 3 while port %0d streamed misses there",
+                               victim, slowest_read[victim], stream_port));
+        round++;
+      end
+  endtask
+
+  // line writes and a mark of a slot's earlier picture still in the intakes when the slot is described again
+  task automatic test_redescribe();
+    redescribe_round(0);
+    redescribe_round(1);
+  endtask
+
+  // A read released too early is never counted as returned and the run then hangs,
+  // so the round with the old mark goes second.
+  task automatic redescribe_round(bit old_mark);
+    int used [$];
+    int line_x [3];
+    int line_y [3];
+    int pair_reads [3];
+    int first;
+
+    // After a core reset each bank grants only its sweep until 64 sweep grants follow the last
+    // description, so every line and mark taken meanwhile is still in its intake when slot 5 is described again.
+    pulse_reset(1, 0, tools.minimum_reset_ns());
+    wait_core_ready();
+    tools.describe(5, 3, 2, 16'h0000);
+    config_barrier(5);
+    for (int k = 0; k < 3; k++) begin
+      tools.find_pair(5, 0, 1, -1, 2, 39, (k == 0) ? 0 : 16, (k == 0) ? 15 : 31, line_x[k], line_y[k], used);
+      used.push_back(tools.set_key(5, 0, line_x[k], line_y[k]));
+    end
+    if (old_mark) begin
+      tools.write_pair(0, 5, 0, line_x[0], line_y[0]);
+      tools.mark(0, 5, 1);
+    end
+    tools.write_pair(2, 5, 0, line_x[1], line_y[1]);
+    tools.write_pair(2, 5, 0, line_x[2], line_y[2]);
+    wait_writes();
+    tools.mark(1, 5, 2);
+    wait_writes();
+    wait_cycles(4);
+    config_barrier(5);
+    if (!model.complete[5])
+      tools.fail("bench: slot 5 is not complete before it is described again");
+
+    // the new picture is one CTB row high and gets its own mark only later
+    tools.describe(5, 3, 1, 16'h0000, 1);
+    config_barrier(5);
+    tools.read(0, 5, 0, 0, 4, 2, 1);
+    wait_cycles(400);
+    config_barrier(5);
+    if (tools.requests_left() != 1)
+      tools.fail("a read of the new picture in slot 5 returned before the picture's own mark");
+    for (int y = 0; y < 16; y++)
+      tools.write_pair(3, 5, 0, 0, y);
+    wait_writes();
+    tools.mark(3, 5, 1);
+    wait_reads();
+
+    // the old pairs' coordinates, past the new picture's bottom for the row 1 pairs
+    first = old_mark ? 0 : 1;
+    for (int k = first; k < 3; k++) begin
+      pair_reads[k] = tools.reads_of(5, 0, line_x[k], line_y[k]);
+      tools.read(k + 1, 5, 0, line_x[k], line_y[k], 2, 1);
+    end
+    wait_quiet();
+    for (int k = first; k < 3; k++)
+      if (tools.reads_of(5, 0, line_x[k], line_y[k]) != pair_reads[k] + 1)
+        tools.fail($sformatf("pair x %0d y %0d of the new picture in slot 5 was read from memory %0d times, expected once",
+                             line_x[k], line_y[k], tools.reads_of(5, 0, line_x[k], line_y[k]) - pair_reads[k]));
+  endtask
+
+  // a port's block reads beside three ports that read one bank only
+  task automatic test_busy_bank();
+    bit [47:0] narrow [$];
+    bit [47:0] blocks [$];
+    tools.describe(0, 0, 1, 16'h0000);
+    tools.describe(1, 1, 4, 16'h0001);
+    config_barrier(1);
+    tools.write_region(0, 0, 0, 7, 0, 15);
+    wait_writes();
+    tools.mark_complete(0, 0);
+    wait_quiet();
+    for (int y = 0; y < 16; y++)
+      for (int x = 0; x < 8; x++)
+        if (tools.bank_of(0, 0, x, y) == 3)
+          narrow.push_back(tools.request_word(0, 0, x, y, 1, 1));
+    for (int y = 0; y < 16; y += 8)
+      for (int x = 0; x < 8; x += 4)
+        blocks.push_back(tools.request_word(0, 0, x, y, 4, 8));
+
+    traffic_on = 1;
+    for (int p = 0; p < port_count; p++)
+      fork
+        automatic int port = p;
+        if (port < 3)
+          keep_reading(port, 3, narrow);
+        else
+          keep_reading(port, 2, blocks);
+      join_none
+    wait_cycles(3000);
+    traffic_on = 0;
+    wait_reads();
+    $display("slowest reads %0d %0d %0d %0d cycles, %0d blocks on port 3, widest spread from first to last line %0d cycles",
+             slowest_read[0], slowest_read[1], slowest_read[2], slowest_read[3], accepted_requests[3], widest_spread[3]);
+    if (widest_spread[3] > 150)
+      tools.fail($sformatf("a block read of port 3 waited %0d cycles from its first line to its last beside three ports reading bank 3",
+                           widest_spread[3]));
+    if (ar_total != 0)
+      tools.fail($sformatf("%0d memory reads for cached lines", ar_total));
+    tools.mark_complete(0, 1);
+  endtask
+
   // watchdog
   initial begin
     longint limit;
@@ -2637,6 +2882,8 @@ module refx_tb;
       job_ready_percent[p] = 100;
       write_tokens[p] = 0;
       accepted_requests[p] = 0;
+      slowest_read[p] = 0;
+      widest_spread[p] = 0;
       previous_write_open[p] = 0;
       job_held[p] = 0;
       for (int t = 0; t < tag_count; t++) begin
@@ -2672,6 +2919,9 @@ module refx_tb;
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "unpaired": test_unpaired();
+      "read_turns": test_read_turns();
+      "redescribe": test_redescribe();
+      "busy_bank": test_busy_bank();
       default: tools.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
