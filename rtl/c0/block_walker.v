@@ -6,7 +6,7 @@ module block_walker (
     input  wire        issue_valid,
     input  wire [35:0] issue_request,
     output wire        issue_ready,
-    output reg         offer_valid,
+    output wire        offer_valid,
     output wire [1:0]  offer_bank,
     output wire [5:0]  offer_set,
     output wire [8:0]  offer_x,
@@ -135,25 +135,33 @@ module block_walker (
         end
     end
 
-    // The offer keeps its operation until the bank grants it, so that the
-    // bank's round robin sees it in every cycle in which the bank can grant.
-    // A bank that grants a two-cycle operation grants nothing in the next
-    // cycle, so for that cycle the offer shows the next one-line operation of
-    // the buffer and then returns. A two-line detour would claim the return
-    // slot that the returning operation needs.
-    reg [1:0]  offer_entry;
-    reg [51:0] offer_op;
-    reg        detour;
-    reg [1:0]  held_entry;
-    reg [1:0]  candidate;
-    reg        candidate_found;
-    reg [1:0]  probe;
+    // Two offer registers take turns. The one shown holds its operation
+    // until the bank grants it, while the other is loaded with the next
+    // operation of the buffer, so a grant only flips which one is shown. A
+    // bank that grants a two-cycle operation grants nothing in the next
+    // cycle, so for that cycle the other register is shown if it holds a
+    // one-line operation. A two-line detour would claim the return slot that
+    // the held operation needs.
+    reg         current;
+    reg         detour;
+    reg  [1:0]  held_valid;
+    wire [3:0]  held_entry;
+    wire [103:0] held_op;
+    wire        shown = current ^ detour;
+    wire        other = ~current;
+    wire [51:0] current_op = held_op[52*current +: 52];
+    wire [51:0] other_op   = held_op[52*other +: 52];
+    wire [1:0]  current_entry = held_entry[2*current +: 2];
+    wire [1:0]  shown_entry   = held_entry[2*shown +: 2];
+    reg  [1:0]  candidate;
+    reg         candidate_found;
+    reg  [1:0]  probe;
 
     always @(*) begin
-        candidate       = offer_entry;
+        candidate       = current_entry;
         candidate_found = 1'b0;
         for (i = 3; i >= 1; i = i - 1) begin
-            probe = offer_entry + i[1:0];
+            probe = current_entry + i[1:0];
             if (entry_valid[probe]) begin
                 candidate       = probe;
                 candidate_found = 1'b1;
@@ -161,26 +169,34 @@ module block_walker (
         end
     end
 
-    wire [1:0] candidate_mask = entry_op[52*candidate + 14 +: 2];
-    wire       offer_wait     = offer_valid & ~offer_grant;
-    wire       detour_start   = ~detour & offer_wait & bank_closing[offer_op[51:50]] & candidate_found & ~(&candidate_mask);
-    wire [1:0] load_entry     = detour ? held_entry : candidate;
+    wire granted      = offer_valid & offer_grant;
+    wire other_load   = ~held_valid[other] & (candidate_found | emit);
+    wire detour_start = ~detour & held_valid[current] & ~granted & bank_closing[current_op[51:50]]
+                      & held_valid[other] & ~(&other_op[15:14]);
+    wire flip         = ~detour & (~held_valid[current] | granted);
+
+    assign offer_valid = held_valid[shown];
 
     always @(posedge clk) begin
         if (rst) begin
-            offer_valid <= 1'b0;
             entry_valid <= 4'd0;
+            held_valid  <= 2'd0;
+            current     <= 1'b0;
             detour      <= 1'b0;
         end else begin
-            offer_valid <= offer_wait | detour | candidate_found | emit;
-            detour      <= detour_start;
             for (i = 0; i < 4; i = i + 1) begin
                 if (emit & (free_entry == i[1:0])) begin
                     entry_valid[i] <= 1'b1;
-                end else if (offer_valid & offer_grant & (offer_entry == i[1:0])) begin
+                end else if (granted & (shown_entry == i[1:0])) begin
                     entry_valid[i] <= 1'b0;
                 end
             end
+            detour <= detour_start;
+            if (flip) begin
+                current <= other;
+            end
+            held_valid[current] <= held_valid[current] & ~(granted & ~detour);
+            held_valid[other]   <= (held_valid[other] | other_load) & ~(granted & detour);
         end
     end
 
@@ -208,41 +224,47 @@ module block_walker (
         end
     endgenerate
 
-    wire offer_clk;
+    // offer registers, the other one loaded while it is empty
+    genvar r;
+    generate
+        for (r = 0; r < 2; r = r + 1) begin : g_offer
+            wire       offer_clk;
+            reg [51:0] op;
+            reg [1:0]  entry;
 
-    clock_gate u_offer_gate (
-        .clk         (clk),
-        .enable      (detour | candidate_found | emit),
-        .test_enable (scan_en),
-        .gated_clk   (offer_clk)
-    );
+            clock_gate u_offer_gate (
+                .clk         (clk),
+                .enable      (rst | (other_load & (other == r))),
+                .test_enable (scan_en),
+                .gated_clk   (offer_clk)
+            );
 
-    always @(posedge offer_clk) begin
-        if (detour_start) begin
-            held_entry <= offer_entry;
+            always @(posedge offer_clk) begin
+                if (rst) begin
+                    entry <= 2'd0;
+                end else begin
+                    entry <= candidate_found ? candidate : free_entry;
+                end
+                op <= candidate_found ? entry_op[52*candidate +: 52] : step_op;
+            end
+
+            assign held_op[52*r +: 52]  = op;
+            assign held_entry[2*r +: 2] = entry;
         end
-        if (detour | detour_start | (~offer_wait & candidate_found)) begin
-            offer_entry <= load_entry;
-            offer_op    <= entry_op[52*load_entry +: 52];
-        end else if (offer_wait) begin
-            offer_entry <= offer_entry;
-            offer_op    <= offer_op;
-        end else begin
-            offer_entry <= free_entry;
-            offer_op    <= step_op;
-        end
-    end
+    endgenerate
 
-    assign offer_bank   = offer_op[51:50];
-    assign offer_set    = offer_op[49:44];
-    assign offer_x      = offer_op[43:35];
-    assign offer_y      = offer_op[34:24];
-    assign offer_slot   = offer_op[23:20];
-    assign offer_plane  = offer_op[19:18];
-    assign offer_gen    = offer_op[17:16];
-    assign offer_mask   = offer_op[15:14];
-    assign offer_tag    = offer_op[13:10];
-    assign offer_index0 = offer_op[9:5];
-    assign offer_index1 = offer_op[4:0];
+    wire [51:0] shown_op = held_op[52*shown +: 52];
+
+    assign offer_bank   = shown_op[51:50];
+    assign offer_set    = shown_op[49:44];
+    assign offer_x      = shown_op[43:35];
+    assign offer_y      = shown_op[34:24];
+    assign offer_slot   = shown_op[23:20];
+    assign offer_plane  = shown_op[19:18];
+    assign offer_gen    = shown_op[17:16];
+    assign offer_mask   = shown_op[15:14];
+    assign offer_tag    = shown_op[13:10];
+    assign offer_index0 = shown_op[9:5];
+    assign offer_index1 = shown_op[4:0];
 
 endmodule
