@@ -21,7 +21,7 @@ Each of the 16 picture slots has its own base address and stride for each plane,
 
    address = base[slot][plane] + (Y * stride[slot][plane]) * 64 + X * 32
 
-with the stride counted in pairs (64 bytes). Bases are 64-byte aligned (bits 5 to 0 are ignored). The cores write every reconstructed line to memory at this address themselves, so the planes of one picture, and the pictures of different slots, must lie at separate addresses. A block that reaches past the right or bottom edge of a picture is read at the addresses that the formula gives. The cores pad pictures themselves.
+with the stride counted in pairs (64 bytes). Bases are 64-byte aligned (bits 5 to 0 are ignored). The cores write every reconstructed line to memory at this address themselves, so the planes of one picture, and the pictures of different slots, must lie at separate addresses. A block that reaches past the right or bottom edge of a picture is read at the addresses that the formula gives, with ``X`` and ``Y`` taken modulo 1,024 and 2,048. The cores pad pictures themselves.
 
 Clocks, resets and modes
 ------------------------
@@ -46,7 +46,7 @@ Clocks, resets and modes
 
 Each reset is synchronized in its own domain with three flip-flops, so the logic enters reset three clock edges after the pin falls and leaves it three edges after the pin rises. While a domain is in reset, every ready and valid output of that domain is low, so no port accepts or offers a transfer. The core domain drives ``cpN_req_ready``, ``cpN_wr_ready``, ``cpN_ret_valid``, ``cpN_job_valid``, ``cfg_ready`` and ``cfg_sts_valid``. The fabric domain drives ``axi_arvalid`` and ``axi_rready``.
 
-A core reset alone clears every table, queue, tag valid bit and pending request of the core domain, and the cache restarts empty. The fabric side keeps its state, but it drops the beats of every read that it issued before the core reset, and it issues no new read on an AXI ID until the beats of the earlier read on that ID have been dropped. The crossing FIFOs are cleared while the core reset is held. A miss that the core side raises after the reset ends waits in the request FIFO, and is never discarded.
+A core reset alone clears every table, queue, tag valid bit and pending request of the core domain, and the cache restarts empty. For the first 128 cycles after a core reset each bank empties its tags, and reads and writes accepted meanwhile wait for it. The fabric side keeps its state, but it drops the beats of every read that it issued before the core reset, and it issues no new read on an AXI ID until the beats of the earlier read on that ID have been dropped. The crossing FIFOs are cleared while the core reset is held. A miss that the core side raises after the reset ends waits in the request FIFO, and is never discarded.
 
 A fabric reset alone clears the fabric side and the crossing FIFOs. The core side keeps its cache and tables, and reissues every miss that was not yet filled, once the fabric side is out of reset. The fabric reset must also reset the memory fabric's read path, so that no beat of a read issued before the reset arrives after it ends. The block drops beats while the fabric domain is in reset.
 
@@ -173,7 +173,7 @@ A core must not reuse a tag until the last line of the earlier request with that
 Progress gate
 ~~~~~~~~~~~~~
 
-A read is held until the rows that it needs are done. The block keeps, for each slot, the number of CTB rows finished (rows done) and a complete bit, which is set when rows done reaches the picture's height. The needed CTB row of a request is computed from its bottom line:
+A read is held until the rows that it needs are done. The block keeps, for each slot, the number of CTB rows finished (rows done) and a complete bit, which is set when rows done reaches the picture's height. A slot with no picture reads height 0 and complete 0, and a read of it is held. The needed CTB row of a request is computed from its bottom line:
 
 .. code-block:: text
 
@@ -225,7 +225,7 @@ Line writes and marks
 A line write offers the line to the cache. It is written there if a way can take it (see Replacement), and dropped otherwise. The memory copy is the core's own. The cores must keep three rules:
 
 * Pair rule. Both lines of a pair are sent on consecutive transfers of one write link, the line with even ``x`` first. The block then writes them as one operation. A line sent without its partner costs the bank as much as a pair, so a stream of single lines gets half the write rate.
-* Write-before-mark rule. A mark for rows 0 to ``rows - 1`` is sent only after every line of those rows has been written to memory and sent on the write link. The block applies a mark only after every earlier line write of the same link has been granted by its bank, so a read that the mark releases sees those lines.
+* Write-before-mark rule. A mark for rows 0 to ``rows - 1`` is sent only after every line of those rows has been written to memory and sent on the write link. The block applies a mark only after every earlier line write of the same link has been granted by its bank or dropped, so a read that the mark releases sees those lines.
 * Marks of a slot only increase, and a line is not written again after its rows are marked. A mark whose ``rows`` is not greater than the slot's rows done has no effect. Rows done is clamped to the height.
 
 Row jobs
@@ -312,6 +312,8 @@ A packet with fewer than 6 bytes (truncated) or with no payload (header only) is
      - status request
      - 2
 
+Payload bits that the tables do not list are reserved: send zero, and the block ignores them.
+
 .. list-table:: Picture description payload (little-endian fields)
    :header-rows: 1
 
@@ -332,7 +334,7 @@ A packet with fewer than 6 bytes (truncated) or with no payload (header only) is
    * - 21:20, 23:22, 25:24
      - strides of luma, Cb and Cr in pairs, bits 9:0
 
-A description starts a new picture in its slot. The slot's generation advances by one (modulo 4), so no line of the slot's earlier picture hits again, and its rows done and complete bit are cleared. Each bank then sweeps its 64 sets and empties every way whose generation is not its slot's current one, within 2,048 cycles, so a slot must not be described more than three times in any 2,048 cycles. The picture is then a pending consumer of each valid reference (a slot listed twice counts once) until its own slot is complete. Its view's jobs start at row 0. A description for a view whose current picture still has jobs to issue waits, and ``cfg_ready`` stays low meanwhile. Firmware must not describe a new picture in a slot while a pending consumer still references the slot, or while an accepted read of the slot still has a line to return.
+A description starts a new picture in its slot. The slot's generation advances by one (modulo 4), so no line of the slot's earlier picture hits again, and its rows done and complete bit are cleared. Each bank then sweeps its 64 sets and empties every way whose generation is not its slot's current one, within 2,048 cycles, so a slot must not be described more than three times in any 2,048 cycles. The picture is then a pending consumer of each valid reference (a slot listed twice counts once) until its own slot is complete or is described again. Its view's jobs start at row 0. A description for a view whose current picture still has jobs to issue waits, and ``cfg_ready`` stays low meanwhile. Firmware must not describe a new picture in a slot while a pending consumer still references the slot, while an accepted read of the slot still has a line to return, or while a core may still send a line or mark of the slot's earlier picture.
 
 .. list-table:: Settings payload
    :header-rows: 1
@@ -452,7 +454,7 @@ Each miss reads one pair as one two-beat INCR burst. At most one read is outstan
 Cache behaviour
 ---------------
 
-Lines are cached in pairs, in four banks of 64 sets with two ways. A read hits when its slot, generation, plane and pair match a way and the line's valid bit is set. A hit returns the cached line. A miss is merged into a pending memory read of the same pair when its fill has not started, and otherwise starts a memory read of its own. The fill writes the pair into the cache (if it may allocate) and returns the lines to every request merged into it.
+Lines are cached in pairs, in four banks of 64 sets with two ways. A read hits when its slot, generation, plane and pair match a way and the line's valid bit is set. A hit returns the cached line. A miss is merged into a pending memory read of the same pair when its fill has not started and no request of the same port already waits on it, and otherwise starts a memory read of its own. The fill writes the pair into the cache (if it may allocate) and returns the lines to every request merged into it.
 
 Replacement
 ~~~~~~~~~~~
@@ -461,7 +463,7 @@ A line write or a fill places its pair in this order:
 
 #. A way that already holds the pair (same slot, generation, plane and address) takes the lines.
 #. Otherwise an empty way takes them, way 0 first.
-#. Otherwise an unprotected way is replaced, the less recently used one if both are unprotected.
+#. Otherwise an unprotected way is replaced, the less recently written one (a read does not count) if both are unprotected.
 #. Otherwise the pair is not cached. A write is then dropped from the cache, and a fill only returns its lines.
 
 A way is protected while the slot of its line has at least one pending consumer, its generation is the slot's current one, and its CTB row is not less than the slowest consumer's rows done less the vertical search margin. A fill is not cached at all when its own picture is unreferenced: its slot has no pending consumer, or the slot's generation has moved on since the miss. In steppings b0 and c0 such a fill also sets ``late_fill``.
@@ -483,7 +485,9 @@ Outcomes where requests meet
    * - A read and a write of the same pair, with the rules above kept
      - The gate holds the read until the mark, which follows the write's grant, so the read returns the written line.
    * - A read of a pair whose memory read is pending
-     - Merged into that read if its fill has not started; otherwise a new memory read, with the same data.
+     - Merged into that read if its fill has not started and no request of the same port already waits on it; otherwise a new memory read, with the same data.
+   * - A line or mark of a slot accepted before a description of the slot is taken, and not yet granted or applied
+     - Dropped at the head of its write intake, so it writes no line and raises no rows done. One accepted in the cycle of the description or later acts on the new picture.
    * - A fill and a write of the same pair
      - Whichever the bank takes later leaves its data; both are the memory's content under the write-before-mark rule.
    * - Marks of one slot from several ports
@@ -496,4 +500,4 @@ Outcomes where requests meet
 Throughput
 ~~~~~~~~~~
 
-With hits spread evenly over the banks and writes that keep the pair rule, the block returns two lines a cycle in aggregate over the four return links while it takes one written line a cycle, at any ``WAIT_DEPTH`` from 8 to 16. A return link carries at most one line a cycle, so the figure needs at least three ports reading.
+With hits spread evenly over the banks and writes that keep the pair rule, the block returns two lines a cycle in aggregate over the four return links while it takes one written line a cycle spread over two or more write links, at any ``WAIT_DEPTH`` from 8 to 16. A return link carries at most one line a cycle, so the figure needs at least three ports reading.

@@ -73,7 +73,7 @@ The bank bit that varies along a row of pairs (``x[1]``) is XOR-ed only with row
    * - 28:18
      - ``y``
    * - 29
-     - recent (way 0 only: 1 when way 1 was used last; unused in way 1)
+     - recent (way 0 only: 1 when way 1 was written last by a write or fill; unused in way 1)
    * - 31:30
      - unused, written 0
 
@@ -149,7 +149,7 @@ An operation names one pair and a line mask. It holds its bank for one cycle per
      - none
      - set in 3
 
-Each bank has one arbiter in the center. Its requesters are the four ports' read offers, the four write intakes' head operations, the fill and the bank's sweep, served round robin. A request is eligible when the bank is not held, and:
+Each bank has one arbiter in the center. Its requesters are the four ports' read offers, the four write intakes' head operations, the fill and the bank's sweep, served round robin by one pointer. Beside the pointer a read turn, moved only by read grants, orders the four reads once the pointer has passed every requester. The reads from the port after the last read granted are then tried first, and if none of them requests, the lowest requester is granted. A read that becomes eligible only in the cycle after a fill's grant, when ``read_allow`` rises as an entry is freed, therefore goes to the next port in turn. The pointer reaches a waiting fill or sweep before any other requester is granted twice, so either waits at most 9 grants to others. A request is eligible when the bank is not held, and:
 
 * a read when the miss unit holds a free entry for this bank (``read_allow``), and when its port's return slots are free;
 * a fill when the return slots of every port that it serves are free.
@@ -164,9 +164,9 @@ The claim check closes the case in which a hit to one bank and a fill to another
 Core port
 ~~~~~~~~~
 
-Every accepted request enters the wait queue with its needed row. The queue issues the oldest entry that may proceed to the block walker, one a cycle. An entry that may proceed in the cycle of its arrival bypasses the queue, which gives the 8-cycle latency. The walker turns a request into pair operations, row by row, each with its line mask and the indexes of its lines, into an operation buffer of four entries. The offer register takes an entry whose bank is not held and whose return slots are free, so that one busy bank does not stall the others. The return path keeps, for each of the 16 tags, the number of lines still due, and sets ``last`` on the line that brings it to zero.
+Every accepted request enters the wait queue with its needed row. The queue issues the oldest entry that may proceed to the block walker, one a cycle. An entry that may proceed in the cycle of its arrival bypasses the queue, which gives the 8-cycle latency. The walker turns a request into pair operations, row by row, each with its line mask and the indexes of its lines, into an operation buffer of four entries. The walker has two offer registers that take turns. The one shown keeps its operation until the bank grants it, while the other is loaded with the next valid entry of the buffer after it, or with the walker's new operation if there is none, so a grant only switches which register is shown. The one exception follows a cycle in which the bank of the held operation grants a two-cycle operation to another requester (the arbiter's ``closing`` output). The bank grants nothing in the next cycle, so for that cycle the other register is shown if it holds a one-line operation, and then the held one again. A one-line operation claims no return slot that the held one needs, and the bank's round robin therefore sees the held operation in every cycle in which the bank can grant. The return path keeps, for each of the 16 tags, the number of lines still due, and sets ``last`` on the line that brings it to zero.
 
-The write intake holds four lines and marks in arrival order. Two lines at its head that form a pair become one two-line write operation; a lone line becomes a one-line write operation. Operations of one intake are granted in order. A mark at the head goes to the gate once every earlier operation has been granted, and is then removed.
+The write intake holds four lines and marks in arrival order. Two lines at its head that form a pair become one two-line write operation; a lone line becomes a one-line write operation. Operations of one intake are granted in order. A mark at the head goes to the gate once every earlier entry has been granted or dropped, and is then removed. Each entry has a stale bit, which is set at the clock edge at which a description of its slot is taken, the same edge at which the slot table takes the new generation. An entry taken in the cycle of the description belongs to the new picture. A stale line is removed at the head without a write operation, and a stale mark without reaching the gate.
 
 Progress gate
 ~~~~~~~~~~~~~
@@ -187,14 +187,14 @@ The fabric side issues each entry's read as a two-beat burst, and the beats retu
 Replacement and sweep
 ~~~~~~~~~~~~~~~~~~~~~
 
-A write or fill takes, in order, the way that holds its pair, an empty way, the less recently used unprotected way, or nothing (see the interface's Replacement). Protection needs, for each slot, whether it has pending consumers, its current generation, and the slowest consumer's rows done less the search margin. The consumer table computes these, and they are broadcast to the four banks as a 160-bit table. A stale value may only protect more: a new consumer sets its references' rows to 0 in the same cycle as its description.
+A write or fill takes the way that holds its pair, or else an empty way, or else an unprotected way, the less recently written one (a read does not count) if both are unprotected. Failing all three it is not cached (Reference exchange interface, Replacement). Protection needs, for each slot, whether it has pending consumers, its current generation, and the slowest consumer's rows done less the search margin. The consumer table computes these, and they are broadcast to the four banks as a 160-bit table. A stale value may only protect more: a new consumer sets its references' rows to 0 in the same cycle as its description.
 
 A description of any slot starts a sweep in every bank. The sweep reads each of the bank's 64 sets and empties each way whose generation is not its slot's current one, one set per grant. A description that arrives during a sweep extends it to 64 more sets from where it stands, so every set is visited within 64 sweep grants of each description. The 2-bit generation therefore never wraps onto a live line, as long as a slot is not described four times within one sweep. A sweep takes 1,280 cycles at worst (64 sets, each waiting for ten requesters that hold the bank for up to two cycles), inside the interface's limit of three descriptions in 2,048 cycles.
 
 Scheduler and consumer table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each view has a current picture: its slot, height, references and the next row to issue. Row ``r`` goes out when each reference that is the current picture of another view has already issued row ``r``, or has issued all its rows. A description for a view waits until the view's current picture has issued its last row. The consumer table keeps, for each slot, the set of pending consumers that reference it. A consumer is pending from its description until its own slot is complete. The count and the minimum rows done over the pending consumers of each slot are recomputed every cycle, registered.
+Each view has a current picture: its slot, height, references and the next row to issue. Row ``r`` goes out when each reference that is the current picture of another view has already issued row ``r``, or has issued all its rows. A description for a view waits until the view's current picture has issued its last row. The consumer table keeps, for each slot, the set of pending consumers that reference it. A consumer is pending from its description until its own slot is complete or is described again. The count and the minimum rows done over the pending consumers of each slot are recomputed every cycle, registered.
 
 Configuration parser
 ~~~~~~~~~~~~~~~~~~~~

@@ -109,7 +109,7 @@ The model holds one bank and its arbiter with five requesters in round-robin ord
 
 The schedule is taken from the plan. With the grant at edge 0 (the end of cycle 3), the tag read is at edge 1, the tag write of a write, fill or sweep at edge 2, the data accesses at edges 2 and 3, and the lines reach the port 5 and 6 cycles after the grant. A one-line read holds the bank for its grant cycle, every other operation for two cycles. The macros give unknown data after any cycle that was not a read, as the kit models do. Only return slots 5 and 6 cycles ahead are kept, because a grant tests and sets only those two, and a claim nearer than 5 cycles is never tested again.
 
-A limit of 4 grants fails for a read port. Port 0 waits while the write, the fill and the sweep are granted, and a fill that serves port 0 is then presented as the pointer reaches port 0, so the pointer passes it and the others are granted again. With the ten requesters of the block the same argument gives at most 18 grants, which is derived and not checked.
+A limit of 4 grants fails for a read port. Port 0 waits while the write, the fill and the sweep are granted, and a fill that serves port 0 is then presented as the pointer reaches port 0, so the pointer passes it and the others are granted again. In the block a read can wait longer than this argument gives, because of the read turn. Once the pointer has passed every requester, the read turn grants the next port after the last read granted, so a read of port 0 can be passed in turn by ports 1, 2 and 3 if each of them offers only after the pointer has gone by it. Counted as in the Fairness property, a read of port 0 can then wait 27 grants to others, or 42 when a fill also holds the port back once, since the grants made during the hold can set the read turn back. Reads of the higher ports wait less. These figures are derived and not checked.
 
 A port that offers to one bank cannot offer to another bank at the same time. A fill may serve a port only after that port had a read granted since its previous fill, so fills do not arrive without misses behind them.
 
@@ -168,7 +168,7 @@ The specification leaves the following open. The models use the choice given, an
    * - Claims of a fill
      - for each port served, the slot of each line in its mask (line 0 at grant + 5, line 1 at grant + 6); unrequested slots stay free
    * - Offer register
-     - keeps its read until granted, and can take the next read in the grant cycle
+     - keeps its read until granted, and can take the next read in the grant cycle. The block also shows another one-line read for the one cycle in which the bank of the waiting read is held by another requester, which the models do not contain.
    * - Ports held back by a fill
      - from the cycle of presentation through the cycle of the grant
    * - Next fill after a grant
@@ -217,12 +217,14 @@ The messages model:
 * reads whole pairs only; partial hits come from lines written alone, and the block walker and the wait queue order are left out;
 * has no AXI error responses, no ``late_fill`` and no ``b0`` carry, and the consumer table is reduced to a pending bit and a fixed protected row;
 * treats a reset as one step with the crossing FIFOs cleared, so reset lengths, Gray pointers and synchronizers are left to simulation;
+* describes a picture only while the write intake is empty, so the dropping of an earlier picture's lines and marks at the head of the intake is not checked;
 * assumes the memory fabric resets its read path with the fabric reset, as the interface requires.
 
 The bank pipeline model:
 
 * serves two of the four ports, one write intake and five requesters in place of ten, with port 1 limited to two-line reads to this bank;
+* has no read turn, so one round-robin pointer alone orders its five requesters;
 * sends every fill to this bank and stands in for fills of other banks with reads of other banks;
 * takes ``read_allow`` as always high and every line as a hit, the worst case for the return links;
 * uses one set and the same data words for every operation and models no data values, only timing;
-* checks the grant of the bank, not how a port picks among the four operations in its buffer.
+* checks the grant of the bank, not how a port picks among the four operations in its buffer, and leaves out the offer's one-cycle detour to a one-line read while its bank is held.
