@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/d0.mk
 -include scripts/layout_tables.mk
 -include scripts/port_compare.mk
+-include scripts/bench_depth.mk
 
 CONFIG = signoff/refx.toml
 C0_CONFIG = signoff/refx-c0.toml
@@ -55,7 +56,7 @@ ci-early: | build
 # beside a0's on four more. The d0 checks judge the outline against a0's netlist, and the port comparison of d0
 # with c0 reads both respins' placed netlists, so they run last.
 CI_BUILD = build/ci
-CI_STEPS = ci-flow equiv ci-early check-cases layout-tables-bad
+CI_STEPS = ci-flow equiv ci-early check-cases layout-tables-bad bench-depth
 CI_RESPIN_STEPS = c0-ci-flow c0-equiv c0-ci-early d0-ci-flow d0-equiv d0-ci-early
 CI_LAST_STEPS = d0-checks-ci d0-compare-ci
 CI_FUNCTION_CPUS ?= 8-14
