@@ -127,24 +127,25 @@ module block_walker (
         end
     end
 
-    // Two offer registers take turns. The one shown holds its operation
-    // until the bank grants it, while the other is loaded with the next
-    // operation of the buffer, so a grant only flips which one is shown. A
-    // bank that grants a two-cycle operation grants nothing in the next
-    // cycle, so for that cycle the other register is shown if it holds a
-    // one-line operation. A two-line detour would claim the return slot that
-    // the held operation needs.
+    // The offer shows a buffer entry named by one of two index registers,
+    // which take turns. The current one holds its entry until the bank
+    // grants it, while the other is loaded with the next entry of the
+    // buffer, so a grant only flips which one is current. A bank that grants
+    // a two-cycle operation grants nothing in the next cycle, so for that
+    // cycle the other entry is shown if it is a one-line operation. A
+    // two-line detour would claim the return slot that the held operation
+    // needs.
     reg         current;
     reg         detour;
     reg  [1:0]  held_valid;
-    wire [3:0]  held_entry;
-    wire [103:0] held_op;
+    reg  [3:0]  held_entry;
     wire        shown = current ^ detour;
     wire        other = ~current;
-    wire [51:0] current_op = held_op[52*current +: 52];
-    wire [51:0] other_op   = held_op[52*other +: 52];
     wire [1:0]  current_entry = held_entry[2*current +: 2];
+    wire [1:0]  other_entry   = held_entry[2*other +: 2];
     wire [1:0]  shown_entry   = held_entry[2*shown +: 2];
+    wire [51:0] current_op    = entry_op[current_entry];
+    wire [51:0] other_op      = entry_op[other_entry];
     reg  [1:0]  candidate;
     reg         candidate_found;
     reg  [1:0]  probe;
@@ -173,6 +174,7 @@ module block_walker (
         if (rst) begin
             entry_valid <= 4'd0;
             held_valid  <= 2'd0;
+            held_entry  <= 4'd0;
             current     <= 1'b0;
             detour      <= 1'b0;
         end else begin
@@ -189,33 +191,19 @@ module block_walker (
             end
             held_valid[current] <= held_valid[current] & ~(granted & ~detour);
             held_valid[other]   <= (held_valid[other] | other_load) & ~(granted & detour);
+            if (other_load) begin
+                held_entry[2*other +: 2] <= candidate_found ? candidate : free_entry;
+            end
         end
     end
-
-    // offer registers, the other one loaded while it is empty
-    reg [103:0] offer_ops;
-    reg [3:0]   offer_entries;
 
     always @(posedge clk) begin
         if (emit) begin
             entry_op[free_entry] <= step_op;
         end
-        if (other_load) begin
-            offer_ops[52*other +: 52] <= candidate_found ? entry_op[candidate] : step_op;
-        end
     end
 
-    always @(posedge clk) begin
-        if (rst) begin
-            offer_entries <= 4'd0;
-        end else if (other_load) begin
-            offer_entries[2*other +: 2] <= candidate_found ? candidate : free_entry;
-        end
-    end
-
-    assign held_op    = offer_ops;
-    assign held_entry = offer_entries;
-    wire [51:0] shown_op = held_op[52*shown +: 52];
+    wire [51:0] shown_op = entry_op[shown_entry];
 
     assign offer_bank   = shown_op[51:50];
     assign offer_set    = shown_op[49:44];

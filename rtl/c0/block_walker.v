@@ -135,24 +135,25 @@ module block_walker (
         end
     end
 
-    // Two offer registers take turns. The one shown holds its operation
-    // until the bank grants it, while the other is loaded with the next
-    // operation of the buffer, so a grant only flips which one is shown. A
-    // bank that grants a two-cycle operation grants nothing in the next
-    // cycle, so for that cycle the other register is shown if it holds a
-    // one-line operation. A two-line detour would claim the return slot that
-    // the held operation needs.
+    // The offer shows a buffer entry named by one of two index registers,
+    // which take turns. The current one holds its entry until the bank
+    // grants it, while the other is loaded with the next entry of the
+    // buffer, so a grant only flips which one is current. A bank that grants
+    // a two-cycle operation grants nothing in the next cycle, so for that
+    // cycle the other entry is shown if it is a one-line operation. A
+    // two-line detour would claim the return slot that the held operation
+    // needs.
     reg         current;
     reg         detour;
     reg  [1:0]  held_valid;
-    wire [3:0]  held_entry;
-    wire [103:0] held_op;
+    reg  [3:0]  held_entry;
     wire        shown = current ^ detour;
     wire        other = ~current;
-    wire [51:0] current_op = held_op[52*current +: 52];
-    wire [51:0] other_op   = held_op[52*other +: 52];
     wire [1:0]  current_entry = held_entry[2*current +: 2];
+    wire [1:0]  other_entry   = held_entry[2*other +: 2];
     wire [1:0]  shown_entry   = held_entry[2*shown +: 2];
+    wire [51:0] current_op    = entry_op[52*current_entry +: 52];
+    wire [51:0] other_op      = entry_op[52*other_entry +: 52];
     reg  [1:0]  candidate;
     reg         candidate_found;
     reg  [1:0]  probe;
@@ -181,6 +182,7 @@ module block_walker (
         if (rst) begin
             entry_valid <= 4'd0;
             held_valid  <= 2'd0;
+            held_entry  <= 4'd0;
             current     <= 1'b0;
             detour      <= 1'b0;
         end else begin
@@ -197,6 +199,9 @@ module block_walker (
             end
             held_valid[current] <= held_valid[current] & ~(granted & ~detour);
             held_valid[other]   <= (held_valid[other] | other_load) & ~(granted & detour);
+            if (other_load) begin
+                held_entry[2*other +: 2] <= candidate_found ? candidate : free_entry;
+            end
         end
     end
 
@@ -224,36 +229,7 @@ module block_walker (
         end
     endgenerate
 
-    // offer registers, the other one loaded while it is empty
-    genvar r;
-    generate
-        for (r = 0; r < 2; r = r + 1) begin : g_offer
-            wire       offer_clk;
-            reg [51:0] op;
-            reg [1:0]  entry;
-
-            clock_gate u_offer_gate (
-                .clk         (clk),
-                .enable      (rst | (other_load & (other == r))),
-                .test_enable (scan_en),
-                .gated_clk   (offer_clk)
-            );
-
-            always @(posedge offer_clk) begin
-                if (rst) begin
-                    entry <= 2'd0;
-                end else begin
-                    entry <= candidate_found ? candidate : free_entry;
-                end
-                op <= candidate_found ? entry_op[52*candidate +: 52] : step_op;
-            end
-
-            assign held_op[52*r +: 52]  = op;
-            assign held_entry[2*r +: 2] = entry;
-        end
-    endgenerate
-
-    wire [51:0] shown_op = held_op[52*shown +: 52];
+    wire [51:0] shown_op = entry_op[52*shown_entry +: 52];
 
     assign offer_bank   = shown_op[51:50];
     assign offer_set    = shown_op[49:44];
