@@ -32,8 +32,6 @@ SIM_FILES = $(SIM_RUN) -f $(1) --top $(2) --seed $(3)
 SIM_SOURCES = $(SIM_RUN) $(1) --top $(2) --seed $(3)
 # the locked bench on RTL or on a netlist with the kit's cell models: four states from X, no timing paths
 SIM_BENCH = $(SIM_RUN) -f $(1) --top $(2) --seed $(3) -nospecify --timescale 1ns/100fs
-# a parameter of the simulation's top, NAME=VALUE
-SIM_PARAMETER = -G $(1)
 EQUIV_TOOL = eqcheck
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
