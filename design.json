@@ -62,9 +62,9 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=latency,busy_bank +seed=2",
       "+test=misses +seed=3",
-      "+test=misses +seed=4",
+      "+test=misses,read_turns +seed=4",
       "+test=gate +seed=5",
       "+test=collide +seed=6",
       "+test=scheduler +seed=7",
@@ -72,10 +72,7 @@
       "+test=resets +seed=9",
       "+test=reset_sweep +seed=10",
       "+test=unpaired +seed=11",
-      "+test=resets +seed=12",
-      "+test=read_turns +seed=13",
-      "+test=redescribe +seed=14",
-      "+test=busy_bank +seed=15"
+      "+test=resets,redescribe +seed=12"
     ],
     "timescale": "1ns/100fs"
   },

@@ -62,9 +62,9 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1 +stepping=b0",
-      "+test=latency +seed=2 +stepping=b0",
+      "+test=latency,busy_bank +seed=2 +stepping=b0",
       "+test=misses +seed=3 +stepping=b0",
-      "+test=misses +seed=4 +stepping=b0",
+      "+test=misses,read_turns +seed=4 +stepping=b0",
       "+test=gate +seed=5 +stepping=b0",
       "+test=collide +seed=6 +stepping=b0",
       "+test=scheduler +seed=7 +stepping=b0",
@@ -72,10 +72,7 @@
       "+test=resets +seed=9 +stepping=b0",
       "+test=reset_sweep +seed=10 +stepping=b0",
       "+test=unpaired +seed=11 +stepping=b0",
-      "+test=resets +seed=12 +stepping=b0",
-      "+test=read_turns +seed=13 +stepping=b0",
-      "+test=redescribe +seed=14 +stepping=b0",
-      "+test=busy_bank +seed=15 +stepping=b0"
+      "+test=resets,redescribe +seed=12 +stepping=b0"
     ],
     "timescale": "1ns/100fs"
   },

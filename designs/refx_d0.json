@@ -62,9 +62,9 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1 +period_ns=0.8333 +stepping=b0",
-      "+test=latency +seed=2 +period_ns=0.8333 +stepping=b0",
+      "+test=latency,busy_bank +seed=2 +period_ns=0.8333 +stepping=b0",
       "+test=misses +seed=3 +period_ns=0.8333 +stepping=b0",
-      "+test=misses +seed=4 +period_ns=0.8333 +stepping=b0",
+      "+test=misses,read_turns +seed=4 +period_ns=0.8333 +stepping=b0",
       "+test=gate +seed=5 +period_ns=0.8333 +stepping=b0",
       "+test=collide +seed=6 +period_ns=0.8333 +stepping=b0",
       "+test=scheduler +seed=7 +period_ns=0.8333 +stepping=b0",
@@ -72,10 +72,7 @@
       "+test=resets +seed=9 +period_ns=0.8333 +stepping=b0",
       "+test=reset_sweep +seed=10 +period_ns=0.8333 +stepping=b0",
       "+test=unpaired +seed=11 +period_ns=0.8333 +stepping=b0",
-      "+test=resets +seed=12 +period_ns=0.8333 +stepping=b0",
-      "+test=read_turns +seed=13 +period_ns=0.8333 +stepping=b0",
-      "+test=redescribe +seed=14 +period_ns=0.8333 +stepping=b0",
-      "+test=busy_bank +seed=15 +period_ns=0.8333 +stepping=b0"
+      "+test=resets,redescribe +seed=12 +period_ns=0.8333 +stepping=b0"
     ],
     "timescale": "1ns/100fs"
   },

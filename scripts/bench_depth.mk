@@ -12,13 +12,9 @@ bench-depth:
 	@failed=0; \
 	for design in $(BENCH_DEPTH_DESIGNS); do \
 	    out=$(BENCH_DEPTH_BUILD)/$$(basename $$design .json); \
-	    mkdir -p $$out; \
-	    python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print('\n'.join(d['bench']['files'] + d['files'] + sys.argv[2:]))" \
-	        $$design $(sort $(wildcard tb/models/*.v)) > $$out/files.f || exit 1; \
-	    args=$$(python3 -c "import json, sys; print(next(r for r in json.load(open(sys.argv[1]))['bench']['plusargs'] if '+test=workload ' in r + ' '))" $$design) \
-	        || { echo "bench-depth: FAIL: no workload run in $$design"; exit 1; }; \
-	    $(BENCH_DEPTH_TIMEOUT) $(FLOW_PIN) $(call SIM_BENCH,$$out/files.f,refx_tb,1) $(call SIM_PARAMETER,WAIT_DEPTH=$(BENCH_DEPTH)) $$args \
-	        > $$out/workload.log 2>&1; \
+	    args=$$(python3 scripts/bench_depth.py --design $$design --depth $(BENCH_DEPTH) \
+	        --models $(sort $(wildcard tb/models/*.v)) --out $$out) || exit 1; \
+	    $(BENCH_DEPTH_TIMEOUT) $(FLOW_PIN) $(call SIM_BENCH,$$out/files.f,refx_tb,1) $$args > $$out/workload.log 2>&1; \
 	    status=$$?; \
 	    echo "bench-depth: $$design at WAIT_DEPTH $(BENCH_DEPTH): $$(grep -o 'FIGURE .*' $$out/workload.log | sed 's/^FIGURE //' | tr '\n' ' ')$$(tail -n 1 $$out/workload.log) (exit $$status)"; \
 	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$out/workload.log)" != "BENCH PASS" ]; then failed=1; fi; \

@@ -1,8 +1,6 @@
 `timescale 1ns / 100fs
 
-module refx_tb #(
-  parameter int WAIT_DEPTH = 8
-);
+module refx_tb;
 
   import refx_model_pkg::*;
 
@@ -61,9 +59,7 @@ module refx_tb #(
   logic [1:0] axi_rresp;
   logic axi_rlast;
 
-  refx #(
-    .WAIT_DEPTH (WAIT_DEPTH)
-  ) dut (
+  refx dut (
     .core_clk       (core_clk),
     .fab_clk        (fab_clk),
     .core_rst_n     (core_rst_n),
@@ -163,10 +159,11 @@ module refx_tb #(
   int port_count = 4;
   int tag_count = 16;
   int slot_count = 16;
-  int wait_depth = WAIT_DEPTH;
+  int wait_depth = 8;
 
   // run settings
   string test_name;
+  int first;
   int seed;
   bit stepping_b0;
   refx_model model;
@@ -2836,6 +2833,29 @@ module refx_tb #(
     tools.mark_complete(0, 1);
   endtask
 
+  // one test of a run, which may chain several with a reset of both domains between them
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "misses": test_misses();
+      "gate": test_gate();
+      "collide": test_collide();
+      "scheduler": test_scheduler();
+      "parser": test_parser();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "unpaired": test_unpaired();
+      "read_turns": test_read_turns();
+      "redescribe": test_redescribe();
+      "busy_bank": test_busy_bank();
+      default: tools.fail($sformatf("unknown test %s", name));
+    endcase
+    wait_quiet();
+    if (model.status_due.size() != 0)
+      tools.fail("status words still due at the end");
+  endtask
+
   // watchdog
   initial begin
     longint limit;
@@ -2899,6 +2919,9 @@ module refx_tb #(
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // the block's queue depth when it is built with another WAIT_DEPTH than 8
+    if (!$value$plusargs("wait_depth=%d", wait_depth))
+      wait_depth = 8;
     if (!$value$plusargs("stepping=%s", stepping))
       stepping = "a0";
     stepping_b0 = stepping == "b0";
@@ -2908,25 +2931,16 @@ module refx_tb #(
     tools = new();
 
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "misses": test_misses();
-      "gate": test_gate();
-      "collide": test_collide();
-      "scheduler": test_scheduler();
-      "parser": test_parser();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      "unpaired": test_unpaired();
-      "read_turns": test_read_turns();
-      "redescribe": test_redescribe();
-      "busy_bank": test_busy_bank();
-      default: tools.fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_quiet();
-    if (model.status_due.size() != 0)
-      tools.fail("status words still due at the end");
+    first = 0;
+    for (int c = 0; c <= test_name.len(); c++)
+      if (c == test_name.len() || test_name[c] == ",") begin
+        if (first > 0) begin
+          pulse_reset(1, 1, tools.minimum_reset_ns());
+          wait_core_ready();
+        end
+        run_test(test_name.substr(first, c - 1));
+        first = c + 1;
+      end
     stop_run();
   end
 
