@@ -189,10 +189,15 @@ module block_walker (
             if (flip) begin
                 current <= other;
             end
-            held_valid[current] <= held_valid[current] & ~(granted & ~detour);
-            held_valid[other]   <= (held_valid[other] | other_load) & ~(granted & detour);
-            if (other_load) begin
-                held_entry[2*other +: 2] <= candidate_found ? candidate : free_entry;
+            for (i = 0; i < 2; i = i + 1) begin
+                if (i[0] == current) begin
+                    held_valid[i] <= held_valid[i] & ~(granted & ~detour);
+                end else begin
+                    held_valid[i] <= (held_valid[i] | other_load) & ~(granted & detour);
+                    if (other_load) begin
+                        held_entry[2*i +: 2] <= candidate_found ? candidate : free_entry;
+                    end
+                end
             end
         end
     end
