@@ -183,9 +183,10 @@ handoff-check:
 
 # Sign-off of the four steppings from a clean build: the whole sign-off run of each, the own checks and the
 # port-by-port comparison of d0's routed netlist with c0's RTL and routed netlist over the bench's runs. The b0
-# run reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The released steppings
-# must come out exactly as released: their routed DEFs are compared with the hashes in runs/release_1.0.sha256
-# (a0, b0), runs/release_1.1.sha256 (a0, b0, c0) and runs/release_1.2.sha256 (the four). The runs go one
+# run reads the patched RTL and its synthesis besides the b0 layout, which needs neither. The layouts of
+# releases 1.0 to 1.2 come from an earlier RTL, so released-check, which compares routed DEFs with the hashes in
+# runs/release_1.0.sha256 (a0, b0), runs/release_1.1.sha256 (a0, b0, c0) and runs/release_1.2.sha256 (the four),
+# passes only on a build of a checkout of those releases (commit 04468b8 is the last). The runs go one
 # after the other at a fixed job count, because side by side at two jobs each their drivers alone held 13 and
 # 17 GB and the machine ran out of memory. Starting each run 45 minutes after the one before, once 28 GB were
 # free, failed too: the a0 run's driver kept 13.7 GB through its last hour, and the kernel killed the b0 run's
@@ -209,7 +210,6 @@ signoff: | build
 	mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory layout b0-layout b0-rtl b0-synth c0-layout d0-layout || failed=1; \
 	echo "signoff: layouts built after $$(( ($$(date +%s) - start) / 60 )) min"; \
-	$(MAKE) --no-print-directory released-check || failed=1; \
 	for stepping in $(SIGNOFF_STEPPINGS); do \
 	    case $$stepping in \
 	        a0) flags='$(SIGNOFF_FLAGS_a0)'; config=$(CONFIG);; \
@@ -232,5 +232,6 @@ signoff: | build
 	$(MAKE) --no-print-directory d0-checks d0-measure || failed=1; \
 	$(MAKE) --no-print-directory b0-xor b0-equiv c0-equiv-final d0-equiv-final || failed=1; \
 	$(MAKE) --no-print-directory d0-compare d0-compare-bad || failed=1; \
+	$(MAKE) --no-print-directory bench-depth || failed=1; \
 	echo "signoff: $$([ $$failed -eq 0 ] && echo passed || echo FAILED) after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	[ $$failed -eq 0 ]
