@@ -228,6 +228,7 @@ module refx_tb;
   int memory_gap_percent;
   int arready_percent;
   int memory_error_percent;
+  bit [1:0] memory_error_beats;
   bit memory_hold;
   bit memory_hold_beat1;
   bit memory_beat0_first;
@@ -1004,7 +1005,7 @@ module refx_tb;
         entry.address = axi_araddr;
         entry.beat = 0;
         entry.ready_cycle = fab_cycle + tools.random_range(memory_latency_min, memory_latency_max);
-        entry.error_beats = tools.chance(memory_error_percent) ? 2'(tools.random_range(1, 3)) : 2'b00;
+        entry.error_beats = memory_error_beats | (tools.chance(memory_error_percent) ? 2'(tools.random_range(1, 3)) : 2'b00);
         memory_reads.push_back(entry);
       end
     end
@@ -1644,6 +1645,7 @@ module refx_tb;
       tools.status_request(16 + s);
     wait_config();
     misses_in_one_bank();
+    beat0_errors();
   endtask
 
   // the four entries of one bank in use, then fills back to back
@@ -1746,6 +1748,50 @@ module refx_tb;
     $display("duplicate fetches %0d of 24", duplicates);
     if (duplicates == 0)
       tools.fail("no read was granted while the fill of its pair was presented");
+    wait_quiet();
+  endtask
+
+  // Every read answers with an error on beat 0 only. Beat 0 of each read is sent first, and the
+  // beats 1 then wait at the crossing while the fill ahead of them is placed.
+  task automatic beat0_errors();
+    int used [$];
+    int pair_x [4];
+    int pair_y [4];
+    int reads_before;
+    for (int b = 0; b < 4; b++) begin
+      tools.find_pair(12, 1, b, -1, 0, 39, 12, 15, pair_x[b], pair_y[b], used);
+      used.push_back(tools.set_key(12, 1, pair_x[b], pair_y[b]));
+    end
+
+    memory_hold = 1;
+    memory_beat0_first = 1;
+    memory_error_beats = 2'b01;
+    reads_before = ar_total;
+    for (int b = 0; b < 4; b++)
+      tools.read(b, 12, 1, pair_x[b], pair_y[b], 2, 1);
+    wait_ar(reads_before + 4);
+    memory_hold = 0;
+    wait_reads();
+    memory_beat0_first = 0;
+    memory_error_beats = 2'b00;
+    tools.status_request(0, 1, 0);
+    tools.status_request(0, 0, 0);
+    wait_config();
+
+    // read again, then once more to see that the pairs can be cached at all
+    for (int b = 0; b < 4; b++)
+      tools.read((b + 1) % 4, 12, 1, pair_x[b], pair_y[b], 2, 1);
+    wait_reads();
+    for (int b = 0; b < 4; b++)
+      if (tools.reads_of(12, 1, pair_x[b], pair_y[b]) != 2)
+        tools.fail($sformatf("pair of slot 12 plane 1 x %0d y %0d was cached by a fill with an error on beat 0 only (%0d memory reads, expected 2)",
+                             pair_x[b], pair_y[b], tools.reads_of(12, 1, pair_x[b], pair_y[b])));
+    reads_before = ar_total;
+    for (int b = 0; b < 4; b++)
+      tools.read((b + 2) % 4, 12, 1, pair_x[b], pair_y[b], 2, 1);
+    wait_reads();
+    if (ar_total != reads_before)
+      tools.fail($sformatf("%0d pairs of a referenced picture filled without an error were not cached", ar_total - reads_before));
     wait_quiet();
   endtask
 
@@ -2730,6 +2776,7 @@ module refx_tb;
   task automatic test_redescribe();
     redescribe_round(0);
     redescribe_round(1);
+    consumer_mark_round();
   endtask
 
   // A read released too early is never counted as returned and the run then hangs,
@@ -2790,6 +2837,52 @@ module refx_tb;
       if (tools.reads_of(5, 0, line_x[k], line_y[k]) != pair_reads[k] + 1)
         tools.fail($sformatf("pair x %0d y %0d of the new picture in slot 5 was read from memory %0d times, expected once",
                              line_x[k], line_y[k], tools.reads_of(5, 0, line_x[k], line_y[k]) - pair_reads[k]));
+  endtask
+
+  // Slot 5 is the only consumer of slot 4. Its last mark waits in port 0's intake behind a pair that the
+  // clearing banks hold, and a description of slot 5 arrives meanwhile and waits for view 2. The mark is
+  // applied before the description is taken, which leaves slot 4 unreferenced, and its fills are then not cached.
+  task automatic consumer_mark_round();
+    longint barrier_cycle;
+    int pair_reads;
+
+    pulse_reset(1, 0, tools.minimum_reset_ns());
+    wait_core_ready();
+    job_ready_percent[2] = 0;
+    tools.describe(4, 0, 1, 16'h0000);
+    tools.describe(5, 1, 2, 16'h0010);
+    tools.describe(6, 2, 1, 16'h0000);
+    config_barrier(6);
+    barrier_cycle = core_cycle;
+    tools.mark_complete(3, 4);
+    tools.write_pair(0, 5, 0, 8, 3);
+    tools.mark(0, 5, 2);
+    wait_writes();
+    tools.describe(5, 2, 1, 16'h0000, 1);
+    while (cfg_queue.size() > 0 || cfg_valid)
+      @(posedge core_clk);
+    if (core_cycle - barrier_cycle > 60)
+      tools.fail($sformatf("bench: the description of slot 5 came %0d cycles after the barrier, too late for the banks' clearing",
+                           core_cycle - barrier_cycle));
+
+    // the pair and the mark go in once the clearing ends
+    wait_cycles(300);
+    if (cfg_ready !== 1'b0)
+      tools.fail("bench: the description of slot 5 did not wait for view 2");
+    pair_reads = tools.reads_of(4, 0, 20, 2);
+    tools.read(1, 4, 0, 20, 2, 2, 1);
+    wait_reads();
+    tools.read(2, 4, 0, 20, 2, 2, 1);
+    wait_reads();
+    if (tools.reads_of(4, 0, 20, 2) != pair_reads + 2)
+      tools.fail($sformatf("a pair of slot 4 was cached (%0d memory reads, expected 2) after the mark that completed its only consumer, slot 5, which was in a write intake while a description of slot 5 waited",
+                           tools.reads_of(4, 0, 20, 2) - pair_reads));
+
+    job_ready_percent[2] = 100;
+    wait_config();
+    check_late_fill(stepping_b0);
+    tools.mark_complete(1, 5);
+    wait_quiet();
   endtask
 
   // a port's block reads beside three ports that read one bank only
@@ -2891,6 +2984,7 @@ module refx_tb;
     memory_gap_percent = 0;
     arready_percent = 100;
     memory_error_percent = 0;
+    memory_error_beats = 2'b00;
     ar_total = 0;
     ar_held = 0;
     sts_held = 0;
