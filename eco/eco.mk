@@ -44,7 +44,7 @@ $(B0_FINAL)/refx.gds: $(B0_FINAL)/refx.odb flow/gds.py
 	    -rd platform=$(PLATFORM_DIR) > $(B0_FINAL)/gds.log 2>&1
 
 # The ECO stage must fail when an edit hangs a long branch on an a0 net: the inverter of the word 0 take is
-# taken from the status group, 89.5 um away, as the first b0 build did.
+# taken from spare group 22, about 107 um from the group that the edits choose.
 B0_ELECTRICAL_BAD_CASE = tests/cases/b0_far_inverter
 B0_ELECTRICAL_BAD = $(B0_BUILD)/electrical_bad
 
