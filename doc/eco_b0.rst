@@ -51,7 +51,7 @@ The flag's flip-flop keeps the flag inverted on QN (``Fn``), and the logic is
 
 Where repair has split the unreferenced net in two, the set gate is an OAI21 of both nets and the grant.
 
-The fill grant arrives late in the cycle, about 680 ps after the clock of its launching register at the slow corner. The flip-flop and the set logic therefore use the spares of the group nearest the grant, and the take, the clear and the word bit those of the group nearest the status register. Only two nets cross between the groups, the sticky clear (which comes from registers) and the flag, and each of them starts at a buffer. An inverter that reads an ``a0`` net is taken from the spare group nearest that net's pins, so that the ``a0`` net gains only a short branch and the inverter drives the long wire. The first build on layout 6f took the take's inverter from the status group, 89.5 um from its net, and sign-off found five pins of that net at 0.345 to 0.349 ns of slew at the slow corner, against 0.32.
+The fill grant arrives late in the cycle, about 740 ps after the clock of its launching register at the slow corner. The flip-flop and the set logic therefore use the spares of the group nearest the grant, and the take, the clear and the word bit those of the group nearest the status register. Only two nets cross between the groups, the sticky clear (which comes from registers) and the flag, and each of them starts at a buffer. An inverter that reads an ``a0`` net is taken from the spare group nearest that net's pins, so that the ``a0`` net gains only a short branch and the inverter drives the long wire. The first build on layout 6f took the take's inverter from the status group, 89.5 um from its net, and sign-off found five pins of that net at 0.345 to 0.349 ns of slew at the slow corner, against 0.32.
 
 The spare flip-flop is already clocked by a leaf of the core clock tree and stitched into its scan chain, so neither the tree nor the chains change.
 
@@ -91,7 +91,7 @@ The ECO stage stops, and deletes its database, if the route leaves a violation, 
 Results
 -------
 
-The results below are of the ``b0`` build on layout 6f (``a0`` DEF as built from commit 36c34b1; edits of commit 9ddd496, with the take's inverter in group 16), from the reports of ``make b0-layout``, ``b0-xor``, ``b0-equiv`` and ``b0-electrical-bad``. The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step.
+The results below are of the ``b0`` build on the ``a0`` layout of the mended RTL (``a0`` DEF as built from commit 8121289, sha256 prefix ``6914ec63003318c5``; edits of commit 9ddd496, with the take's inverter in group 13), from the reports of ``make b0-layout``, ``b0-xor``, ``b0-equiv`` and ``b0-electrical-bad``. The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step.
 
 .. list-table::
    :header-rows: 1
@@ -107,16 +107,16 @@ The results below are of the ``b0`` build on layout 6f (``a0`` DEF as built from
      - 26 (15)
    * - nets whose routing differs from a0
      - none
-     - 35 (9 beyond the rewired nets)
+     - 53 (27 beyond the rewired nets)
    * - DRC violations after the route
      - 0
-     - 0 (7 after the first pass)
+     - 0 (11 after the first pass)
    * - antenna violations
      - 0
      - 0
    * - pins over their slew or capacitance limit in the stage's timing
-     - 1 (``load_slew19205/A``, 324 ps; passes in sign-off)
-     - the same one, none added
+     - 0
+     - 0
    * - core_clk setup WNS (ps)
      - 0.0
      - 0.0
@@ -124,20 +124,20 @@ The results below are of the ``b0`` build on layout 6f (``a0`` DEF as built from
      - 0.0
      - 0.0
    * - hold WNS (ps)
-     - 9.2
-     - 9.1
+     - 4.9
+     - 5.0
    * - setup slack at the flag flip-flop (ps)
      - none
-     - 142.6 (hold 31.9)
+     - 70.6 (hold 28.7)
    * - setup slack at ``cfg_sts_data[1]`` through the new word bit (ps)
      - none
-     - 106.0 (hold 78.3)
+     - 195.7 (hold 97.8)
 
-The route script stops with an error if any cell is added, moved or changed, and the generator of the gate lists finds the components of the two DEFs equal. The routing of every net was compared as written in the two DEFs. Besides the 26 rewired nets, the detailed route moved the wires of nine signal nets: ``_025229_``, ``_028448_``, ``_040748_``, ``_042533_``, ``_048151_``, ``net13618``, ``net13665``, ``net19546`` and ``net19680``. None of them belongs to a clock tree, and one of them (``_048151_``) carries address bit 0 to the two SRAMs of bank 1. No M1 shape changes, because signals are routed from M2.
+The route script stops with an error if any cell is added, moved or changed, and the generator of the gate lists finds the components of the two DEFs equal. The routing of every net was compared as written in the two DEFs. Besides the 26 rewired nets, the detailed route moved the wires of 27 signal nets: ``_030791_``, ``_031442_``, ``_031453_``, ``_031477_``, ``_032019_``, ``_036853_``, ``_036898_``, ``_036929_``, ``_037483_``, ``_037578_``, ``_044386_``, ``_044447_``, ``_044458_``, ``_044472_``, ``_044480_``, ``_056314_``, ``_069869_``, ``_070273_``, ``_075437_``, ``_078570_``, ``_082257_``, ``net13186``, ``net17509``, ``net17512``, ``net17794``, ``net5090`` and ``net58580``. None of them belongs to a clock tree, and none carries an SRAM pin. No M1 shape changes, because signals are routed from M2.
 
-All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. The same runs on the unpatched RTL fail the gate test (seed 5) and the miss test (seed 3), so both changes are exercised.
+All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. On the unpatched RTL four of the runs fail. The gate test (seed 5) sees lines returned before the mark that releases them, and ``misses`` (seed 3), ``misses,read_turns`` (seed 4) and ``resets,redescribe`` (seed 12) read status word 0 without bit 1, so both changes are exercised.
 
-``b0-equiv`` proves the routed ``b0`` netlist equivalent to the patched RTL (EQUIVALENT, exit 0, in 28 s on three cores). The flag's flip-flop keeps the name of its spare in the layout, so the checker's copy of the netlist first gives it the name of its RTL register. Note that the proof holds ``scan_en`` at 0. In ``b0-equiv-bad`` the OAI21 that drives ``b0_word_bit1`` becomes an OA21, and the checker finds the difference at ``cfg_sts_data[1]`` (NOT-EQUIVALENT, exit 1, after 70 s on this build). ``b0-electrical-bad`` stops the ECO stage on the five pins of the take net (Bad inputs of the check scripts).
+``b0-equiv`` proves the routed ``b0`` netlist equivalent to the patched RTL (EQUIVALENT, exit 0, in 33 s on three cores). The flag's flip-flop keeps the name of its spare in the layout, so the checker's copy of the netlist first gives it the name of its RTL register. Note that the proof holds ``scan_en`` at 0. In ``b0-equiv-bad`` the OAI21 that drives ``b0_word_bit1`` becomes an OA21, and the checker finds the difference at ``cfg_sts_data[1]`` (NOT-EQUIVALENT, exit 1, after 83 s on this build). ``b0-electrical-bad`` takes the take's inverter from group 22 and stops the ECO stage on one pin, ``spare_g5_nand2x1_1/A`` at the far end of that inverter's output, with 338.9 ps of slew against 320 ps (Bad inputs of the check scripts).
 
 .. list-table:: Layer XOR of the b0 GDS against a0 (pieces of difference, cut at 40 um tiles)
    :header-rows: 1
@@ -156,52 +156,52 @@ All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. The 
      - 0
    * - M2 (20/0)
      - metal
-     - 177
-     - 3.023
+     - 152
+     - 1.913
    * - V1 (21/0)
      - metal
-     - 139
-     - 0.045
+     - 137
+     - 0.044
    * - V2 (25/0)
      - metal
-     - 282
-     - 0.091
+     - 247
+     - 0.080
    * - M3 (30/0)
      - metal
-     - 158
-     - 2.025
+     - 169
+     - 1.618
    * - V3 (35/0)
      - metal
-     - 98
-     - 0.042
+     - 131
+     - 0.057
    * - M4 (40/0)
      - metal
-     - 104
-     - 8.522
+     - 153
+     - 6.913
    * - V4 (45/0)
      - metal
-     - 94
-     - 0.054
+     - 160
+     - 0.092
    * - M5 (50/0)
      - metal
-     - 87
-     - 3.732
+     - 144
+     - 2.175
    * - V5 (55/0)
      - metal
-     - 72
-     - 0.055
+     - 128
+     - 0.098
    * - M6 (60/0)
      - metal
-     - 95
-     - 39.535
+     - 214
+     - 55.762
    * - V6 (65/0)
      - metal
-     - 83
-     - 0.085
+     - 239
+     - 0.245
    * - M7 (70/0)
      - metal
-     - 49
-     - 19.664
+     - 133
+     - 27.299
    * - V7, M8, V8, M9 and all pin and label layers
      - metal
      - 0
@@ -212,5 +212,5 @@ Sign-off's frozen check compares ``b0`` with the ``a0`` DEF. Placement, base lay
 Open items
 ----------
 
-* The wires of untouched nets are not held, and the route of this build moved nine of them. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
-* The result of sign-off on this build is in the README and in Runs, Sign-off of the final layout.
+* The wires of untouched nets are not held, and the route of this build moved 27 of them. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
+* Sign-off of ``b0`` has not yet been run on this build.
