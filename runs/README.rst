@@ -411,3 +411,102 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 20,064
+   * - a0, mended RTL, first mends
+     - a6046eb
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c0 and d0, mended RTL, first mends
+     - a6046eb
+     - global route, stopped
+     - c0 -56.6 / -62.6; d0 -116.4 / 0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - a0 and d0, detour through the offer register
+     - 5f8b079
+     - global route, stopped
+     - a0 -92.9 / -87.9; d0 -57.2 / 0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - a0 and c0, two copied offer registers
+     - 286aaee
+     - GDS
+     - a0 -1.0 / 0; c0 -13.6 / 0 (ECO stage)
+     - -
+     - a0 +3.3; c0 +1.7
+     - -
+     - -
+     - a0 21,616.9; c0 20,173.4
+   * - a0, mended RTL, layout of the two index registers
+     - 8121289
+     - GDS
+     - 0 / 0 (ECO stage; -35.7 / 0 at global routes before the synthesis mismatch was mended, 0 / 0 after)
+     - 0 / 0
+     - +4.9
+     - 151
+     - 0 (router)
+     - 21,026.9
+   * - b0 on that a0
+     - 8121289
+     - GDS
+     - 0 / 0 (ECO stage)
+     - 0 / 0
+     - +5.0
+     - -
+     - -
+     - -
+   * - c0, mended RTL
+     - 55ec18f
+     - GDS
+     - 0 / 0 (ECO stage; -40.3 / -30.1 at global routes)
+     - 0 / 0
+     - +3.3
+     - 631
+     - 0 (router)
+     - 19,707.4
+   * - d0, mended RTL
+     - 8121289
+     - global route, stopped
+     - -125.3 / 0
+     - -49,256 / 0
+     - +7.8
+     - -
+     - -
+     - 19,391.3
+   * - d0, table cells kept in the center
+     - 576db95
+     - placement, abandoned
+     - -1,017.7 / 0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - d0, grant picks in parallel, line gate on request (scratch checkout)
+     - 576db95
+     - GDS
+     - 0 / 0 (ECO stage; -22.9 / 0 at global routes)
+     - 0 / 0
+     - +7.9
+     - -
+     - -
+     - 19,949.8
+   * - c0, grant picks in parallel, line gate on request
+     - 576db95
+     - global route, stopped
+     - -98.3 / -5.5
+     - -17,992 / -7
+     - +2.5
+     - -
+     - -
+     - 19,375.5

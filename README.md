@@ -108,6 +108,8 @@ The RTL is frozen at commit 8aa6a17 (`WAIT_DEPTH` 8), with the status register's
 
 Stepping `c0` has RTL of its own: a full copy in `rtl/c0/` of each module that differs from `a0`, listed with the unchanged modules in `designs/refx_c0.json` (Reference exchange plan, Third stepping). It keeps `a0`'s outline, so its own netlist is not used to size it.
 
+Five faults that tests found are mended in the RTL of every stepping, in both copies, by the commits from a6046eb to 55ec18f (runs/mends.rst): a read port's turn at a bank beside a lower port's misses, a line or mark of a slot's earlier picture acting on the new one, the offer register passing over an operation for a busy bank, the three-port return rate, and `b0`'s four-state check on the `a0` RTL. `a0`'s floorplan keeps the core of the RTL freeze, since its netlist is now 16,585 um2 with scan flops (45.91% of cells and macros in the same core), and `b0`'s patch is the same change at moved line numbers.
+
 The block is one level, so no flat timing across a hierarchy is needed.
 
 ## Documents
@@ -121,6 +123,7 @@ The block is one level, so no flat timing across a hierarchy is needed.
 | [doc/integration.rst](doc/integration.rst) | notes for the top-level owner: views, pins, clocks, budgets, power, estimates, a0, b0, c0 and d0, spares |
 | [doc/eco_b0.rst](doc/eco_b0.rst) | the `b0` changes, with gate lists generated from the build (`make b0-doc`) |
 | [runs/README.rst](runs/README.rst) | the table of runs and a record of each run that decided something |
+| [runs/mends.rst](runs/mends.rst) | the five faults mended in every stepping, the trials of the offer stage and the arbiter, and the layouts of the mended RTL |
 | [runs/signoff.csv](runs/signoff.csv) | the recorded figures of the four steppings, written by the sign-off command |
 | [runs/a0_clock_and_hold.rst](runs/a0_clock_and_hold.rst), [runs/c0_respin.rst](runs/c0_respin.rst), [runs/c0_against_a0.rst](runs/c0_against_a0.rst), [runs/signoff_c0.rst](runs/signoff_c0.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/d0_speed.rst](runs/d0_speed.rst), [runs/signoff_d0.rst](runs/signoff_d0.rst), [runs/release_1.2.rst](runs/release_1.2.rst) | where `a0`'s hold cells, insertion delay and power go; the `c0` trials and layouts; `c0` against `a0`; excerpts of `c0`'s sign-off; the clean sign-off of the three steppings for release 1.1; the diagnosis of `c0` at 1.2 GHz, the `d0` layouts and `d0` against `c0`; excerpts of `d0`'s sign-off; the clean sign-off of the four steppings for release 1.2 |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
@@ -131,11 +134,13 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which CI runs: for `a0`, `c0` and `d0`, sign-off's lock, design, bench, mutant and coverage checks beside synthesis and the flow through placement with its checks, equivalence of the placed netlist to the RTL and sign-off's early run on the placed design, the own checks of `d0` on its placed design, the port comparison of `d0`'s placed netlist with `c0`'s RTL and placed netlist, and the own checks' bad inputs; ends with one line `ci: N passed, M failed` |
-| `make bench` | the testbench's twelve runs through the sign-off command |
+| `make ci` | the test command, which CI runs: for `a0`, `c0` and `d0`, sign-off's lock, design, bench, mutant and coverage checks beside synthesis and the flow through placement with its checks, equivalence of the placed netlist to the RTL and sign-off's early run on the placed design, the own checks of `d0` on its placed design, the port comparison of `d0`'s placed netlist with `c0`'s RTL and placed netlist, the own checks' bad inputs and `make bench-depth`; ends with one line `ci: N passed, M failed` |
+| `make bench` | the testbench's twelve runs through the sign-off command (a run's `+test` may chain several tests, with a reset of both domains between them) |
+| `make bench-depth` | the bench's workload, with its four-port and three-port figures, at `WAIT_DEPTH` 16 for the RTL of `a0`, `c0` and `d0` (the design files run it at 8) |
 | `make layout` | synthesis to the GDS of stepping `a0` |
-| `make signoff` | every level from a clean build to GDS, the four steppings, the check that the four routed DEFs equal those of releases 1.0 and 1.1 and of the release 1.2 build, their whole sign-off runs one after the other (94, 89 and 75 minutes at six jobs for `a0`, `b0` and `c0`, 271 minutes in all from an empty `build/`, in the release 1.1 run; 96, 76 and 89 minutes for `b0`, `c0` and `d0` on the release 1.2 build (91 for `d0`'s release run), so the four take about six and a half hours; side by side, even 45 minutes apart, they do not fit in 48 GB), the own checks, the port comparison of `d0` with `c0`, the `d0` layout tables, the `b0` XOR and equivalence and the `c0` and `d0` equivalence; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars, and `SIGNOFF_FLAGS_a0`, `_b0`, `_c0` or `_d0` set them for one stepping |
-| `make checks` | the own checks on the final layout: scan shift through all eight chains, the four-state reset check, the SLVT share, spare area and coverage, utilization and outline |
+| `make signoff` | every level from a clean build to GDS, the four steppings, their whole sign-off runs one after the other (94, 89 and 75 minutes at six jobs for `a0`, `b0` and `c0`, 271 minutes in all from an empty `build/`, in the release 1.1 run; 96, 76 and 89 minutes for `b0`, `c0` and `d0` on the release 1.2 build (91 for `d0`'s release run), so the four take about six and a half hours; side by side, even 45 minutes apart, they do not fit in 48 GB), the own checks (those of `b0` on its patched RTL), the port comparison of `d0` with `c0`, the `d0` layout tables, the `b0` XOR and equivalence, the `c0` and `d0` equivalence and `make bench-depth`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars, and `SIGNOFF_FLAGS_a0`, `_b0`, `_c0` or `_d0` set them for one stepping |
+| `make checks` | the own checks on the final layout: scan shift through all eight chains, the four-state reset check, the SLVT share, spare area and coverage, utilization and outline; `make b0-checks` runs them on `b0` with its patched RTL |
+| `make released-check` | the routed DEFs against the hashes of releases 1.0 to 1.2 in `runs/`; it passes on a build of a checkout of those releases (commit 04468b8 is the last), not on the layouts of the mended RTL |
 | `make b0-layout b0-xor b0-equiv` | stepping `b0` from the routed `a0` (the ECO stage stops on a slew or capacitance miss that `a0` lacks), the layer XOR below M1 against `a0`, and its equivalence to the patched RTL (`b0-equiv-bad` shows the proof failing on a changed gate, `b0-electrical-bad` the ECO stage stopping on a long branch) |
 | `make d0-layout d0-checks d0-equiv-final` | stepping `d0` from its RTL to GDS in `build/d0/flow` (about 4 minutes), its own checks, and the proof of its routed netlist against its RTL; `make d0-lvt-route` builds the LVT-only start of the diagnosis, `make d0-path-classes` and `d0-signoff-classes` sort the paths by class |
 | `make d0-compare d0-compare-bad` | the locked bench on `d0`'s routed netlist, `c0`'s RTL and `c0`'s routed netlist over the 24 runs of both design files, with every port traced once a cycle of each clock, and `d0` compared with each, port by port and cycle by cycle (80 seconds); the bad traces that the comparison must fail on; `d0-compare-ci` does both on the placed netlists |
