@@ -231,6 +231,7 @@ module refx_tb;
   bit [1:0] memory_error_beats;
   bit memory_hold;
   bit memory_hold_beat1;
+  int memory_hold_id;
   bit memory_beat0_first;
   bit core_flush;
   bit lone_writes_allowed;
@@ -1036,7 +1037,8 @@ module refx_tb;
       if (!presented) begin
         eligible.delete();
         foreach (memory_reads[i])
-          if (memory_reads[i].ready_cycle <= fab_cycle && !(memory_hold_beat1 && memory_reads[i].beat == 1))
+          if (memory_reads[i].ready_cycle <= fab_cycle && !(memory_hold_beat1 && memory_reads[i].beat == 1)
+              && memory_reads[i].id != memory_hold_id)
             eligible.push_back(i);
         // beat 0 of every read first, so that the fills then queue up behind each other
         if (memory_beat0_first && eligible.find_first(k) with (memory_reads[k].beat == 0).size() > 0)
@@ -1646,6 +1648,7 @@ module refx_tb;
     wait_config();
     misses_in_one_bank();
     beat0_errors();
+    merge_into_last_entry();
   endtask
 
   // the four entries of one bank in use, then fills back to back
@@ -1792,6 +1795,77 @@ module refx_tb;
     wait_reads();
     if (ar_total != reads_before)
       tools.fail($sformatf("%0d pairs of a referenced picture filled without an error were not cached", ar_total - reads_before));
+    wait_quiet();
+  endtask
+
+  // a merge into the last entry of each bank, pending after the other three have filled
+  task automatic merge_into_last_entry();
+    int used [$];
+    int pair_x [4];
+    int pair_y [4];
+    int last_id;
+    int last;
+    int reads_before;
+    int waited;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int k = 0; k < 4; k++) begin
+        tools.find_pair(12, 1, bank, -1, 0, 79, 0, 3, pair_x[k], pair_y[k], used);
+        used.push_back(tools.set_key(12, 1, pair_x[k], pair_y[k]));
+      end
+
+      memory_hold = 1;
+      reads_before = ar_total;
+      for (int k = 0; k < 4; k++)
+        tools.read(k, 12, 1, pair_x[k], pair_y[k], 1, 1);
+      wait_ar(reads_before + 4);
+      last_id = 4 * bank + 3;
+      last = -1;
+      foreach (memory_reads[i])
+        if (memory_reads[i].id == last_id)
+          for (int k = 0; k < 4; k++)
+            if (memory_reads[i].address[31:6] == model.line_address(12, 1, pair_x[k], pair_y[k]) >> 6)
+              last = k;
+      if (last < 0) begin
+        tools.fail($sformatf("four misses in bank %0d left AXI ID %0d without one of their pairs", bank, last_id));
+        memory_hold = 0;
+        wait_reads();
+        continue;
+      end
+
+      // Only the read on the last ID is held back, so its entry stays pending alone and a read of
+      // its pair from another port must be merged into that entry rather than allocate one.
+      memory_hold_id = last_id;
+      memory_hold = 0;
+      waited = 0;
+      while (tools.requests_left() > 1) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 5000)
+          hang($sformatf("three fills of bank %0d did not return while ID %0d was held", bank, last_id));
+      end
+      wait_cycles(20);
+      tools.read((last + 1) % 4, 12, 1, pair_x[last] + 1, pair_y[last], 1, 1);
+      tools.read((last + 2) % 4, 12, 1, pair_x[last], pair_y[last], 2, 1);
+      wait_cycles(60);
+      if (ar_total != reads_before + 4)
+        tools.fail($sformatf("reads from two more ports of the pair pending on ID %0d made %0d more memory reads",
+                             last_id, ar_total - reads_before - 4));
+      memory_hold_id = -1;
+
+      waited = 0;
+      while (tools.requests_left() > 0 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (tools.requests_left() > 0) begin
+        tools.report_outstanding();
+        hang($sformatf("%0d reads of the pair pending on ID %0d in bank %0d did not return after its fill",
+                       tools.requests_left(), last_id, bank));
+      end
+      if (tools.reads_of(12, 1, pair_x[last], pair_y[last]) != 1)
+        tools.fail($sformatf("pair of slot 12 plane 1 x %0d y %0d read by three ports made %0d memory reads",
+                             pair_x[last], pair_y[last], tools.reads_of(12, 1, pair_x[last], pair_y[last])));
+    end
     wait_quiet();
   endtask
 
@@ -2972,6 +3046,7 @@ module refx_tb;
     traffic_on = 0;
     memory_hold = 0;
     memory_hold_beat1 = 0;
+    memory_hold_id = -1;
     memory_beat0_first = 0;
     lone_writes_allowed = 0;
     request_gap_percent = 0;
