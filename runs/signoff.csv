@@ -2,21 +2,22 @@ name,figure,value
 refx,bench_hit_latency_cycles,8
 refx,bench_lone_write_lines_per_kcycle,2013
 refx,bench_paired_write_lines_per_kcycle,3440
-refx,bench_return_lines_per_kcycle,2114
+refx,bench_return_lines_per_kcycle,2067
+refx,bench_return_lines_per_kcycle_3port,2084
 refx,bench_write_lines_per_kcycle,1000
-refx,cell_area_um2,21126.3
+refx,cell_area_um2,21026.9
 refx,core_area_um2,63746.3
 refx,die_area_um2,66469.6
 refx,excepted_endpoints,9004
 refx,exceptions,11
-refx,hold_slack_ns,0.004144
+refx,hold_slack_ns,0.004262
 refx,max_delays_ns,2.25
 refx,period_ns,1
-refx,power_mw,104.834
-refx,setup_slack_ns,0.048713
-refx,synth_cells,90901
-refx,timed_endpoints,115642
-refx,wire_length_um,1.79008e+06
+refx,power_mw,104.115
+refx,setup_slack_ns,0.01913
+refx,synth_cells,91021
+refx,timed_endpoints,115018
+refx,wire_length_um,1.85528e+06
 refx-b0,bench_hit_latency_cycles,8
 refx-b0,bench_lone_write_lines_per_kcycle,2013
 refx-b0,bench_paired_write_lines_per_kcycle,3440
