@@ -1,0 +1,128 @@
+Read turns, stale intake entries and the offer registers
+========================================================
+
+Five faults were found in the RTL of every stepping and in the four-state check of ``b0``, and each stepping is laid out again with the mends. This record gives each fault's cause and mend, the trials that decided the offer stage and the arbiter, and the layouts that followed. The mends are in ``rtl/`` for ``a0`` and ``b0`` and in ``rtl/c0/`` for ``c0`` and ``d0``.
+
+Faults and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+   * - a lower port's misses starve higher ports' reads of the same bank
+     - A read is eligible only while its bank has a free miss entry. Under sustained misses that holds just after a fill's grant, which set the pointer past every read, so the next read grant always went to the lowest-numbered port.
+     - A read turn beside the pointer, moved by read grants alone, orders the reads when the pointer has passed every requester. The fill and the sweep still wait at most 9 grants.
+   * - a line or mark of a slot's old picture acts on the new one
+     - The intake took a line's generation from the slot table at its head, and a mark carried no picture.
+     - Each intake entry has a stale bit, set on the edge on which a description of its slot is taken. A stale entry is dropped at the head.
+   * - a port's operation for a busy bank is passed over
+     - The offer register moved to the next buffer entry in every cycle, granted or not, so the bank's round robin saw the operation only when the rotation reached it.
+     - The offer holds its operation until the bank grants it, but for the cycle after its bank grants a two-cycle operation to another requester, when the bank grants nothing, a one-line operation of the buffer is shown instead.
+   * - three reading ports return fewer than two lines a cycle
+     - The offer register had moved on from operations that could have been granted.
+     - The same mend. The bench measures the three-port figure beside the four-port one.
+   * - b0's four-state check simulated a0
+     - ``make signoff`` ran ``make checks`` for ``b0`` without its RTL.
+     - ``make b0-checks`` passes the patched RTL and checks that its late fill flag starts unknown and is known after the reset.
+
+Each fault has a test that failed on the RTL before the mends and passes after them. On ``a0``'s RTL at seed 1 the failures were: ``read_turns``, port 1 waited 1,931 cycles beside port 0's misses (limit 500, 185 after); ``redescribe``, the old pair came back for the new picture's read, and the new picture's read returned before its own mark; ``busy_bank``, a block of port 3 took 396 cycles from its first line to its last (limit 150, 34 after); the workload's three-port phase, 1,883 lines a kcycle (limit 2,000). The new tests run chained behind existing ones (``+test=latency,busy_bank``, ``misses,read_turns``, ``resets,redescribe``), since sign-off allows 12 bench runs. The bad case ``xprop_b0_unpatched`` (the ``a0`` RTL with ``b0``'s check) fails at elaboration, as it must.
+
+The offer stage and the arbiter
+-------------------------------
+
+Holding the offer cost the four-port workload, because a port waited on a bank that could not grant it, and the first arbiter mend broke the sweep's bound. Every variant was run on the bench's workload, seed 1, ``a0``'s RTL, and the figures are returned lines a kcycle with four and three ports reading:
+
+============================================================================  ==========  ===========
+Variant                                                                       Four ports  Three ports
+============================================================================  ==========  ===========
+before the mends                                                              2,101       1,883
+offer held, arbiter as before                                                 2,034       2,138
+offer held, a read grant restarts the pass of the others (first mend)         2,044       2,031
+offer held, reads and the others take turns                                   1,954       1,887
+offer held, read turn beside the pointer                                      2,011       2,095
+offer moves on once after a refusal, then held                                2,073       1,898
+held, a detour of one cycle to any operation while the bank is closed         2,257       2,069
+held, at most one detour an operation                                         2,164       1,981
+held, a detour to a one-line operation while the bank is closed (chosen)      2,111       2,156
+as chosen, and the next entry preferred whose bank is not closing             2,240       1,822
+as chosen, closing only when every request at the bank is for two cycles      2,051       2,111
+============================================================================  ==========  ===========
+
+The first mend let a read grant set the pointer past the reads and the others, so the sweep could wait 29 grants a set, against the 9 on which the plan's 1,280-cycle sweep and the interface's limit of three descriptions in 2,048 cycles rest. Taking turns between the reads and the others keeps the bound but costs 90 lines a kcycle. The read turn keeps both, and with it the held offer still gave ``d0`` 1,999 lines a kcycle for four ports. The chosen detour shows a one-line operation because it claims no return slot that the held operation needs, so the bank's round robin still sees the held operation in every cycle in which it can grant. A two-line detour does claim it, and one allowed even once an operation lost the three-port figure.
+
+The detour needs the arbiter's ``closing`` (a two-cycle grant) in the cycle of the grant. Loaded through the 52-bit offer register's select, it missed by 92.9 ps on ``a0``'s global routes, from the miss unit's fill entry into the offer register. The offer now reads its buffer entry through two index registers that take turns, so the grant and ``closing`` set only one-bit registers. That is 208 flops fewer than the single offer register before the mends. The two-register form with a copy of the operation in each was tried first and met timing on ``a0``, but put ``c0`` at 20,173 um2 of cells, over its 20,000.
+
+With the chosen walker, over seeds 1 to 6 at ``WAIT_DEPTH`` 8 and 16, every four-port figure is 2,065 or more. Every three-port figure is 2,013 or more, but for ``a0`` and ``c0`` at depth 8, seed 6, which give 1,949. These figures are the simulator's. Sign-off's bench run of the workload, seed 1, gave 2,067 and 2,084 on ``a0``. ``make bench-depth`` runs seed 1 at depth 16 (``a0`` and ``c0`` 2,065 and 2,114, ``d0`` 2,095 and 2,073).
+
+One construct of the first two-register walker simulated differently from how synthesis reads it: two nonblocking writes to bits chosen by the registers ``current`` and ``other`` became two writes of the whole vector, and sign-off's mutant stage found a line returned twice. The writes now go through a loop with constant indexes.
+
+Layouts
+-------
+
+Each stepping was laid out from synthesis to GDS at its own settings. The flow's own timing is from the router's extraction, which reads the routed block 30 to 40 ps better than sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and stepping
+     - Worst at global routes
+     - Outcome
+   * - first mends, a0
+     - met
+     - routed; the core derived from the netlist came out two sites wider, so ``a0``'s core is now fixed at the RTL freeze's 498.096 x 127.98 um
+   * - first mends, c0
+     - -62.6 ps (fab_clk)
+     - stopped: ``axi_arready`` into the AXI address, and the slot table's generations into bank 0's tag macro (-56.6 ps)
+   * - first mends, d0
+     - -116.4 ps
+     - stopped
+   * - detour through the offer register, a0
+     - -92.9 ps
+     - stopped: fill entry through a grant into the offer register
+   * - detour through the offer register, d0
+     - -57.2 ps
+     - stopped: fill entry into an arbiter's line gate
+   * - two copied offer registers, a0 and c0
+     - -35.7 ps and -29.4 ps
+     - met at the ECO stage; ``c0`` cell area 20,173 um2
+   * - two index registers, a0, c0 and d0, with the synthesis mismatch mended
+     - met, -40.3 ps and -125.3 ps
+     - ``a0`` and ``c0`` met at the ECO stage; ``d0`` stopped: fill entry through the grant into the line gates, the detour registers and the intake counts
+   * - d0 and c0 with the consumer table kept in the center
+     - -1,017.7 ps and -859.4 ps at placement
+     - abandoned: the region pulled the table's readers and the grant loop apart
+   * - d0, grant picks in parallel, line gate on request
+     - -22.9 ps
+     - met at the ECO stage (cell area 19,950 um2)
+   * - c0, grant picks in parallel, line gate on request
+     - -98.3 ps
+     - stopped: the consumer table's protection into bank 3's macros
+
+At 1.2 GHz the read turn's second select in front of the lowest-first search made the grant loop too long. Finding the three picks side by side, and enabling the line gate (whose clock arrives ahead of its registers because it sits above its branch of the tree) by a write's or the fill's request instead of the grant, met ``d0``'s timing. The same arbiter moved ``c0``'s placement so that the consumer table's protection paths into bank 3 missed by 98.3 ps, where the serial form meets timing. ``c0`` and ``d0`` share their RTL, so the serial form stays, ``c0`` keeps its closed layout, and ``d0`` is not laid out with the mends. The next step for ``d0`` is to keep the consumer table's placement from moving with the netlist, so that the parallel arbiter can be taken in both.
+
+Sign-off of a0
+--------------
+
+Run ``refx-a0`` (``signoff run signoff/refx.toml -D stepping=a0 -j 6 --record``, from a checkout of commit f4f7f97 on the layout of commit 8121289, 94 minutes) said SIGNOFF PASS with 28 checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable. Its bench and mutant stages ran the bench of that commit, before the checks that kill mutants 23 and 104 were added, so it lists them with 19 as survivors (28 of 30 and 19 of 20 caught). Lines of its report:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1188 s
+     setup/func/SS     0.01913 ns, axi_rid[0] to u_miss.u_beat_fifo.g_word[0].u_gate.u_icg/ENA
+     hold/func/FF      0.005877 ns, g_bank[3].u_bank.line_stage[145]$_DFF_P_/QN to g_bank[3].u_bank.u_data.u_high/wd_in[17]
+     hold/shift/FF     0.004262 ns, cfg_data[48] to u_parser.payload_low[0]$_DFF_P_/D
+   PASS  clocks
+     slew/func/TT      57.624 ps (at most 60), g_bank[1].u_bank.look_plane[1]$_DFF_P_/CLK
+     port_skew/func/SS/core_clk   0.021517 ns (at most 0.05)
+   PASS  ir           drop/VDD 1.5559 % (at most 3), drop/VSS 1.5407 %
+   PASS  power        104.1 mW on the run test=workload,seed=1, mode func, corner TT
+   PASS  rtl          27295 of 27332 registers' next states proved equal to the RTL; 0 differences in 64 random runs
+   PASS  mutants      all 28 of 30 caught, control 19 of 20 caught
+   PASS  coverage     lines 945 of 945, branches 352 of 356
+   PASS  lvs          0 shorts, 0 of 141997 nets open
+   SIGNOFF PASS refx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +19.1 ps against +48.7 on layout 6f, on an input of the AXI read data channel into a clock gate of the miss unit's beat FIFO.
