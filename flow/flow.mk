@@ -3,7 +3,7 @@ FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC ?= constraints/refx_func.sdc
 NETLIST = $(FLOW_BUILD)/synth/refx.v
 FLOW_SETTINGS ?=
-PIN_ORDER ?=
+PIN_ORDER ?= doc/refx_pins.csv
 STATUS_PATTERN ?= u_status.*
 PLACE_DENSITY ?= 0.6
 export NETLIST STATUS_PATTERN PLACE_DENSITY FLOW_SETTINGS

@@ -11,8 +11,8 @@ set vt_flavors {LVT}
 # floorplan: the core of the RTL freeze, 46.0% of its netlist's cells with scan flops and macros
 set core_size {498.096 127.98}
 
-# pins: with no pin order file, place_pins finds the places
-set pin_order_file ""
+# pins: those of the released a0, from the pin order agreed with the neighbours
+set pin_order_file doc/refx_pins.csv
 
 # spares: share of the cell area at global placement, and whether the units are spread over the groups one by
 # one rather than rounded up in every group
