@@ -91,7 +91,7 @@ The ECO stage stops, and deletes its database, if the route leaves a violation, 
 Results
 -------
 
-The results below are of the ``b0`` build on the ``a0`` layout of the mended RTL (``a0`` DEF as built from commit 8121289, sha256 prefix ``6914ec63003318c5``; edits of commit 9ddd496, with the take's inverter in group 13), from the reports of ``make b0-layout``, ``b0-xor``, ``b0-equiv`` and ``b0-electrical-bad``. The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step.
+The results below are of the ``b0`` build on the first ``a0`` layout of the mended RTL (``a0`` DEF as built from commit 8121289, whose pins the pin stage had moved, sha256 prefix ``6914ec63003318c5``; edits of commit 9ddd496, with the take's inverter in group 13), from the reports of ``make b0-layout``, ``b0-xor``, ``b0-equiv`` and ``b0-electrical-bad``. The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step.
 
 .. list-table::
    :header-rows: 1
@@ -213,4 +213,5 @@ Open items
 ----------
 
 * The wires of untouched nets are not held, and the route of this build moved 27 of them. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
-* Sign-off of ``b0`` has not yet been run on this build.
+* Sign-off of ``b0`` has not been run on this build.
+* The ``a0`` of commit 8121289 is not the final ``a0``: its pins had been placed anew by the pin stage. On the final ``a0``, whose pins come from the agreed pin order, the ECO stage stops. The late fill flag's tap on the fill grant (``net14910``, with the flag in spare group 5, 26.8 um away) takes four pins over their limits: ``rebuffer14910/Y`` at 70.1 fF against 46.08 fF and 915.7 ps of slew, ``u_xbar.fill_second$_DFF_P_/D`` at 915.7 ps, ``spare_g5_nand2x1_1/A`` at 1,099.6 ps and ``spare_g5_nor2x1_3/A`` at 366.0 ps, against 320 ps. So ``b0`` is not built on the final ``a0``.
