@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the stage says sign-off; a dash is a figure that the stage does not make. Records: Trial synthesis and the wait-queue depth, Placement trials and the floorplan, Clock trees routing and the first sign-off run, Power grid port buffers and spares, Sign-off of the final layout, Shift hold repair and the setup margin, Timing audit of the whole block, Clock tree hold repair and power of the released a0, Stepping c0: clock gates scan order and the clock tree, Stepping c0 against the released a0, Release 1.1: the clean sign-off of the three steppings, Stepping d0: c0 at 1.2 GHz, Release 1.2: the clean sign-off of the four steppings. ``release_1.0.sha256`` holds the SHA-256 of the routed ``a0`` and ``b0`` DEFs of release 1.0, written by ``sha256sum`` from a clean build of its commit; ``release_1.1.sha256`` holds those of ``a0``, ``b0`` and ``c0``, written by ``sha256sum`` from the clean build of ``make signoff`` at commit 8ea3cb0 (the ``c0`` DEF equals that of layout 3, built at commit 7cc10e7). ``release_1.2.sha256`` holds those of ``a0``, ``b0``, ``c0`` and ``d0``, written by ``sha256sum`` from the clean build of ``make signoff`` at commit dec21ef (the ``d0`` DEF equals that of layout 2, which its recorded run and its release run signed off). ``make signoff`` checks every rebuild against the three files (``make released-check``).
+One row for each run that decided something. Slack figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the stage says sign-off; a dash is a figure that the stage does not make. Records: Trial synthesis and the wait-queue depth, Placement trials and the floorplan, Clock trees routing and the first sign-off run, Power grid port buffers and spares, Sign-off of the final layout, Shift hold repair and the setup margin, Timing audit of the whole block, Clock tree hold repair and power of the released a0, Stepping c0: clock gates scan order and the clock tree, Stepping c0 against the released a0, Release 1.1: the clean sign-off of the three steppings, Stepping d0: c0 at 1.2 GHz, Release 1.2: the clean sign-off of the four steppings, Read turns, stale intake entries and the offer registers. ``release_1.0.sha256`` holds the SHA-256 of the routed ``a0`` and ``b0`` DEFs of release 1.0, written by ``sha256sum`` from a clean build of its commit; ``release_1.1.sha256`` holds those of ``a0``, ``b0`` and ``c0``, written by ``sha256sum`` from the clean build of ``make signoff`` at commit 8ea3cb0 (the ``c0`` DEF equals that of layout 3, built at commit 7cc10e7). ``release_1.2.sha256`` holds those of ``a0``, ``b0``, ``c0`` and ``d0``, written by ``sha256sum`` from the clean build of ``make signoff`` at commit dec21ef (the ``d0`` DEF equals that of layout 2, which its recorded run and its release run signed off). ``make released-check`` compares a build with the three files. It passes on a build of a checkout of those releases (commit 04468b8 is the last), and ``make signoff`` no longer runs it, since the mended RTL changes every layout.
 
 .. list-table::
    :header-rows: 1
@@ -510,3 +510,48 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - -
      - 19,375.5
+   * - a0, run refx-a0, recorded
+     - f4f7f97 (layout of 8121289)
+     - whole sign-off, recorded, SIGNOFF PASS (28 passed), 94 minutes; the layout's pins had been moved by the pin stage
+     - +22.6 / +19.1
+     - 0 / 0
+     - func +5.9 FF; shift +4.3 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,026.9
+   * - c0, run refx-c0, recorded
+     - 9246c8f (layout of 55ec18f)
+     - whole sign-off, recorded, SIGNOFF FAIL (28 passed; frozen failed against the a0 of 8121289), 82 minutes; all six goals met
+     - +24.0 / +14.9
+     - 0 / 0
+     - func +2.4 FF; shift +2.4 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 19,707.4
+   * - a0 with the agreed pin order
+     - cefcd29
+     - GDS
+     - 0 / 0 (ECO stage)
+     - 0 / 0
+     - -4.6 (ECO stage)
+     - -
+     - 0 (router)
+     - 21,108.7
+   * - c0, frozen alone against that a0
+     - 9246c8f (a0 of cefcd29)
+     - frozen, PASS (3 of 3)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - b0 on that a0
+     - cefcd29
+     - ECO stage, stopped on four pins over their slew or capacitance limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -126,3 +126,22 @@ Run ``refx-a0`` (``signoff run signoff/refx.toml -D stepping=a0 -j 6 --record``,
    SIGNOFF PASS refx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup at SS is +19.1 ps against +48.7 on layout 6f, on an input of the AXI read data channel into a clock gate of the miss unit's beat FIFO.
+
+Pins of a0, sign-off of c0 and the b0 change
+--------------------------------------------
+
+Run ``refx-c0`` (``signoff run signoff/refx-c0.toml -D stepping=c0 -j 6 --record``, from a checkout of commit 9246c8f on the layout of commit 55ec18f, 82 minutes) said SIGNOFF FAIL with 28 checks passed and one failed:
+
+.. code-block:: text
+
+   FAIL  frozen       1 of 3 items passed, 389 s
+           fail pins: 2815 changes: axi_araddr[0] (was M4 502.332 84.576 502.416 84.6, is M4 502.332 57.408 502.416 57.432), ...
+           fail pin_order: 2398 changes: axi_araddr[0] (was right edge after axi_arlen[7], is right edge after axi_arsize[1]), ...
+   PASS  goals        6 of 6 items passed: power_mw 85.205 (at most 97), cell_area_um2 19707 (at most 20000), ...
+   SIGNOFF FAIL refx-c0 (not signed off): 28 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+``c0`` keeps the released pins, and the frozen check compares them with the ``a0`` in the build. That ``a0``, of commit 8121289, had its pins placed anew, because ``a0``'s settings left the pin stage to ``place_pins``, which moved them with the new netlist. That ``a0`` was therefore no drop-in for the released one either, although its own whole run passed. The pin stage now reads the agreed pin order (``doc/refx_pins.csv``) for every stepping, and ``c0``'s frozen check alone against the ``a0`` laid out that way passes (3 of 3 items, run ``frozen-c0``). The other figures of ``refx-c0``: setup at SS +24.0 ps on ``core_clk`` (a miss-unit address product into its sum) and +14.9 ps on ``fab_clk`` (``axi_arready`` into the AXI address), hold +2.4 ps at FF in both modes, 85.20 mW, 19,707 um2 of cells, mutants 29 of 30 and 20 of 20.
+
+The final ``a0`` met the flow's setup at the ECO stage with hold at -4.6 ps by the router's extraction (``cp0_wr_data[59]`` into a write-intake line register). Its own checks pass (27,534 flops on 8 chains, 1.67% spares, 45.91% starting utilization). A0TIMING
+
+On the final ``a0`` the ``b0`` ECO stage stops: the late fill flag's tap on the fill grant (``net14910``, the flag in spare group 5) takes ``rebuffer14910/Y`` to 70.1 fF (limit 46.08) and 915.7 ps of slew, and three loads to 366 to 1,100 ps (limit 320). So ``b0`` is not built on the final ``a0``, and its figures in the Second stepping document are of the ``b0`` made from the ``a0`` of commit 8121289.
