@@ -142,6 +142,15 @@ Run ``refx-c0`` (``signoff run signoff/refx-c0.toml -D stepping=c0 -j 6 --record
 
 ``c0`` keeps the released pins, and the frozen check compares them with the ``a0`` in the build. That ``a0``, of commit 8121289, had its pins placed anew, because ``a0``'s settings left the pin stage to ``place_pins``, which moved them with the new netlist. That ``a0`` was therefore no drop-in for the released one either, although its own whole run passed. The pin stage now reads the agreed pin order (``doc/refx_pins.csv``) for every stepping, and ``c0``'s frozen check alone against the ``a0`` laid out that way passes (3 of 3 items, run ``frozen-c0``). The other figures of ``refx-c0``: setup at SS +24.0 ps on ``core_clk`` (a miss-unit address product into its sum) and +14.9 ps on ``fab_clk`` (``axi_arready`` into the AXI address), hold +2.4 ps at FF in both modes, 85.20 mW, 19,707 um2 of cells, mutants 29 of 30 and 20 of 20.
 
-The final ``a0`` met the flow's setup at the ECO stage with hold at -4.6 ps by the router's extraction (``cp0_wr_data[59]`` into a write-intake line register). Its own checks pass (27,534 flops on 8 chains, 1.67% spares, 45.91% starting utilization). A0TIMING
+The final ``a0`` met the flow's setup at the ECO stage with hold at -4.6 ps by the router's extraction (``cp0_wr_data[59]`` into a write-intake line register). Its own checks pass (27,534 flops on 8 chains, 1.67% spares, 45.91% starting utilization). Sign-off's timing checks alone (``--only parasitics,slack,clocks,electrical``, run ``tim-a0-pins``) pass setup and the electrical limits and find the hold misses that the router saw:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 36 items passed, 568 s
+           fail hold/func/FF: -0.005933 ns (at least 0), cp2_wr_data[146] to g_port[2].u_port.u_write_intake.g_entry[2].line[146]$_DFF_P_/D; 7 of 56257 endpoints miss
+           fail hold/shift/SS: -0.013153 ns (at least 0), cp2_wr_data[54] to g_port[2].u_port.u_write_intake.g_entry[3].line[54]$_DFF_P_/D; 4 of 56273 endpoints miss
+           fail hold/shift/FF: -0.011704 ns (at least 0), cp2_wr_data[146] to g_port[2].u_port.u_write_intake.g_entry[2].line[146]$_DFF_P_/D; 52 of 56273 endpoints miss
+
+The misses are the core ports' write data into the write-intake line registers, which take the port straight into a register; the ECO stage's hold repair left them, and they were not traced further. The final ``a0`` therefore needs a hold repair on those inputs before its whole run.
 
 On the final ``a0`` the ``b0`` ECO stage stops: the late fill flag's tap on the fill grant (``net14910``, the flag in spare group 5) takes ``rebuffer14910/Y`` to 70.1 fF (limit 46.08) and 915.7 ps of slew, and three loads to 366 to 1,100 ps (limit 320). So ``b0`` is not built on the final ``a0``, and its figures in the Second stepping document are of the ``b0`` made from the ``a0`` of commit 8121289.
