@@ -142,7 +142,7 @@ Run ``refx-c0`` (``signoff run signoff/refx-c0.toml -D stepping=c0 -j 6 --record
 
 ``c0`` keeps the released pins, and the frozen check compares them with the ``a0`` in the build. That ``a0``, of commit 8121289, had its pins placed anew, because ``a0``'s settings left the pin stage to ``place_pins``, which moved them with the new netlist. That ``a0`` was therefore no drop-in for the released one either, although its own whole run passed. The pin stage now reads the agreed pin order (``doc/refx_pins.csv``) for every stepping, and ``c0``'s frozen check alone against the ``a0`` laid out that way passes (3 of 3 items, run ``frozen-c0``). The other figures of ``refx-c0``: setup at SS +24.0 ps on ``core_clk`` (a miss-unit address product into its sum) and +14.9 ps on ``fab_clk`` (``axi_arready`` into the AXI address), hold +2.4 ps at FF in both modes, 85.20 mW, 19,707 um2 of cells, mutants 29 of 30 and 20 of 20.
 
-The final ``a0`` met the flow's setup at the ECO stage with hold at -4.6 ps by the router's extraction (``cp0_wr_data[59]`` into a write-intake line register). Its own checks pass (27,534 flops on 8 chains, 1.67% spares, 45.91% starting utilization). Sign-off's timing checks alone (``--only parasitics,slack,clocks,electrical``, run ``tim-a0-pins``) pass setup and the electrical limits and find the hold misses that the router saw:
+The final ``a0`` met the flow's setup at the ECO stage with hold at -4.6 ps by the router's extraction (``cp0_wr_data[59]`` into a write-intake line register). Its own checks pass (27,534 flops on 8 chains, 1.67% spares, 45.91% starting utilization). Sign-off's timing checks alone (``--only parasitics,slack,clocks,electrical``, run ``tim-a0-pins``, stopped before its clocks check ended) pass setup and the electrical limits and find the hold misses that the router saw:
 
 .. code-block:: text
 
