@@ -76,11 +76,15 @@ set_dont_use $hold_cells
 repair_design
 
 # Shift times the crossing FIFOs' words, the synchronizers and the scan inputs against one test clock, with
-# hold checks that function mode does not make. A check between two registers of one domain, or between a
-# functional port and a register, is timed in both modes on the same clock path and was met above. Those
-# checks are set false in this session while the shift constraints are read, so that the wider margin buffers
-# only what shift alone times and no functional path pays for it. Sign-off read the crossing endpoints up to
-# 5 ps worse than this session (layout 6b), hence the margin of 10 ps.
+# hold checks that function mode does not make. A check between two registers of one domain is timed in both
+# modes on the same clock path and was met above. Those checks, and the checks into functional outputs, are set
+# false in this session while the shift constraints are read, so that the wider margin buffers only what shift
+# alone times and no functional path pays for it. A functional input is not among them: its
+# budget counts from the mean arrival of the test clock over both trees, not of its own clock, and shift drives
+# it from a stronger cell, so its hold differs between the modes. On the a0 laid out with the agreed pins,
+# sign-off read the core ports' write data into the write-intake line registers, whose clock comes late through
+# a line gate, 13.2 ps short of hold in shift at SS where function mode missed by 5.9 ps at FF. Sign-off read
+# the crossing endpoints up to 5 ps worse than this session (layout 6b), hence the margin of 10 ps.
 set same_domain_ends {}
 foreach clock {core_clk fab_clk} {
     set starts [all_registers -clock $clock -cells]
@@ -90,7 +94,6 @@ foreach clock {core_clk fab_clk} {
     }
     lappend same_domain_ends [list $starts $data_pins]
 }
-set functional_inputs [get_ports -filter "direction == input" {cp* cfg* axi*}]
 set functional_outputs [get_ports -filter "direction == output" {cp* cfg* axi*}]
 
 read_sdc $shift_sdc
@@ -98,7 +101,6 @@ set_propagated_clock [all_clocks]
 foreach pair $same_domain_ends {
     set_false_path -hold -from [lindex $pair 0] -to [lindex $pair 1]
 }
-set_false_path -hold -from $functional_inputs
 set_false_path -hold -to $functional_outputs
 report_worst_slack -min -digits 1 > $build/12_1_eco_shift_hold_before.txt
 unset_dont_use $hold_cells
@@ -111,7 +113,6 @@ report_worst_slack -min -digits 1 > $build/12_1_eco_shift_hold.txt
 foreach pair $same_domain_ends {
     unset_path_exceptions -hold -from [lindex $pair 0] -to [lindex $pair 1]
 }
-unset_path_exceptions -hold -from $functional_inputs
 unset_path_exceptions -hold -to $functional_outputs
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
