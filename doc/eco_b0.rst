@@ -31,7 +31,7 @@ The gate netlist of ``a0`` keeps register names but not the names of combination
    * - word bit 1
      - the net on the D pin of ``u_status.cfg_sts_data[1]``
 
-Each change takes the free spares of the group nearest the nets that it joins. The router then applies the list to ``a0``, destroys the wires of every net whose pins changed, routes in detail and writes the ``b0`` database, DEF and netlist. The GDS is streamed by the same script as ``a0``.
+Each change takes the free spares of the group nearest the nets that it joins, measured from each net's pin nearest the group. Repair can leave several copies of the fill grant across the block, so the copy and the flag's group are chosen together, for the shortest branches to the grant and to the unreferenced nets. Positions are read from every component of the ``a0`` DEF, those that repair added with ``+ SOURCE TIMING`` included, and the generator stops on a net none of whose pins is placed. The router then applies the list to ``a0``, destroys the wires of every net whose pins changed, routes in detail and writes the ``b0`` database, DEF and netlist. Only the change's own nets (``b0_*``) are created, and any other net that the list names must exist in ``a0``, so that a list written from an earlier ``a0`` stops the stage. The GDS is streamed by the same script as ``a0``.
 
 Logic of the changes
 --------------------
@@ -91,7 +91,7 @@ The ECO stage stops, and deletes its database, if the route leaves a violation, 
 Results
 -------
 
-The results below are of the ``b0`` build on the first ``a0`` layout of the mended RTL (``a0`` DEF as built from commit 8121289, whose pins the pin stage had moved, sha256 prefix ``6914ec63003318c5``; edits of commit 9ddd496, with the take's inverter in group 13), from the reports of ``make b0-layout``, ``b0-xor``, ``b0-equiv`` and ``b0-electrical-bad``. The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step.
+The results below are of the ``b0`` build on the final ``a0`` (``a0`` DEF built at commit fb2c7d6, sha256 prefix ``9a182ae0b4f9c66d``), from the reports of ``make b0-layout``, ``b0-xor``, ``b0-equiv``, ``b0-equiv-bad`` and ``b0-electrical-bad``. The ``a0`` timing is that of the last timing report of the ``a0`` flow, at its ECO step.
 
 .. list-table::
    :header-rows: 1
@@ -107,10 +107,10 @@ The results below are of the ``b0`` build on the first ``a0`` layout of the mend
      - 26 (15)
    * - nets whose routing differs from a0
      - none
-     - 53 (27 beyond the rewired nets)
+     - 45 (19 beyond the rewired nets)
    * - DRC violations after the route
      - 0
-     - 0 (11 after the first pass)
+     - 0 (8 after the first pass)
    * - antenna violations
      - 0
      - 0
@@ -124,20 +124,20 @@ The results below are of the ``b0`` build on the first ``a0`` layout of the mend
      - 0.0
      - 0.0
    * - hold WNS (ps)
-     - 4.9
-     - 5.0
+     - 3.0
+     - 3.1
    * - setup slack at the flag flip-flop (ps)
      - none
-     - 70.6 (hold 28.7)
+     - 89.2 (hold 38.7)
    * - setup slack at ``cfg_sts_data[1]`` through the new word bit (ps)
      - none
-     - 195.7 (hold 97.8)
+     - 313.0 (hold 60.1)
 
-The route script stops with an error if any cell is added, moved or changed, and the generator of the gate lists finds the components of the two DEFs equal. The routing of every net was compared as written in the two DEFs. Besides the 26 rewired nets, the detailed route moved the wires of 27 signal nets: ``_030791_``, ``_031442_``, ``_031453_``, ``_031477_``, ``_032019_``, ``_036853_``, ``_036898_``, ``_036929_``, ``_037483_``, ``_037578_``, ``_044386_``, ``_044447_``, ``_044458_``, ``_044472_``, ``_044480_``, ``_056314_``, ``_069869_``, ``_070273_``, ``_075437_``, ``_078570_``, ``_082257_``, ``net13186``, ``net17509``, ``net17512``, ``net17794``, ``net5090`` and ``net58580``. None of them belongs to a clock tree, and none carries an SRAM pin. No M1 shape changes, because signals are routed from M2.
+The route script stops with an error if any cell is added, moved or changed, and the generator of the gate lists finds the components of the two DEFs equal. The routing of every net was compared as written in the two DEFs. Besides the 26 rewired nets, the detailed route moved the wires of 19 signal nets: ``_036857_``, ``_037409_``, ``_043634_``, ``_044383_``, ``_044392_``, ``_044397_``, ``_044453_``, ``_044457_``, ``_044464_``, ``_044468_``, ``_044481_``, ``_056736_``, ``_056936_``, ``_056945_``, ``_057081_``, ``_069246_``, ``_069965_``, ``net2357`` and ``net2500``. None of them belongs to a clock tree, and none carries an SRAM pin. No M1 shape changes, because signals are routed from M2.
 
 All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. On the unpatched RTL four of the runs fail. The gate test (seed 5) sees lines returned before the mark that releases them, and ``misses`` (seed 3), ``misses,read_turns`` (seed 4) and ``resets,redescribe`` (seed 12) read status word 0 without bit 1, so both changes are exercised.
 
-``b0-equiv`` proves the routed ``b0`` netlist equivalent to the patched RTL (EQUIVALENT, exit 0, in 33 s on three cores). The flag's flip-flop keeps the name of its spare in the layout, so the checker's copy of the netlist first gives it the name of its RTL register. Note that the proof holds ``scan_en`` at 0. In ``b0-equiv-bad`` the OAI21 that drives ``b0_word_bit1`` becomes an OA21, and the checker finds the difference at ``cfg_sts_data[1]`` (NOT-EQUIVALENT, exit 1, after 83 s on this build). ``b0-electrical-bad`` takes the take's inverter from group 22 and stops the ECO stage on one pin, ``spare_g5_nand2x1_1/A`` at the far end of that inverter's output, with 338.9 ps of slew against 320 ps (Bad inputs of the check scripts).
+``b0-equiv`` proves the routed ``b0`` netlist equivalent to the patched RTL (EQUIVALENT, exit 0, in 36 s on three cores). The flag's flip-flop keeps the name of its spare in the layout, so the checker's copy of the netlist first gives it the name of its RTL register. Note that the proof holds ``scan_en`` at 0. In ``b0-equiv-bad`` the OAI21 that drives ``b0_word_bit1`` becomes an OA21, and the checker finds the difference at ``cfg_sts_data[1]`` (NOT-EQUIVALENT, exit 1, after 89 s on this build). ``b0-electrical-bad`` takes the take's inverter from group 22, about 165 um from the nearest pin of its net, and stops the ECO stage on two pins, ``spare_g22_invx2_5/A`` at 342.2 ps and ``spare_g9_nand2x1_1/B`` at 327.9 ps of slew against 320 ps (Bad inputs of the check scripts). An edit list that names a net missing from ``a0`` (``net8419`` renamed in a copy) stops the stage with ``eco_b0: no net net8419_gone in a0``.
 
 .. list-table:: Layer XOR of the b0 GDS against a0 (pieces of difference, cut at 40 um tiles)
    :header-rows: 1
@@ -156,52 +156,52 @@ All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. On t
      - 0
    * - M2 (20/0)
      - metal
-     - 152
-     - 1.913
+     - 215
+     - 2.308
    * - V1 (21/0)
      - metal
-     - 137
-     - 0.044
+     - 195
+     - 0.063
    * - V2 (25/0)
      - metal
-     - 247
-     - 0.080
+     - 328
+     - 0.106
    * - M3 (30/0)
      - metal
-     - 169
-     - 1.618
+     - 208
+     - 2.042
    * - V3 (35/0)
      - metal
-     - 131
-     - 0.057
+     - 146
+     - 0.063
    * - M4 (40/0)
      - metal
-     - 153
-     - 6.913
+     - 145
+     - 7.574
    * - V4 (45/0)
      - metal
-     - 160
-     - 0.092
+     - 136
+     - 0.078
    * - M5 (50/0)
      - metal
-     - 144
-     - 2.175
+     - 105
+     - 1.753
    * - V5 (55/0)
      - metal
-     - 128
-     - 0.098
+     - 67
+     - 0.052
    * - M6 (60/0)
      - metal
-     - 214
-     - 55.762
+     - 100
+     - 34.107
    * - V6 (65/0)
      - metal
-     - 239
-     - 0.245
+     - 106
+     - 0.109
    * - M7 (70/0)
      - metal
-     - 133
-     - 27.299
+     - 60
+     - 18.870
    * - V7, M8, V8, M9 and all pin and label layers
      - metal
      - 0
@@ -212,6 +212,6 @@ Sign-off's frozen check compares ``b0`` with the ``a0`` DEF. Placement, base lay
 Open items
 ----------
 
-* The wires of untouched nets are not held, and the route of this build moved 27 of them. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
-* Sign-off of ``b0`` has not been run on this build.
-* The ``a0`` of commit 8121289 is not the final ``a0``: its pins had been placed anew by the pin stage. On the final ``a0``, whose pins come from the agreed pin order, the ECO stage stops. The late fill flag's tap on the fill grant (``net14910``, with the flag in spare group 5, 26.8 um away) takes four pins over their limits: ``rebuffer14910/Y`` at 70.1 fF against 46.08 fF and 915.7 ps of slew, ``u_xbar.fill_second$_DFF_P_/D`` at 915.7 ps, ``spare_g5_nand2x1_1/A`` at 1,099.6 ps and ``spare_g5_nor2x1_3/A`` at 366.0 ps, against 320 ps. So ``b0`` is not built on the final ``a0``.
+* The wires of untouched nets are not held, and the route of this build moved 19 of them. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
+* Before the generator read the components that repair adds (``+ SOURCE TIMING``), it placed their nets at the origin. On the ``a0`` laid out with the agreed pins it then chose a copy of the fill grant about 390 um from the flag's group, and the ECO stage stopped on four pins over their limits (``rebuffer14910/Y`` at 70.1 fF and 915.7 ps). The ``b0`` of the ``a0`` of commit 8121289 came from the same generator and passed the stage's limits there.
+* The clear bit (``_009981_``, the QN of ``u_parser.payload_low[8]``) takes an 86.5 um branch to group 9, the longest tap on an ``a0`` net. It passes the stage's limits, and its margin was not read.

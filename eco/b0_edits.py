@@ -55,17 +55,28 @@ def read_netlist(path):
 
 def read_places(def_path):
     places = {}
+    scale = 1000.0
     inside = False
+    statement = ""
     with open(def_path) as stream:
         for line in stream:
-            if line.startswith("COMPONENTS"):
+            units = re.match(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if units:
+                scale = float(units.group(1))
+            elif line.startswith("COMPONENTS"):
                 inside = True
             elif line.startswith("END COMPONENTS"):
                 break
             elif inside:
-                match = re.match(r"\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                # Cells added by repair carry "+ SOURCE TIMING" ahead of their place, and a component may span lines.
+                statement += line
+                if not statement.rstrip().endswith(";"):
+                    continue
+                match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                 statement, re.S)
                 if match:
-                    places[match.group(1).replace("\\", "")] = (int(match.group(2)) / 1000.0, int(match.group(3)) / 1000.0)
+                    places[match.group(1).replace("\\", "")] = (int(match.group(2)) / scale, int(match.group(3)) / scale)
+                statement = ""
     return places
 
 
@@ -222,12 +233,24 @@ def main():
     bit1_d = design.flop(WORD_BIT1)[1]
     second_d = design.flop(FILL_SECOND)[1]
 
+    # a net driven from a port sits at the mean of its loads
     def where(net):
         name = design.driver.get(net, (None,))[0]
-        return places.get(name, (0.0, 0.0))
+        if name in places:
+            return places[name]
+        spots = [places[load] for load, _ in design.loads.get(net, []) if load in places]
+        if not spots:
+            sys.exit(f"b0 edits: neither the driver nor a load of {net} is placed in {args.def_path}")
+        return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
 
     def distance(a, b):
         return math.hypot(a[0] - b[0], a[1] - b[1])
+
+    # A new input branches off the a0 net at its pin nearest the spare, not at the driver.
+    def reach(net, spot):
+        names = [name for name, _ in design.loads.get(net, [])] + [design.driver.get(net, (None,))[0]]
+        spots = [places[name] for name in names if name in places] or [where(net)]
+        return min(distance(pin, spot) for pin in spots)
 
     # reset copies, grant and unreferenced on free patterns
     free = design.simulate()
@@ -323,10 +346,12 @@ def main():
         groups[group][kind].remove(names[0])
         return names[0]
 
+    def usable_groups(need, among=None):
+        return [g for g in centers if (among is None or g in among)
+                and all(len(groups[g][kind]) >= count for kind, count in need.items())]
+
     def nearest_group(anchors, need, among=None):
-        usable = [g for g in centers if (among is None or g in among)
-                  and all(len(groups[g][kind]) >= count for kind, count in need.items())]
-        return min(usable, key=lambda g: sum(distance(centers[g], anchor) for anchor in anchors))
+        return min(usable_groups(need, among), key=lambda g: sum(distance(centers[g], anchor) for anchor in anchors))
 
     edits = []
     lines = []
@@ -335,13 +360,10 @@ def main():
     # a short branch. A long branch to a far group slowed one such net past the slew limit at the slow corner
     # (five of its pins at 0.345 to 0.349 ns against 0.32), and the inverter's own output drives the long wire.
     def near_inverter(net, out):
-        spots = [places[name] for name, _ in design.loads.get(net, []) + [design.driver.get(net, (None, None))]
-                 if name in places]
-        usable = [g for g in centers if groups[g]["invx2"]]
-        group = min(usable, key=lambda g: min(distance(centers[g], spot) for spot in spots))
+        group = min(usable_groups({"invx2": 1}), key=lambda g: reach(net, centers[g]))
         inverter = take_spare(group, "invx2")
         lines.append(f"inverter of {net}: {inverter}, group {group}, "
-                     f"{min(distance(places[inverter], spot) for spot in spots):.1f} um from the nearest pin of the net")
+                     f"{reach(net, places[inverter]):.1f} um from the nearest pin of the net")
         edits.extend([("connect", inverter, "A", net), ("connect", inverter, "Y", out)])
         return out
 
@@ -368,12 +390,19 @@ def main():
     else:
         unreferenced_nets = list(min(unreferenced, key=lambda pair: distance(where(pair[0]), where(pair[1]))))
     unreferenced_at = where(unreferenced_nets[0])
-    grant_net = min(grants, key=lambda item: distance(where(item[0]), unreferenced_at))[0]
-    grant_at = where(grant_net)
     core_flops = {g for g in groups if any(design.clock_root(name) == "core_clk" for name in groups[g]["sdfhx1"])}
     need = {"nand2x1": int(single), "oai21x1": 2 - int(single), "invx2": 1, "nor2x1": 1, "bufx2": 1, "sdfhx1": 1}
-    fill_group = nearest_group([grant_at] + [where(net) for net in unreferenced_nets], need, core_flops)
-    reset_net = min(resets, key=lambda net: distance(where(net), centers[fill_group]))
+
+    # Repair can carry a copy of the grant across the block through buffers to a far load. The copy and the group
+    # are therefore chosen together, for the shortest branches to the grant and unreferenced nets.
+    def fill_branches(choice):
+        group, net = choice
+        return reach(net, centers[group]) + sum(reach(each, centers[group]) for each in unreferenced_nets)
+
+    fill_group, grant_net = min(((group, net) for group in usable_groups(need, core_flops) for net, _ in grants),
+                                key=fill_branches)
+    grant_at = where(grant_net)
+    reset_net = min(resets, key=lambda net: reach(net, centers[fill_group]))
 
     flop = min((name for name in groups[fill_group]["sdfhx1"] if design.clock_root(name) == "core_clk"),
                key=lambda name: int(name.rsplit("_", 1)[1]))

@@ -6,7 +6,8 @@ b0-rtl: $(B0_BUILD)/rtl/.patched
 b0-synth: $(B0_BUILD)/synth/refx.v
 b0-layout: $(B0_FINAL)/refx.gds
 
-B0_TARGETS = b0-bench b0-equiv b0-equiv-bad b0-electrical-bad b0-xor $(B0_BUILD)/synth/refx.v $(B0_FINAL)/refx.odb $(B0_FINAL)/refx.gds
+B0_TARGETS = b0-bench b0-equiv b0-equiv-bad b0-electrical-bad b0-xor $(B0_BUILD)/synth/refx.v $(B0_FINAL)/edits.tcl \
+    $(B0_FINAL)/refx.odb $(B0_FINAL)/refx.gds
 $(B0_TARGETS): private FLOW_CPUS = $(B0_CPUS)
 $(B0_TARGETS): private FLOW_THREADS = $(B0_THREADS)
 
@@ -31,9 +32,9 @@ $(B0_BUILD)/synth/refx.v: $(B0_BUILD)/rtl/.patched $(FLOW_SDC) tools/synth.tcl
 	$(b0_synth)
 
 # Spares are picked and nets found on the a0 netlist, then the router rewires and reroutes the a0 database.
-$(B0_FINAL)/edits.tcl: $(FLOW_BUILD)/a0/refx.odb $(FLOW_BUILD)/a0/refx.v $(NETLIST) eco/b0_edits.py
+$(B0_FINAL)/edits.tcl: $(FLOW_BUILD)/a0/refx.odb $(FLOW_BUILD)/a0/refx.def $(FLOW_BUILD)/a0/refx.v $(NETLIST) eco/b0_edits.py
 	mkdir -p $(B0_FINAL)
-	python3 eco/b0_edits.py --netlist $(FLOW_BUILD)/a0/refx.v --def $(FLOW_BUILD)/a0/refx.def \
+	$(FLOW_PIN) python3 eco/b0_edits.py --netlist $(FLOW_BUILD)/a0/refx.v --def $(FLOW_BUILD)/a0/refx.def \
 	    --reference $(NETLIST) --lib-dir $(PLATFORM_DIR)/lib/NLDM --tcl $@ --report $(B0_FINAL)/edits.txt
 
 $(B0_FINAL)/refx.odb: $(FLOW_BUILD)/a0/refx.odb $(B0_FINAL)/edits.tcl flow/eco_b0.tcl flow/report.tcl
@@ -44,7 +45,7 @@ $(B0_FINAL)/refx.gds: $(B0_FINAL)/refx.odb flow/gds.py
 	    -rd platform=$(PLATFORM_DIR) > $(B0_FINAL)/gds.log 2>&1
 
 # The ECO stage must fail when an edit hangs a long branch on an a0 net: the inverter of the word 0 take is
-# taken from spare group 22, about 107 um from the group that the edits choose.
+# taken from spare group 22, about 165 um from the nearest pin of its net.
 B0_ELECTRICAL_BAD_CASE = tests/cases/b0_far_inverter
 B0_ELECTRICAL_BAD = $(B0_BUILD)/electrical_bad
 

@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
     lappend places_before [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]
 }
 
-# Pins over their limits in a0, as this session times them: b0 may add none. This session reads one a0 net
-# (load_slew19205/A, 324 ps against 320) over the limit, where sign-off passes it.
+# Pins over their limits in a0, as this session times them, are excused because sign-off can pass a pin that
+# this timing reads a few ps over. b0 may add none.
 source flow/report.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set a0_violators [electrical_violators $final/eco_electrical_a0.txt]
@@ -61,10 +61,14 @@ foreach edit $b0_edits {
         $iterm disconnect
     }
     if {$action eq "connect"} {
+        # Only the change's own nets are new. Any other name must be an a0 net, so that edits written from an
+        # earlier a0 stop here instead of leaving a floating net.
         set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" && [string match b0_* $net_name]} {
             set net [odb::dbNet_create $block $net_name]
             $net setSigType SIGNAL
+        } elseif {$net eq "NULL"} {
+            error "eco_b0: no net $net_name in a0"
         }
         $iterm connect $net
         dict set touched $net_name $net
