@@ -6,7 +6,7 @@ Two Murphi models check the ordering and replay rules of ``refx`` before the RTL
 Running
 -------
 
-``make model`` generates each verifier, compiles it with ``-O2 -mcx16``, runs it with 4 threads and a limit of 300 s, and fails on any error, on an uncovered scenario or on the time limit. Logs are written to ``build/model``. The target is not part of CI. The times below were taken on a shared machine under load.
+``make model`` generates each verifier, compiles it with ``-O3 -mcx16``, runs it with 4 threads and a limit of 300 s, and fails on any error, on an uncovered scenario or on the time limit. ``MODEL_THREADS`` sets the threads and ``MODEL_BUILD`` the folder of the verifiers and their logs (``build/model`` by default). ``make model-bad`` runs the bad cases (Bad cases, below), each of which must stop on its own error. Neither target is part of CI. The times below were taken on a shared machine under load, with each run pinned to four cores.
 
 .. list-table::
    :header-rows: 1
@@ -16,20 +16,24 @@ Running
      - Rules fired
      - Time (4 threads)
    * - ``messages``
-     - 3,102,028
-     - 22,540,554
-     - 138 to 166 s (38 s search, the rest proving liveness)
+     - 3,110,308
+     - 22,598,404
+     - 103 s
    * - ``bank_pipeline``
-     - 1,277,420
-     - 23,369,560
-     - 180 to 209 s
+     - 1,820,456
+     - 33,299,236
+     - 101 s
+
+On one thread the bank pipeline model takes about 380 s, which is over the limit.
 
 Messages model
 --------------
 
-The model holds one slot, one bank with one set, the miss entries of that bank, two ports and the memory. Port 0 also writes the picture, so it owns the write intake and the marks. A step is one message: a line write or a pair write entering the intake, a write granted by the bank, a mark applied by the gate, a read issued, released, granted and looked up, a miss merged or given its reserved entry, an AXI read issued, a beat returned, a fill presented and granted, a description, a core reset, a fabric reset and its end. A bank operation is one step, because the bank grants a following operation only after the held cycles of the previous one. The miss report and the fill are separate steps, so a fill can be presented and granted between the lookup of a read and the arrival of its miss at the miss unit.
+The model holds one slot, one bank with one set, the miss entries of that bank, two ports and the memory. Port 0 also writes the picture, so it owns the write intake and the marks. A step is one message: a line write or a pair write entering the intake, a write granted by the bank, a mark applied by the gate, a stale operation dropped at the head of the intake, a read issued, released, granted and looked up, a miss merged or given its reserved entry, an AXI read issued, a beat returned, a fill presented and granted, a description, a core reset, a fabric reset and its end. A bank operation is one step, because the bank grants a following operation only after the held cycles of the previous one. The miss report and the fill are separate steps, so a fill can be presented and granted between the lookup of a read and the arrival of its miss at the miss unit.
 
 Memory holds, for each line, either the value of a picture or the value it had before the picture was written. The writing core writes a line to memory before it sends it on the write link. Idle fields of reads, entries, ways and intake slots are undefined, and reads and entries are scalarsets.
+
+Firmware describes the slot again once the writing core has sent every line and mark of the picture and no read of the slot is outstanding, so lines and marks of the earlier picture can still wait in the intake. The description sets the stale bit of every operation in the intake, as ``write_intake`` does for the entries of the described slot, and a stale operation is dropped when it reaches the head. Each intake operation also carries the picture that it was sent for, which only the checks read, and a granted write caches the value of that picture rather than of the current one.
 
 .. list-table:: Size
    :header-rows: 1
@@ -75,6 +79,8 @@ Properties:
      - every returned line is the current picture's value of that line
    * - Order
      - no line returns before the mark that releases its row; a mark is applied only after every earlier write of its link was granted
+   * - Picture
+     - no line or mark sent for an earlier picture is granted or applied after a description
    * - Reservation
      - the reserved count equals the misses in flight and never exceeds the free entries, so a missed read always finds an entry
    * - Deadlock
@@ -101,15 +107,17 @@ Resets and descriptions are only possible while a flag is set, and the flag can 
      - fabric reset with reads outstanding, fabric reset reissues a miss
    * - Protected way keeps a fill or write out, unprotected way replaced
      - protected ways leave a fill uncached, unprotected way replaced
+   * - A description while a line or a mark of the earlier picture waits in the intake, which is then dropped
+     - stale line dropped, stale mark dropped
 
 Bank pipeline model
 -------------------
 
-The model holds one bank and its arbiter with five requesters in round-robin order: the read offers of ports 0 and 1, one write intake, the fill and the sweep. One rule is one clock cycle. The cycle checks the macro accesses of the operations in flight, grants, lets other banks grant, advances the edge, and loads the inputs for the next cycle. Port 0 offers one-line and two-line reads to this bank or to another bank, and a read granted by another bank stands also for a fill of another bank. Port 1 offers two-line reads to this bank only. A fill is presented to this bank with any line mask for port 0 and both lines or none for port 1. All operations use one set and the same data words, which is the worst case for stale reads.
+The model holds one bank and its arbiter with five requesters, in this order: the read offers of ports 0 and 1, one write intake, the fill and the sweep. One rule is one clock cycle. The cycle checks the macro accesses of the operations in flight, grants, lets other banks grant, advances the edge, and loads the inputs for the next cycle. Port 0 offers one-line and two-line reads to this bank or to another bank, and a read granted by another bank stands also for a fill of another bank. Port 1 offers two-line reads to this bank only. A fill is presented to this bank with any line mask for port 0 and both lines or none for port 1. All operations use one set and the same data words, which is the worst case for stale reads.
 
 The schedule is taken from the plan. With the grant at edge 0 (the end of cycle 3), the tag read is at edge 1, the tag write of a write, fill or sweep at edge 2, the data accesses at edges 2 and 3, and the lines reach the port 5 and 6 cycles after the grant. A one-line read holds the bank for its grant cycle, every other operation for two cycles. The macros give unknown data after any cycle that was not a read, as the kit models do. Only return slots 5 and 6 cycles ahead are kept, because a grant tests and sets only those two, and a claim nearer than 5 cycles is never tested again.
 
-A limit of 4 grants fails for a read port. Port 0 waits while the write, the fill and the sweep are granted, and a fill that serves port 0 is then presented as the pointer reaches port 0, so the pointer passes it and the others are granted again. In the block a read can wait longer than this argument gives, because of the read turn. Once the pointer has passed every requester, the read turn grants the next port after the last read granted, so a read of port 0 can be passed in turn by ports 1, 2 and 3 if each of them offers only after the pointer has gone by it. Counted as in the Fairness property, a read of port 0 can then wait 27 grants to others, or 42 when a fill also holds the port back once, since the grants made during the hold can set the read turn back. Reads of the higher ports wait less. These figures are derived and not checked.
+The arbiter is the one of ``bank_arbiter``. It grants the first eligible requester at or after its pointer. When none is eligible there, it grants the first eligible read port at or after the read turn, and failing that the lowest eligible requester. A grant moves the pointer to the requester after it, and a read grant also moves the read turn to the port after it (``priority_mask`` and ``read_mask``). Both start at requester 0.
 
 A port that offers to one bank cannot offer to another bank at the same time. A fill may serve a port only after that port had a read granted since its previous fill, so fills do not arrive without misses behind them.
 
@@ -131,7 +139,27 @@ A port that offers to one bank cannot offer to another bank at the same time. A 
    * - Fill bus
      - line 1 of a granted fill is still on the bus in the cycle after the grant
    * - Fairness
-     - while a read port, the fill or the sweep waits, at most 8 grants go to others, not counting grants made while a port holds back for a fill that serves it
+     - while a read port, the fill or the sweep waits, the grants to others stay within its limit in the table below, not counting grants made while a port holds back for a fill that serves it, and every limit is reached
+
+The limits follow from the arbiter. A waiting read is passed over only by a requester at or after the pointer, or, when none of those is eligible, by a read port at or after the read turn. With ``R`` read ports and ``K`` other requesters, the read of port 0 can therefore wait ``K + (R - 1)(K + 1)`` grants. The others are granted as the pointer runs to the end, and then each higher port in turn takes the read turn, if it offered only after the pointer had passed it, and the others follow it again. A fill that holds port 0 back ends with the pointer at the sweep, and the ports granted during the hold can set the read turn back to port 1, which adds ``1 + (R - 2)(K + 1)`` grants. In the model a port is held back at most once in a wait, because a fill serves a port only after a read of that port was granted. Port 1, the last read port of the model, waits for the others and then at most once for port 0, whose grant leaves the pointer at port 1. That is ``K + 1`` grants, and one more after a fill hold. The read turn orders only reads, so the fill and the sweep wait as in plain round robin.
+
+.. list-table:: Wait limits, in grants to others
+   :header-rows: 1
+
+   * - Requester
+     - Model (``R`` = 2, ``K`` = 3)
+     - Block (``R`` = 4, ``K`` = 6)
+   * - Read of port 0
+     - 8 (7 without a fill hold)
+     - 42 (27 without a fill hold)
+   * - Read of port 1
+     - 5 (4 without a fill hold)
+     - not derived
+   * - Fill and sweep
+     - 4
+     - 9
+
+The model checks the limits of its column, and its cover points show that each is reached, so a limit one lower fails. The limits of the block are derived and not checked. Port 0 reaches its limit of 8 as follows. Its previous read was granted here, so the pointer and the read turn are at port 1, which does not offer. The write, the fill and the sweep are granted, port 1 then offers and takes the read turn, and the three are granted again. A fill that serves port 0 is presented as the pointer runs past the end, and after its grant the sweep is granted once more.
 
 What the models found
 ---------------------
@@ -199,6 +227,9 @@ A copy of a model with one rule removed gives these counterexamples. Each is a t
    * - Keeping the fill bus for one cycle after the grant
      - bank pipeline
      - A new fill is presented in the cycle after the grant of the previous one, so line 1 of the granted fill is replaced on the bus before the bank writes it. Test: fills of two different pairs to one bank with no gap, and check the cached line 1 of the first pair by a later hit.
+   * - Dropping the intake operations that wait when their slot is described
+     - messages
+     - Port 0 writes pairs 0 and 1 and sends the mark of both rows, pair 0 is granted, and the slot is described again. Pair 1 of the earlier picture is then granted with the new generation. Test: ``redescribe``, which describes a slot again while its lines and a mark are held in the intakes by the banks' clearing after a core reset.
 
 The scenarios that the spec rules allow are testbench cases as well:
 
@@ -206,6 +237,30 @@ The scenarios that the spec rules allow are testbench cases as well:
 #. Second miss of one port. Port 0 sends two requests with different tags that both need pair P before P is cached. The second takes its own entry even though the first is pending, and P is read twice.
 #. Fabric reset between beats. A miss receives beat 0, the fabric reset is asserted before beat 1 and held for 16 cycles of each clock, and the memory model resets its read path with it. After release the miss is reissued with both beats, and the line returned matches memory.
 #. Fill for a moved generation. This needs firmware that breaks the description rule, so it belongs in a negative test: the fill must not be cached, and ``late_fill`` is set in ``b0``.
+
+Bad cases
+---------
+
+Each folder below, under ``tests/cases``, holds a ``change.sed`` that alters one model in a single way. ``make model-bad`` applies each edit to a copy of its model and passes only when the verifier stops on the error given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Model
+     - Edit
+     - Error
+     - Run (4 threads)
+   * - ``model_read_wait_short``
+     - ``bank_pipeline``
+     - the wait limit of port 0 lowered from 8 to 7
+     - a requester is passed over too often
+     - 1,793,408 states in 95 s, with the trace of 8 grants given above
+   * - ``model_stale_kept``
+     - ``messages``
+     - a description leaves the stale bits clear
+     - a line of an earlier picture is written into the new one
+     - 3,182 states in under 1 s, with the trace given above
 
 What the models leave out
 -------------------------
@@ -217,14 +272,15 @@ The messages model:
 * reads whole pairs only; partial hits come from lines written alone, and the block walker and the wait queue order are left out;
 * has no AXI error responses, no ``late_fill`` and no ``b0`` carry, and the consumer table is reduced to a pending bit and a fixed protected row;
 * treats a reset as one step with the crossing FIFOs cleared, so reset lengths, Gray pointers and synchronizers are left to simulation;
-* describes a picture only while the write intake is empty, so the dropping of an earlier picture's lines and marks at the head of the intake is not checked;
+* takes a description only after the writing core has sent the whole picture, so a picture given up partway is not checked, and with one slot the slot compare of the stale bit is not checked;
 * assumes the memory fabric resets its read path with the fabric reset, as the interface requires.
 
 The bank pipeline model:
 
-* serves two of the four ports, one write intake and five requesters in place of ten, with port 1 limited to two-line reads to this bank;
-* has no read turn, so one round-robin pointer alone orders its five requesters;
+* serves two of the four ports, one write intake and five requesters in place of ten, with port 1 limited to two-line reads to this bank, so the read turn passes port 0 once in a wait and the longer waits of the block are not reached;
 * sends every fill to this bank and stands in for fills of other banks with reads of other banks;
 * takes ``read_allow`` as always high and every line as a hit, the worst case for the return links;
 * uses one set and the same data words for every operation and models no data values, only timing;
 * checks the grant of the bank, not how a port picks among the four operations in its buffer, and leaves out the offer's one-cycle detour to a one-line read while its bank is held.
+
+A copy of the bank pipeline model with the detour of port 0 did not finish within the limit, and it went past port 0's limit of 8 after 2,881,352 states (346 s on 2 threads). A fill that serves port 0 is granted and closes the bank, and in the held cycle another bank grants the detour read. That read allows a second fill for port 0, which holds the port back again, and the sweep is granted once more after its grant. The same steps can follow again, so this model gives the wait no bound once a detour read can be followed by a fill. In the block such a fill comes only after a miss has returned from memory, which the model does not contain, and how many holds one wait can meet in the block was not determined. The limits of 27 and 42 grants hold only while a port is held back at most once in a wait.

@@ -4,8 +4,12 @@ const
   FIRST_RETURN: 5;
   AGES: 4;
   OWED: 1;
-  WAIT_LIMIT: 8;
   FAIRNESS: true;
+
+  -- most grants to others while a requester waits
+  PORT0_WAIT_LIMIT: 8;
+  PORT1_WAIT_LIMIT: 5;
+  WAIT_LIMIT: 4;
 
 type
   port_t: 0..PORTS-1;
@@ -15,7 +19,12 @@ type
   edge_t: 0..AGES;
   requester_t: 0..REQUESTERS-1;
   choice_t: 0..REQUESTERS;
-  wait_t: 0..WAIT_LIMIT;
+  turn_t: 0..PORTS;
+  wait_t: 0..PORT0_WAIT_LIMIT + PORT1_WAIT_LIMIT + WAIT_LIMIT;
+
+  -- a cycle's fill input is 0 for no fill, or f > 0 for a fill with the
+  -- line mask (f - 1) % 4 for port 0 and both lines for port 1 if f > 4
+  fill_input_t: 0..8;
 
   kind_t: enum { op_none, op_read_one, op_read_two, op_write, op_fill, op_sweep };
   offer_t: enum { offer_none, offer_here_one, offer_here_two, offer_other_one, offer_other_two };
@@ -28,7 +37,11 @@ var
   stage: array [age_t] of kind_t;
   win: choice_t;
   held: boolean;
-  pointer: requester_t;
+
+  -- pointer and read_turn reach REQUESTERS and PORTS once they have passed
+  -- every requester that they order
+  pointer: choice_t;
+  read_turn: turn_t;
   tag_out_valid: boolean;
   data_out_valid: boolean;
 
@@ -95,6 +108,16 @@ begin
   return exists later: edge_t do later >= a & data_writes_at(k, later) end;
 end;
 
+function lines0_of(f: fill_input_t): 0..3;
+begin
+  return (f + 3) % 4;
+end;
+
+function both1_of(f: fill_input_t): boolean;
+begin
+  return f > 4;
+end;
+
 function suppressed(p: port_t): boolean;
 begin
   return (fill_state = fill_new | fill_state = fill_ready) & (fill_lines[p][0] | fill_lines[p][1]);
@@ -145,11 +168,29 @@ begin
     & slots_free(p, offer[p] = offer_other_two);
 end;
 
-function winner(): choice_t;
-var i: requester_t;
+function wait_limit(i: requester_t): wait_t;
 begin
-  for step: 0..REQUESTERS-1 do
-    i := (pointer + step) % REQUESTERS;
+  switch i
+  case 0: return PORT0_WAIT_LIMIT;
+  case 1: return PORT1_WAIT_LIMIT;
+  else return WAIT_LIMIT;
+  end;
+end;
+
+-- round robin from the pointer, then the read turn, then the lowest
+function winner(): choice_t;
+begin
+  for i: requester_t do
+    if i >= pointer & eligible(i) then
+      return i;
+    end;
+  end;
+  for p: port_t do
+    if p >= read_turn & eligible(p) then
+      return p;
+    end;
+  end;
+  for i: requester_t do
     if eligible(i) then
       return i;
     end;
@@ -201,6 +242,7 @@ ruleset w: requester_t do
     end;
     held := false;
     pointer := 0;
+    read_turn := 0;
     tag_out_valid := false;
     data_out_valid := false;
     for p: port_t do
@@ -229,15 +271,15 @@ end;
 -- port 1 reads two lines from this bank only, and a fill for another bank
 -- looks to port 0 like a read granted by another bank
 ruleset other0: boolean; o0: offer_t; o1: boolean; write_arrives: boolean; sweep_arrives: boolean;
-        present: boolean; lines0: 0..3; both1: boolean do
+        fill_in: fill_input_t do
   rule "cycle"
-    (present | (lines0 = 0 & !both1))
-    & (!write_arrives | !write_head | win = 2)
+    (!write_arrives | !write_head | win = 2)
     & (!sweep_arrives | !sweep_active | win = 4)
     & (!o1 | offer[1] = offer_none | win = 1)
     & (!other0 | other_read_eligible(0))
     & (o0 = offer_none | offer[0] = offer_none | win = 0 | other0)
-    & (!present | ((fill_state = fill_idle | fill_state = fill_gone) & (lines0 = 0 | owed[0] > 0) & (!both1 | owed[1] > 0)))
+    & (fill_in = 0 | ((fill_state = fill_idle | fill_state = fill_gone)
+                      & (lines0_of(fill_in) = 0 | owed[0] > 0) & (!both1_of(fill_in) | owed[1] > 0)))
   ==>
   var chosen: choice_t;
   var kind: kind_t;
@@ -311,6 +353,7 @@ ruleset other0: boolean; o0: offer_t; o1: boolean; write_arrives: boolean; sweep
           kind := op_read_one;
         end;
         grant_read(chosen, kind = op_read_two);
+        read_turn := chosen + 1;
       elsif chosen = 2 then
         kind := op_write;
         write_head := false;
@@ -321,7 +364,7 @@ ruleset other0: boolean; o0: offer_t; o1: boolean; write_arrives: boolean; sweep
         kind := op_sweep;
         sweep_active := false;
       end;
-      pointer := (chosen + 1) % REQUESTERS;
+      pointer := chosen + 1;
     end;
 
     -- grants of the other banks
@@ -334,7 +377,7 @@ ruleset other0: boolean; o0: offer_t; o1: boolean; write_arrives: boolean; sweep
     if !FAIRNESS | chosen = watched | !requesting(watched) then
       waited := 0;
     elsif chosen < REQUESTERS & !held_back then
-      assert waited < WAIT_LIMIT "a requester is passed over too often";
+      assert waited < wait_limit(watched) "a requester is passed over too often";
       waited := waited + 1;
     end;
 
@@ -373,12 +416,12 @@ ruleset other0: boolean; o0: offer_t; o1: boolean; write_arrives: boolean; sweep
     if sweep_arrives then
       sweep_active := true;
     end;
-    if present then
+    if fill_in > 0 then
       fill_state := fill_new;
-      fill_lines[0][0] := (lines0 % 2 = 1);
-      fill_lines[0][1] := (lines0 >= 2);
-      fill_lines[1][0] := both1;
-      fill_lines[1][1] := both1;
+      fill_lines[0][0] := (lines0_of(fill_in) % 2 = 1);
+      fill_lines[0][1] := (lines0_of(fill_in) >= 2);
+      fill_lines[1][0] := both1_of(fill_in);
+      fill_lines[1][1] := both1_of(fill_in);
     end;
 
     win := winner();
@@ -388,3 +431,9 @@ end;
 
 invariant "claims cover every line due"
   forall p: port_t do forall k: slot_t do due[p][k] -> claim[p][k] end end;
+
+-- every wait limit is reached, so a limit one lower fails
+cover "port 0 waits its limit" !FAIRNESS | (watched = 0 & waited = PORT0_WAIT_LIMIT);
+cover "port 1 waits its limit" !FAIRNESS | (watched = 1 & waited = PORT1_WAIT_LIMIT);
+cover "fill waits its limit" !FAIRNESS | (watched = 3 & waited = WAIT_LIMIT);
+cover "sweep waits its limit" !FAIRNESS | (watched = 4 & waited = WAIT_LIMIT);

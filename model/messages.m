@@ -78,11 +78,15 @@ type
 
   op_kind_t: enum { op_write, op_mark };
 
+  -- pic is the picture that the core sent the operation for, kept only to
+  -- check that the stale bit drops what a description leaves behind
   op_r: record
     kind: op_kind_t;
     pair: pair_t;
     lines: lines_t;
     rows: row_t;
+    pic: pic_t;
+    stale: boolean;
   end;
 
 var
@@ -335,6 +339,8 @@ begin
   intake[intake_count].pair := next_line / 2;
   intake[intake_count].lines[0] := true;
   intake[intake_count].lines[1] := true;
+  intake[intake_count].pic := pic;
+  intake[intake_count].stale := false;
   intake_count := intake_count + 1;
   next_line := next_line + 2;
 end;
@@ -348,6 +354,8 @@ begin
   intake[intake_count].pair := next_line / 2;
   intake[intake_count].lines[0] := (next_line % 2 = 0);
   intake[intake_count].lines[1] := (next_line % 2 = 1);
+  intake[intake_count].pic := pic;
+  intake[intake_count].stale := false;
   intake_count := intake_count + 1;
   next_line := next_line + 1;
 end;
@@ -359,27 +367,17 @@ ruleset rows: 1..HEIGHT do
   begin
     intake[intake_count].kind := op_mark;
     intake[intake_count].rows := rows;
+    intake[intake_count].pic := pic;
+    intake[intake_count].stale := false;
     intake_count := intake_count + 1;
     marked := rows;
   end;
 end;
 
--- write intake head, granted by the bank or applied by the gate
+-- write intake head, granted by the bank, applied by the gate or dropped
 
-rule "grant write"
-  intake_count > 0 & intake[0].kind = op_write
-==>
-var w: 0..WAYS;
+procedure pop_intake();
 begin
-  w := place(intake[0].pair, gen);
-  if w < WAYS then
-    fill_way(w, intake[0].pair, gen, intake[0].lines, pic + 1, pic + 1);
-  end;
-  for h: half_t do
-    if intake[0].lines[h] then
-      granted[2 * intake[0].pair + h] := true;
-    end;
-  end;
   for i := 0 to INTAKE - 2 do
     intake[i] := intake[i + 1];
   end;
@@ -387,10 +385,29 @@ begin
   intake_count := intake_count - 1;
 end;
 
+rule "grant write"
+  intake_count > 0 & intake[0].kind = op_write & !intake[0].stale
+==>
+var w: 0..WAYS;
+begin
+  assert intake[0].pic = pic "a line of an earlier picture is written into the new one";
+  w := place(intake[0].pair, gen);
+  if w < WAYS then
+    fill_way(w, intake[0].pair, gen, intake[0].lines, intake[0].pic + 1, intake[0].pic + 1);
+  end;
+  for h: half_t do
+    if intake[0].lines[h] then
+      granted[2 * intake[0].pair + h] := true;
+    end;
+  end;
+  pop_intake();
+end;
+
 rule "apply mark"
-  intake_count > 0 & intake[0].kind = op_mark
+  intake_count > 0 & intake[0].kind = op_mark & !intake[0].stale
 ==>
 begin
+  assert intake[0].pic = pic "a mark of an earlier picture releases rows of the new one";
   for l: line_t do
     if row_of(l / 2) < intake[0].rows then
       assert granted[l] "a mark takes effect before an earlier write is granted";
@@ -399,11 +416,19 @@ begin
   if intake[0].rows > rows_done then
     rows_done := intake[0].rows;
   end;
-  for i := 0 to INTAKE - 2 do
-    intake[i] := intake[i + 1];
+  pop_intake();
+end;
+
+rule "drop stale operation"
+  intake_count > 0 & intake[0].stale
+==>
+begin
+  if intake[0].kind = op_write then
+    cover true "stale line dropped";
+  else
+    cover true "stale mark dropped";
   end;
-  undefine intake[INTAKE - 1];
-  intake_count := intake_count - 1;
+  pop_intake();
 end;
 
 -- reading cores
@@ -591,7 +616,7 @@ end;
 -- firmware and resets
 
 rule "describe picture"
-  chaos & pic < PICTURES - 1 & intake_count = 0
+  chaos & pic < PICTURES - 1
   & (!described | (next_line = 2 * PAIRS & marked = HEIGHT))
   & (!described | reads_idle() | (LOOSE_FIRMWARE & forall p: port_t do forall r: read_t do reads[p][r].state != read_parked & reads[p][r].state != read_offered end end))
 ==>
@@ -604,6 +629,11 @@ begin
   marked := 0;
   for l: line_t do
     granted[l] := false;
+  end;
+  for i: 0..INTAKE-1 do
+    if i < intake_count then
+      intake[i].stale := true;
+    end;
   end;
 end;
 

@@ -2,8 +2,9 @@ MODEL_BUILD = build/model
 MODEL_THREADS = 4
 MODEL_TIMEOUT = 300
 MODELS = messages bank_pipeline
+MODEL_CASES = model_read_wait_short model_stale_kept
 
-.PHONY: model $(addprefix model-,$(MODELS))
+.PHONY: model model-bad $(addprefix model-,$(MODELS)) $(addprefix model-bad-,$(MODEL_CASES))
 
 model: $(addprefix model-,$(MODELS))
 
@@ -15,6 +16,26 @@ model-bank_pipeline: RUMUR_FLAGS =
 $(addprefix model-,$(MODELS)): model-%: model/%.m
 	mkdir -p $(MODEL_BUILD)
 	rumur $(RUMUR_FLAGS) --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$*.c $<
-	cc -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
+	cc -std=c11 -O3 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || { tail -n 40 $(MODEL_BUILD)/$*.log; exit 1; }
 	grep -A 3 'State Space Explored' $(MODEL_BUILD)/$*.log
+
+# bad cases: each edits one model, which must then stop on the error named
+model-bad: $(addprefix model-bad-,$(MODEL_CASES))
+
+model-bad-model_read_wait_short: CASE_MODEL = bank_pipeline
+model-bad-model_read_wait_short: CASE_ERROR = a requester is passed over too often
+model-bad-model_read_wait_short: RUMUR_FLAGS =
+model-bad-model_stale_kept: CASE_MODEL = messages
+model-bad-model_stale_kept: CASE_ERROR = of an earlier picture
+model-bad-model_stale_kept: RUMUR_FLAGS = --deadlock-detection off
+
+$(addprefix model-bad-,$(MODEL_CASES)): model-bad-%: tests/cases/%/change.sed
+	mkdir -p $(MODEL_BUILD)/$*
+	sed -f $< model/$(CASE_MODEL).m > $(MODEL_BUILD)/$*/$(CASE_MODEL).m
+	! cmp -s model/$(CASE_MODEL).m $(MODEL_BUILD)/$*/$(CASE_MODEL).m
+	rumur $(RUMUR_FLAGS) --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$*/$(CASE_MODEL).c $(MODEL_BUILD)/$*/$(CASE_MODEL).m
+	cc -std=c11 -O3 -mcx16 -o $(MODEL_BUILD)/$*/$(CASE_MODEL) $(MODEL_BUILD)/$*/$(CASE_MODEL).c -lpthread
+	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$*/$(CASE_MODEL) > $(MODEL_BUILD)/$*/$(CASE_MODEL).log 2>&1; \
+	    test $$? = 1 || { tail -n 40 $(MODEL_BUILD)/$*/$(CASE_MODEL).log; exit 1; }
+	grep -m 1 '$(CASE_ERROR)' $(MODEL_BUILD)/$*/$(CASE_MODEL).log

@@ -1,0 +1,1 @@
+s/^  PORT0_WAIT_LIMIT: 8;$/  PORT0_WAIT_LIMIT: 7;/

@@ -1,0 +1,1 @@
+s/^      intake\[i\]\.stale := true;$/      intake[i].stale := false;/
