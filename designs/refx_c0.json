@@ -21,7 +21,7 @@
     "rtl/c0/miss_unit.v",
     "rtl/c0/slot_table.v",
     "rtl/c0/scheduler.v",
-    "rtl/consumer_table.v",
+    "rtl/c0/consumer_table.v",
     "rtl/config_parser.v",
     "rtl/c0/status_regs.v",
     "rtl/c0/refx.v"

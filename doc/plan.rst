@@ -187,7 +187,7 @@ The fabric side issues each entry's read as a two-beat burst, and the beats retu
 Replacement and sweep
 ~~~~~~~~~~~~~~~~~~~~~
 
-A write or fill takes the way that holds its pair, or else an empty way, or else an unprotected way, the less recently written one (a read does not count) if both are unprotected. Failing all three it is not cached (Reference exchange interface, Replacement). Protection needs, for each slot, whether it has pending consumers, its current generation, and the slowest consumer's rows done less the search margin. The consumer table computes these, and they are broadcast to the four banks as a 160-bit table. A stale value may only protect more: a new consumer sets its references' rows to 0 in the same cycle as its description.
+A write or fill takes the way that holds its pair, or else an empty way, or else an unprotected way, the less recently written one (a read does not count) if both are unprotected. Failing all three it is not cached (Reference exchange interface, Replacement). Protection needs, for each slot, whether it has pending consumers, its current generation, and the slowest consumer's rows done less the search margin. The consumer table computes these, and they are broadcast to the four banks as a 160-bit table. A stale value may only protect more: a new consumer sets its references' rows to 0 in the same cycle as its description. In ``c0`` and ``d0`` the tables send the table's next value instead (``slot_gen_next``, ``prot_live_next``, ``prot_row_next``), and each bank loads its own copy of the 160 bits from it on every edge, so that the copy equals the table in every cycle and the victim choice reads registers placed beside the bank.
 
 A description of any slot starts a sweep in every bank. The sweep reads each of the bank's 64 sets and empties each way whose generation is not its slot's current one, one set per grant. A description that arrives during a sweep extends it to 64 more sets from where it stands, so every set is visited within 64 sweep grants of each description. The 2-bit generation therefore never wraps onto a live line, as long as a slot is not described four times within one sweep. A sweep takes 1,280 cycles at worst (64 sets, each waiting for ten requesters that hold the bank for up to two cycles), inside the interface's limit of three descriptions in 2,048 cycles.
 
@@ -423,19 +423,22 @@ The RTL of ``c0`` is ``a0``'s, with a full copy in ``rtl/c0/`` of each module th
      - each macro's clock behind its own ``clock_gate``, enabled by its chip enable
      - macro power: the macro's Liberty charges 1.345 pJ at each clock edge whatever ``ce_in`` is
    * - ``bank_arbiter``
-     - gates on the operation bus (any grant), on each stage of the return context and on the lookup context (the stage's valid)
-     - flip-flop clock power
+     - gates on the operation bus (any request of a write or the fill, or any grant), on each stage of the return context and on the lookup context (the stage's valid); the first requester at or after the pointer, the first read at or after the read turn and the lowest requester are found side by side, and the grant picks among them
+     - flip-flop clock power; the grant path at 1.2 GHz
    * - ``bank``
-     - gates on the lookup stage (``op_valid``) and on the second-access registers (``look_valid``)
-     - flip-flop clock power
+     - gates on the lookup stage (``op_valid``) and on the second-access registers (``look_valid``); the bank's own copy of the slot generations and the protection table
+     - flip-flop clock power; the protection paths into the east banks
+   * - ``consumer_table``
+     - ``prot_live_next`` and ``prot_row_next`` for the banks' copies, in place of the registered ``prot_row``
+     - the protection paths into the east banks
    * - ``wait_queue``, ``block_walker``, ``write_intake``, ``slot_table``, ``scheduler``
-     - a gate on each entry or field that loads on a condition, in place of its hold mux
+     - a gate on each entry or field that loads on a condition, in place of its hold mux; ``slot_table`` also gives ``slot_gen_next`` for the banks' copies
      - flip-flop clock power and cell area (3,352 hold muxes fewer)
    * - ``return_path``, ``progress_gate``
      - gates on the line counts and on the staged marks
      - flip-flop clock power
 
-Every enable is the register's own load condition, or the valid bit that every reader of the register masks it with, so no port sees a change in any cycle. Registers whose value reaches a port while its valid is low (``ret_tag``, ``ret_index``, ``ret_last``) stay ungated. ``c0`` has 236 clock gates against 83 in ``a0``, with 85% of its flip-flops behind one.
+Every enable is the register's own load condition, or the valid bit that every reader of the register masks it with, so no port sees a change in any cycle. Registers whose value reaches a port while its valid is low (``ret_tag``, ``ret_index``, ``ret_last``) stay ungated. The arbiter's line register (``op_line``) is the one exception to the load condition. Its gate opens on any request of a write or the fill, which is known earlier in the cycle than the grant, and in a cycle without such a grant it loads zeros, which the bank masks with ``op_line_valid``. ``c0`` has 236 clock gates against 83 in ``a0``, with 85% of its flip-flops behind one.
 
 The layout differs from ``a0``'s in settings alone (``flow/c0.tcl`` over ``flow/settings.tcl``):
 
@@ -444,6 +447,7 @@ The layout differs from ``a0``'s in settings alone (``flow/c0.tcl`` over ``flow/
 * Leaves take up to 40 pins over 60 um, which takes a level out of the branches behind clock gates.
 * Each SRAM's gate is an ICGx8DC, which drives the macro's 25 fF clock pin with a sharp edge, and is hung on the finished tree one level above the nearest free leaf, so that its delay stands in for the leaf buffer's and the SRAM is clocked with the registers around it.
 * Spares are laid out anew at 1.8% of the cell area at global placement, spread unit by unit over the same grid of groups.
+* Setup is repaired once more behind the shift hold repair of the ECO stage, with every delay cell held, where function mode then misses, because the shift repair judges setup against the test clock's 10 ns and can put delay cells on a net that a functional path shares.
 
 
 Fourth stepping

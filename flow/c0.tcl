@@ -29,3 +29,6 @@ set tree_gate_above_leaf 1
 
 # scan chains along the leaves
 set scan_restitch 1
+
+# setup repaired again behind the shift hold repair
+set shift_setup_repair 1

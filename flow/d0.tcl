@@ -28,6 +28,9 @@ set tree_gate_above_leaf 1
 # scan chains along the leaves
 set scan_restitch 1
 
+# setup repaired again behind the shift hold repair, as in c0
+set shift_setup_repair 1
+
 # Hold inside the block must keep 6 ps at every corner for flat timing at the top. The extracted route read the
 # SRAM write data 1.6 ps better than sign-off at FF, and the shift-only ends 6.4 ps better in c0, so each
 # margin is the 6 ps plus that gap, rounded up.

@@ -37,8 +37,17 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair can take out the chains' scan-out buffers along with others that it removes. The chain restitch
+# behind the clock tree reconnects them by name, so where it runs they are held during the repair.
+if {$scan_restitch} {
+    set_dont_touch [get_cells scan_out_buffer_*]
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+if {$scan_restitch} {
+    unset_dont_touch [get_cells scan_out_buffer_*]
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -53,6 +53,24 @@ foreach inst [$block getInsts] {
     incr macro_leaves
 }
 puts "eco: $macro_leaves SRAM clock leaves driven by BUFx24"
+
+# bare input ports
+# Setup repair at placement removes buffers in its way, port buffers among them, and in one c0 build two core
+# inputs then met logic directly. Holding the port nets through that repair, or buffering them again right after
+# it, cost that build over 50 ps of setup on global routes, so such an input gets its buffer back here.
+set again 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getName] in {core_clk fab_clk}} continue
+    set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[lsearch -regexp $masters {^TIE(HI|LO)}] >= 0} continue
+    if {[lsearch -not -regexp $masters {^(BUF|INV|HB)}] < 0} continue
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name port_buffer_again_$again -net_name port_net_again_$again
+    incr again
+}
+puts "eco: $again input ports buffered again"
 repair_design
 repair_timing -setup -repair_tns 100
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -117,6 +135,16 @@ unset_path_exceptions -hold -to $functional_outputs
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+
+# The shift repair saw setup against the test clock's 10 ns, so a delay cell on a net that a functional path
+# shares can take that path's slack (d0, beat FIFO read into the fill lines). Where function mode then misses,
+# setup is repaired once more with every delay cell held.
+if {$shift_setup_repair && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+    set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
+    set_dont_touch $delay_cells
+    repair_timing -setup -repair_tns 100
+    unset_dont_touch $delay_cells
+}
 
 detailed_placement
 global_route -end_incremental

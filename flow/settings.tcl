@@ -44,6 +44,9 @@ set hold_margin 2
 set extracted_hold_margin 2
 set shift_hold_margin 10
 
+# setup repair in function mode once more after the shift hold repair, where setup then misses
+set shift_setup_repair 0
+
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 }

@@ -15,9 +15,9 @@ module bank (
     input  wire [1:0]   op_mask,
     input  wire         op_line_valid,
     input  wire [255:0] op_line,
-    input  wire [31:0]  slot_gen,
-    input  wire [15:0]  prot_live,
-    input  wire [111:0] prot_row,
+    input  wire [31:0]  slot_gen_next,
+    input  wire [15:0]  prot_live_next,
+    input  wire [111:0] prot_row_next,
     output reg  [1:0]   look_hit,
     output reg          ret_valid,
     output reg  [255:0] ret_data
@@ -135,6 +135,18 @@ module bank (
     wire hit_way  = holds1;
 
     // protection
+    // The bank keeps its own copy of the slot state, loaded from the tables' next values, so that the victim
+    // choice reads registers in the bank's channel rather than the tables at the west end.
+    reg [31:0]  slot_gen;
+    reg [15:0]  prot_live;
+    reg [111:0] prot_row;
+
+    always @(posedge clk) begin
+        slot_gen  <= slot_gen_next;
+        prot_live <= prot_live_next;
+        prot_row  <= prot_row_next;
+    end
+
     wire [7:0] row0 = (plane0 == 2'd0) ? {1'b0, y0[10:4]} : y0[10:3];
     wire [7:0] row1 = (plane1 == 2'd0) ? {1'b0, y1[10:4]} : y1[10:3];
 

@@ -108,17 +108,35 @@ module bank_arbiter (
     reg  [3:0] read_mask;
     wire [9:0] upper = request & priority_mask;
     wire [3:0] read_turn = request[3:0] & read_mask;
-    wire [9:0] chosen_from = (|upper) ? upper : ((|read_turn) ? {6'd0, read_turn} : request);
-    reg  [9:0] grant;
+    reg  [9:0] upper_first;
+    reg  [3:0] turn_first;
+    reg  [9:0] request_first;
     reg  [9:0] above;
     reg        seen;
+    reg        seen_turn;
+    reg        seen_request;
 
     always @(*) begin
-        seen = 1'b0;
+        seen         = 1'b0;
+        seen_turn    = 1'b0;
+        seen_request = 1'b0;
         for (i = 0; i < 10; i = i + 1) begin
-            grant[i] = chosen_from[i] & ~seen;
-            above[i] = seen;
-            seen = seen | chosen_from[i];
+            upper_first[i]   = upper[i] & ~seen;
+            request_first[i] = request[i] & ~seen_request;
+            seen             = seen | upper[i];
+            seen_request     = seen_request | request[i];
+        end
+        for (i = 0; i < 4; i = i + 1) begin
+            turn_first[i] = read_turn[i] & ~seen_turn;
+            seen_turn     = seen_turn | read_turn[i];
+        end
+    end
+
+    wire [9:0] grant = (|upper) ? upper_first : ((|read_turn) ? {6'd0, turn_first} : request_first);
+
+    always @(*) begin
+        for (i = 0; i < 10; i = i + 1) begin
+            above[i] = |(grant & ((10'd1 << i) - 10'd1));
         end
     end
 
@@ -295,7 +313,7 @@ module bank_arbiter (
 
     clock_gate u_line_gate (
         .clk         (clk),
-        .enable      (line_load),
+        .enable      ((|request[8:4]) | (|line_source)),
         .test_enable (scan_en),
         .gated_clk   (line_clk)
     );

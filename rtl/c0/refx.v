@@ -128,8 +128,10 @@ module refx #(
     wire [3:0]   slot_desc_slot;
     wire         desc_take;
     wire [3:0]   desc_slot;
+    wire [31:0]  slot_gen_next;
     wire [15:0]  prot_live;
-    wire [111:0] prot_row;
+    wire [15:0]  prot_live_next;
+    wire [111:0] prot_row_next;
     wire [79:0]  consumer_count;
     wire [111:0] consumer_slowest;
     wire [111:0] rows_done;
@@ -412,28 +414,28 @@ module refx #(
     generate
         for (index = 0; index < 4; index = index + 1) begin : g_bank
             bank u_bank (
-                .clk           (core_clk),
-                .rst           (core_rst),
-                .scan_en       (scan_en),
-                .op_valid      (op_valid[index]),
-                .op_kind       (op_kind[2*index +: 2]),
-                .op_clear      (op_clear[index]),
-                .op_alloc      (op_alloc[index]),
-                .op_set        (op_set[6*index +: 6]),
-                .op_x          (op_x[8*index +: 8]),
-                .op_y          (op_y[11*index +: 11]),
-                .op_slot       (op_slot[4*index +: 4]),
-                .op_plane      (op_plane[2*index +: 2]),
-                .op_gen        (op_gen[2*index +: 2]),
-                .op_mask       (op_mask[2*index +: 2]),
-                .op_line_valid (op_line_valid[index]),
-                .op_line       (op_line[256*index +: 256]),
-                .slot_gen      (slot_gen),
-                .prot_live     (prot_live),
-                .prot_row      (prot_row),
-                .look_hit      (look_hit[2*index +: 2]),
-                .ret_valid     (bank_ret_valid[index]),
-                .ret_data      (bank_ret_data[256*index +: 256])
+                .clk            (core_clk),
+                .rst            (core_rst),
+                .scan_en        (scan_en),
+                .op_valid       (op_valid[index]),
+                .op_kind        (op_kind[2*index +: 2]),
+                .op_clear       (op_clear[index]),
+                .op_alloc       (op_alloc[index]),
+                .op_set         (op_set[6*index +: 6]),
+                .op_x           (op_x[8*index +: 8]),
+                .op_y           (op_y[11*index +: 11]),
+                .op_slot        (op_slot[4*index +: 4]),
+                .op_plane       (op_plane[2*index +: 2]),
+                .op_gen         (op_gen[2*index +: 2]),
+                .op_mask        (op_mask[2*index +: 2]),
+                .op_line_valid  (op_line_valid[index]),
+                .op_line        (op_line[256*index +: 256]),
+                .slot_gen_next  (slot_gen_next),
+                .prot_live_next (prot_live_next),
+                .prot_row_next  (prot_row_next),
+                .look_hit       (look_hit[2*index +: 2]),
+                .ret_valid      (bank_ret_valid[index]),
+                .ret_data       (bank_ret_data[256*index +: 256])
             );
         end
     endgenerate
@@ -494,6 +496,7 @@ module refx #(
         .desc_base      (desc_base),
         .desc_stride    (desc_stride),
         .slot_gen       (slot_gen),
+        .slot_gen_next  (slot_gen_next),
         .slot_height    (slot_height),
         .slot_desc      (slot_desc),
         .slot_desc_slot (slot_desc_slot),
@@ -537,7 +540,8 @@ module refx #(
         .rows_done        (rows_done),
         .slot_complete    (slot_complete),
         .prot_live        (prot_live),
-        .prot_row         (prot_row),
+        .prot_live_next   (prot_live_next),
+        .prot_row_next    (prot_row_next),
         .consumer_count   (consumer_count),
         .consumer_slowest (consumer_slowest)
     );

@@ -11,6 +11,7 @@ module slot_table (
     input  wire [29:0]  desc_stride,
 
     output wire [31:0]  slot_gen,
+    output wire [31:0]  slot_gen_next,
     output wire [111:0] slot_height,
     output reg          slot_desc,
     output reg  [3:0]   slot_desc_slot,
@@ -30,12 +31,13 @@ module slot_table (
             localparam [3:0] SLOT = state_index;
 
             wire       state_clk;
+            wire       state_load = desc_take & (desc_slot == SLOT);
             reg  [1:0] gen;
             reg  [6:0] height;
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (rst | (desc_take & (desc_slot == SLOT))),
+                .enable      (rst | state_load),
                 .test_enable (scan_en),
                 .gated_clk   (state_clk)
             );
@@ -50,8 +52,9 @@ module slot_table (
                 end
             end
 
-            assign slot_gen[2*state_index +: 2]    = gen;
-            assign slot_height[7*state_index +: 7] = height;
+            assign slot_gen[2*state_index +: 2]      = gen;
+            assign slot_gen_next[2*state_index +: 2] = rst ? 2'd0 : (state_load ? gen + 2'd1 : gen);
+            assign slot_height[7*state_index +: 7]   = height;
         end
     endgenerate
 
