@@ -154,3 +154,143 @@ The final ``a0`` met the flow's setup at the ECO stage with hold at -4.6 ps by t
 The misses are the core ports' write data into the write-intake line registers, which take the port straight into a register; the ECO stage's hold repair left them, and they were not traced further. The final ``a0`` therefore needs a hold repair on those inputs before its whole run.
 
 On the final ``a0`` the ``b0`` ECO stage stops: the late fill flag's tap on the fill grant (``net14910``, the flag in spare group 5) takes ``rebuffer14910/Y`` to 70.1 fF (limit 46.08) and 915.7 ps of slew, and three loads to 366 to 1,100 ps (limit 320). So ``b0`` is not built on the final ``a0``, and its figures in the Second stepping document are of the ``b0`` made from the ``a0`` of commit 8121289.
+
+Hold of the final a0 and the b0 edits
+-------------------------------------
+
+The ECO stage's shift session set every functional port false for hold, on the view that a port's checks are timed alike in both modes. For an input that is not so. In shift its budget counts from the mean arrival of the test clock over both trees, where function mode takes the mean of its own clock, and shift drives it from a BUFx4 where function mode drives the core ports from a BUFx2. The write-intake line registers are clocked late, behind a line gate and a branch of their own (0.453 ns against the reference register's 0.387 ns at SS in shift), so their write-data inputs missed in shift by more than in function mode. The shift session now keeps the functional inputs in its hold repair at its margin of 10 ps. Nothing else in the flow changed, and ``a0`` was built again from its routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - before (run ``tim-a0-pins``)
+     - after (run ``tim-a0-hold``)
+   * - hold, func / shift, at FF (ps)
+     - -5.9 / -11.7
+     - +1.4 / +1.4
+   * - hold, shift, at SS (ps)
+     - -13.2
+     - +18.5
+   * - hold endpoints missing, worst mode and corner
+     - 52
+     - 0
+   * - setup at SS, worst (ps)
+     - +32.7
+     - +32.7
+   * - shift hold buffers of the ECO stage
+     - 5,995
+     - 6,218
+   * - cell area (um2)
+     - 21,108.7
+     - 21,119.5
+
+The worst hold endpoint is now ``g_bank[1].u_bank.look_y[5]`` into bank 1's tag macro at FF (+1.4 ps), a path inside the block that the change did not touch.
+
+Run ``refx-a0`` (``signoff run signoff/refx.toml -D stepping=a0 -j 6 --record``, from a checkout of commit fb2c7d6 on that layout, 93 minutes) then said SIGNOFF PASS. Lines of its report:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1083 s
+     setup/func/SS     0.032699 ns, axi_rid[1] to u_miss.u_beat_fifo.g_word[6].u_gate.u_icg/ENA
+     hold/func/FF      0.001395 ns, g_bank[1].u_bank.look_y[5]$_DFF_P_/QN to g_bank[1].u_bank.u_tag.u_tag/wd_in[55]
+   PASS  clocks       13 of 13 items passed, 5555 s
+     slew/func/TT      56.158 ps (at most 60), g_bank[2].u_bank.second_write$_DFF_P_/CLK
+     port_skew/func/SS/core_clk   0.022073 ns (at most 0.05)
+   PASS  ir           drop/VDD 1.5507 % (at most 3), drop/VSS 1.5423 %
+   PASS  power        104.4 mW on the run test=workload,seed=1, mode func, corner TT
+   PASS  rtl          27292 of 27331 registers' next states proved equal to the RTL; 0 differences in 64 random runs
+   PASS  mutants      all 29 of 30 caught (survivor 19), control 20 of 20 caught
+   PASS  coverage     lines 945 of 945, branches 352 of 356
+   PASS  lvs          0 shorts, 0 of 140533 nets open
+   SIGNOFF PASS refx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+On that ``a0`` the ``b0`` edits were drawn again and the ECO stage stopped as before. The generator's DEF reader took only components written as ``+ PLACED``, while the ``a0`` DEF writes the 314,418 cells that repair added or remapped with ``+ SOURCE TIMING`` ahead of their place. Their nets fell to the origin, so the generator took the grant copy ``net14910`` (at x = 405 um in fact) and the flag's group 5 in the corner, about 390 um apart, and the branch gave ``rebuffer14910/Y`` its 70.1 fF. The reader now takes every component, the generator stops on a net none of whose pins is placed, branches are measured to the nearest pin of a net, and the grant copy and the flag's group are chosen together. The flag then takes group 21 and the grant ``_090548_`` 29.4 um away, whose driver goes from 25.1 fF and 65.5 ps of slew in ``a0`` to 30.6 fF and 78.4 ps. The ECO stage now also refuses an edit list that names a net missing from ``a0``, which an earlier ``a0``'s list would do (seen once with ``net8419`` renamed). The results of the ``b0`` build are in the Second stepping document.
+
+The protection table beside each bank
+-------------------------------------
+
+With the arbiter that finds its picks side by side, ``c0`` missed by 98.3 ps on global routes from the consumer table and the slot table into the banks' macros. The worst path started at ``u_consumers.prot_row[41]``, crossed about 320 ps of wire through four slew buffers, and went through the 16-to-1 select by the slot read from the tag macro and the victim choice into ``g_bank[3].u_bank.u_data.u_low``. Timed by source at global route, every bank missed from ``prot_row`` and the slot generations, and the banks furthest east missed most:
+
+.. list-table:: Worst slack at global route by source, c0 with the parallel arbiter (ps)
+   :header-rows: 1
+
+   * - Source
+     - bank 0
+     - bank 1
+     - bank 2
+     - bank 3
+   * - ``prot_row``
+     - -73.2
+     - -60.2
+     - -89.7
+     - -120.6
+   * - ``pending``, through ``prot_live``
+     - +143.7
+     - -6.6
+     - -57.1
+     - -58.1
+   * - slot generations
+     - -30.8
+     - -30.2
+     - -49.7
+     - -58.3
+
+The tables now send their next values (``slot_gen_next``, ``prot_live_next``, ``prot_row_next``), and each bank loads a copy of the 160 bits on every edge. A copy therefore equals the table's register in every cycle, and no latency is added. ``rtl/c0/consumer_table.v`` is a copy of the shared module for ``c0`` and ``d0``, whose ``prot_row`` register went to the banks, and synthesis keeps the copies by the project's register policy. The flops rise from 27,267 to 27,795. No path within 150 ps of failing starts at a copy, and the copies' own inputs come within +22.9 ps (``c0``) and +13.8 ps (``d0``) at global route.
+
+Two flow changes came with it, neither of which acts on ``a0`` or ``b0``. Where the chains are stitched again after the clock tree (``c0``, ``d0``), placement's setup repair took out the chains' scan-out buffers along with 6,300 others, and the restitch then stopped on a missing cell, so those buffers are held during that repair. In one ``d0`` build the shift hold repair, which judges setup against the test clock's 10 ns, put two HB1xp67 cells on a beat-FIFO word net that a functional path shares, and that path went from +165.9 to -4.4 ps. With ``shift_setup_repair`` set (``c0`` and ``d0``), setup is repaired once more after the shift repair, with every delay cell held, when function mode misses. That build then met at +4.4 ps with shift hold at +13.7 ps. The repair did not act in the final builds. In the ``c0`` build of the flow, placement's setup repair also took out the port buffers of two core inputs (``cp0_req_data[23]`` and ``[24]``), and sign-off's electrical check failed on them (``2 ports meet logic with no buffer or pad between``), with setup at +4.5 ps and hold at +7.4 ps otherwise. Holding the port nets through that repair took the build to -59.8 ps on global routes, and buffering the two inputs again right after the repair to -51.1 ps, where the route stage stops, both on the AXI reader's address registers, which the tree clocks early. The ECO stage therefore gives such an input its buffer back (``eco: 2 input ports buffered again`` in ``c0``, none in ``a0`` and ``d0``).
+
+.. list-table:: Trials, worst slack core_clk / fab_clk by the router's extraction (ps)
+   :header-rows: 1
+
+   * - Build
+     - Global routes
+     - ECO stage
+     - Hold at the ECO stage
+     - Cell area (um2)
+   * - c0, parallel arbiter alone
+     - -98.3 / -5.5
+     - stopped
+     - -
+     - 19,375.5 at global route
+   * - c0, copies, port and scan-out buffers held
+     - -5.7 / -32.3
+     - met
+     - +2.8
+     - 19,610.8
+   * - c0, copies
+     - -6.0 / -43.2
+     - met
+     - +5.5
+     - 19,498.8
+   * - d0, parallel arbiter alone (commit f4f7f97)
+     - -22.9 / met
+     - met
+     - -
+     - 19,949.8
+   * - d0, copies, without the second setup repair
+     - met
+     - -4.4 / met
+     - +8.6
+     - 19,705.4
+   * - d0, copies
+     - met
+     - met
+     - +11.9
+     - 19,820.7
+
+These trials ran on 4 threads before the ECO stage's shift repair took the functional inputs. The builds of the flow at its own 8 threads, with that repair, are the ``c0`` and ``d0`` layouts of this RTL: ``c0`` met at the ECO stage with hold at +8.7 ps and 19,521.3 um2 of cells, ``d0`` with hold at +11.8 ps and 19,821.7 um2.
+
+Sign-off's timing and electrical checks alone (``--only parasitics,slack,electrical``) pass on both layouts:
+
+.. code-block:: text
+
+   tim-c0-par2  PASS  slack  setup/func/SS 0.004469 ns, axi_arready to u_miss.u_axi_reader.ar_addr[8]$_DFFE_PP_/D
+                             hold/shift/FF 0.007359 ns, u_miss.u_beat_fifo.g_word[5].word[26]$_DFF_P_/QN to u_miss.g_beat0[2].line[26]$_DFF_P_/D
+   tim-d0-par   PASS  slack  setup/func/SS 0.014812 ns, u_miss.sum_x[0]$_DFF_P_/QN to u_miss.u_request_fifo.g_word[2].word[21]$_DFF_P_/D
+                             hold/shift/FF 0.007773 ns, u_miss.u_beat_fifo.g_word[6].word[52]$_DFF_P_/QN to u_miss.g_beat0[13].line[52]$_DFF_P_/D
+                PASS  electrical in both
+
+Setup of ``c0`` keeps 4.5 ps on ``fab_clk``, from ``axi_arready`` into the AXI address registers, against +14.9 ps in the serial form (run ``refx-c0``).
+
+The bench passes on the new RTL of ``c0`` and ``d0`` (sign-off's lock, design and bench checks), with the figures of the RTL before the copies, and a run of both RTLs side by side compared all 47 outputs on every edge of both clocks in the twelve runs and found no difference. ``prot_live_next`` was proved equal to the OR of what ``pending`` loads. A proof of the whole block before and after the copies ran out of its budget, and so did one of the two tables with one bank. A mutant with ``prot_live`` one cycle late passed the bench and the side-by-side run, so the bench hardly exercises when protection takes effect. The 640 copies are clocked on every edge, and their power was not measured apart.
