@@ -207,7 +207,7 @@ All twelve runs of the bench pass on the patched RTL with ``+stepping=b0``. On t
      - 0
      - 0
 
-Sign-off's frozen check compares ``b0`` with the ``a0`` DEF. Placement, base layers, pins, pin order, outline and clock tree must be kept, and V7 to M9 must not change.
+Sign-off's frozen check compares ``b0`` with the ``a0`` DEF. Placement, base layers, pins, pin order, outline and clock tree must be kept, and V7 to M9 must not change. On this build the whole run ``refx-b0`` said SIGNOFF PASS with 29 checks passed, the frozen check's 10 items among them.
 
 Open items
 ----------

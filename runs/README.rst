@@ -555,3 +555,102 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - -
      - -
+   * - a0, shift hold repair covering the functional inputs
+     - fb2c7d6
+     - GDS; sign-off's timing checks alone (run ``tim-a0-hold``) pass
+     - +37.9 / +32.7 (sign-off)
+     - 0 / 0
+     - +1.4 FF (sign-off)
+     - -
+     - 0 (router)
+     - 21,119.5
+   * - a0, run refx-a0, recorded
+     - fb2c7d6
+     - whole sign-off, recorded, SIGNOFF PASS (28 passed), 93 minutes
+     - +37.9 / +32.7
+     - 0 / 0
+     - func +1.4 FF; shift +1.4 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,119.5
+   * - b0 on that a0, edits drawn from every placed component
+     - 4c25409
+     - GDS; XOR equal below M1 and on M1, proved equal to the patched RTL
+     - 0 / 0 (ECO stage)
+     - 0 / 0
+     - +3.1
+     - -
+     - 0 (router; 8 after the first pass)
+     - -
+   * - b0, run refx-b0, recorded
+     - a78e362
+     - whole sign-off, recorded, SIGNOFF PASS (29 passed, frozen included), 95 minutes
+     - +37.9 / +32.7
+     - 0 / 0
+     - func +1.4 FF; shift +1.4 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,119.5
+   * - c0, parallel picks and bank copies of the protection table (scratch checkout, 4 threads)
+     - 009c283 and the change of 885f18d
+     - GDS
+     - 0 / 0 (ECO stage; -6.0 / -43.2 at global routes)
+     - 0 / 0
+     - +5.5
+     - -
+     - 0 (router)
+     - 19,498.8
+   * - d0, the same (scratch checkout, 4 threads)
+     - 009c283 and the change of 885f18d
+     - GDS
+     - 0 / 0 (ECO stage; met at global routes)
+     - 0 / 0
+     - +11.9
+     - -
+     - 0 (router)
+     - 19,820.7
+   * - c0 of that RTL, built by the flow
+     - 885f18d without the ECO stage's port buffering
+     - GDS; sign-off's timing and electrical checks alone (run ``tim-c0-par``): slack passes, electrical fails on two core inputs with no port buffer
+     - +4.5 on ``fab_clk`` (sign-off)
+     - 0 / 0
+     - +7.4 (sign-off)
+     - -
+     - 0 (router)
+     - 19,521.3
+   * - c0, port nets held through placement's repair
+     - 885f18d with that hold
+     - global route, stopped
+     - -59.8 / -54.5
+     - -4,344 / -497
+     - +5.5
+     - -
+     - -
+     - 19,694.2
+   * - c0, bare ports buffered again after placement's repair
+     - 885f18d with that buffering
+     - global route, stopped
+     - -38.6 / -51.1
+     - -40 / -425
+     - +8.3
+     - -
+     - -
+     - 19,517.1
+   * - c0, bare inputs buffered again at the ECO stage
+     - 885f18d
+     - GDS; sign-off's timing and electrical checks alone (run ``tim-c0-par2``) pass
+     - +4.5 on ``fab_clk`` (sign-off)
+     - 0 / 0
+     - +7.4 (sign-off)
+     - -
+     - 0 (router)
+     - 19,521.5
+   * - d0 of that RTL
+     - 885f18d
+     - GDS; sign-off's timing and electrical checks alone (run ``tim-d0-par``) pass
+     - +14.8 (sign-off)
+     - 0 / 0
+     - +7.8 (sign-off)
+     - -
+     - 0 (router)
+     - 19,821.7

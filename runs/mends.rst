@@ -205,7 +205,15 @@ Run ``refx-a0`` (``signoff run signoff/refx.toml -D stepping=a0 -j 6 --record``,
    PASS  lvs          0 shorts, 0 of 140533 nets open
    SIGNOFF PASS refx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-On that ``a0`` the ``b0`` edits were drawn again and the ECO stage stopped as before. The generator's DEF reader took only components written as ``+ PLACED``, while the ``a0`` DEF writes the 314,418 cells that repair added or remapped with ``+ SOURCE TIMING`` ahead of their place. Their nets fell to the origin, so the generator took the grant copy ``net14910`` (at x = 405 um in fact) and the flag's group 5 in the corner, about 390 um apart, and the branch gave ``rebuffer14910/Y`` its 70.1 fF. The reader now takes every component, the generator stops on a net none of whose pins is placed, branches are measured to the nearest pin of a net, and the grant copy and the flag's group are chosen together. The flag then takes group 21 and the grant ``_090548_`` 29.4 um away, whose driver goes from 25.1 fF and 65.5 ps of slew in ``a0`` to 30.6 fF and 78.4 ps. The ECO stage now also refuses an edit list that names a net missing from ``a0``, which an earlier ``a0``'s list would do (seen once with ``net8419`` renamed). The results of the ``b0`` build are in the Second stepping document.
+On that ``a0`` the ``b0`` edits were drawn again and the ECO stage stopped as before. The generator's DEF reader took only components written as ``+ PLACED``, while the ``a0`` DEF writes the 314,418 cells that repair added or remapped with ``+ SOURCE TIMING`` ahead of their place. Their nets fell to the origin, so the generator took the grant copy ``net14910`` (at x = 405 um in fact) and the flag's group 5 in the corner, about 390 um apart, and the branch gave ``rebuffer14910/Y`` its 70.1 fF. The reader now takes every component, the generator stops on a net none of whose pins is placed, branches are measured to the nearest pin of a net, and the grant copy and the flag's group are chosen together. The flag then takes group 21 and the grant ``_090548_`` 29.4 um away, whose driver goes from 25.1 fF and 65.5 ps of slew in ``a0`` to 30.6 fF and 78.4 ps. The ECO stage now also refuses an edit list that names a net missing from ``a0``, which an earlier ``a0``'s list would do (seen once with ``net8419`` renamed). The results of the ``b0`` build are in the Second stepping document. Run ``refx-b0`` (``signoff run signoff/refx.toml -D stepping=b0 -j 6 --record``, from a checkout of commit a78e362, 95 minutes) said SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed: placement, base_layers, pins, pin_order, outline, clock_tree 0 changes; V7, M8, V8, M9 0 changes
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      all 29 of 30 caught (survivor 19), control 20 of 20 caught
+   PASS  lvs          0 shorts, 0 of 140544 nets open
+   SIGNOFF PASS refx-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The protection table beside each bank
 -------------------------------------
