@@ -17,7 +17,7 @@ Releases 1.0 to 1.2 are unchanged. Their layouts come from the RTL before the me
 
 ## Targets and measured results
 
-The `a0` rows come from run `refx-a0` on the final `a0` (commit fb2c7d6), the `b0` rows from run `refx-b0` on the `b0` made from it, and the `c0` rows from run `refx-c0` on the `c0` layout of commit 885f18d, unless a row names another run. The `d0` rows are those of release 1.2 (layout 2, the RTL from before the mends), but for the first, and the figures of releases 1.0 and 1.1 are in their records (Runs, Sign-off of the final layout; Release 1.1). Bench figures are those of sign-off's own bench run, seed 1, unless the row names the simulator.
+The `a0` rows come from run `refx-a0` on the final `a0` (commit fb2c7d6), the `b0` rows from run `refx-b0` on the `b0` made from it, and the `c0` rows from run `refx-c0` on the `c0` layout of commit 55ec18f (the serial arbiter, before the protection copies), unless a row names another run. The `d0` rows are those of release 1.2 (layout 2, the RTL from before the mends), but for the first, and the figures of releases 1.0 and 1.1 are in their records (Runs, Sign-off of the final layout; Release 1.1). Bench figures are those of sign-off's own bench run, seed 1, unless the row names the simulator.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
