@@ -3,7 +3,7 @@ Integration notes
 
 The reference exchange is delivered as a hard block of 502.416 x 132.300 um with its origin at 0, 0. Steppings ``a0`` and ``b0`` have the same outline, pins and cell placement, because ``b0`` differs only in metal from M1 up. Stepping ``c0`` has the function of ``b0`` and the same outline, pins and pin order, but is laid out anew (see Stepping c0), and stepping ``d0`` is ``c0`` at a core clock of 1.2 GHz (see Stepping d0). ``make handoff STEPPING=a0`` (or ``b0``, ``c0``, ``d0``) builds the views of a stepping from its routed database into ``build/handoff/STEPPING``, and ``make handoff-check`` reads them back.
 
-The figures below are those of the released views (layout 6f of ``a0`` and ``b0``, layout 3 of ``c0`` and layout 2 of ``d0``). The RTL of every stepping has since been mended (Runs, Read turns, stale intake entries and the offer registers), and its layouts have not been handed off.
+The figures below are those of the released views (layout 6f of ``a0`` and ``b0``, layout 3 of ``c0`` and layout 2 of ``d0``). The RTL of every stepping has since been mended (Runs, Read turns, stale intake entries and the offer registers). The views of the mended layouts (``a0`` and ``b0`` of commit fb2c7d6, ``c0`` and ``d0`` of commit 885f18d) have been built and read back, but not released. Their Liberty models were within 5.5 ps pessimistic (hold of ``cfg_keep[6]`` at SS) and 0.6 ps optimistic of flat timing in ``a0`` and ``b0``, 1.0 and 0.7 ps in ``c0``, and 0.8 and 0.5 ps in ``d0``, and their LEF pins equal the pin order.
 
 .. list-table:: Views
    :header-rows: 1

@@ -88,7 +88,7 @@ The `a0` rows come from run `refx-a0` on the final `a0` (commit fb2c7d6), the `b
 ## Open items
 
 - `d0` has had no whole sign-off run on the layout of the mended RTL (Status), so `make signoff` has not passed on it, and its power, goals, mutants, coverage, crossings, DRC and LVS are not measured there.
-- The release runs of the new layouts have not been made, and `make handoff` has not been run on them, so the hand-off views and the integration notes are those of the released layouts.
+- The release runs of the new layouts have not been made. `make handoff` and `make handoff-check` pass on all four (the models within +5.5 and -0.6 ps of flat timing in `a0` and `b0`, +1.0 and -0.7 in `c0`, +0.8 and -0.5 in `d0`), but the views are not released, and the integration notes' figures are those of the released layouts.
 - The three-port return rate meets 2,000 lines a kcycle at the bench's seed at both depths, but the simulator gives 1,949 for `a0` and `c0` at `WAIT_DEPTH` 8 with seed 6 (runs/mends.rst). The held offer waits on its bank, and a one-line detour serves only the cycle in which the bank is closed, so the figure depends on how the three ports' block reads fall on the banks.
 - Setup of `c0` keeps 4.5 ps at SS on `fab_clk`, from `axi_arready` into the AXI address registers, which the tree clocks early (+14.9 ps in the serial arbiter's layout). Hold inside the block at FF is +1.4 ps in `a0` (a bank's lookup register into its tag macro) and +7.4 ps in `c0`, and flat timing at a top level has been reported to read hold inside a block 4 to 6 ps worse than the block alone. That was not measured here, since this project has no top level (Integration notes, Port budgets).
 - The protocol models now hold the read turn and the drop of stale intake entries, but not the offer's one-cycle detour. A copy of the bank pipeline model with the detour went past port 0's limit, because a detour read can be followed by a fill that holds the port back again, so the block's derived read waits of 27 grants (42 with one fill hold) hold only while a port is held back once in a wait. How many holds one wait can meet in the block, where each fill follows a miss's round trip to memory, was not determined (Protocol models, What the models leave out).
