@@ -64,7 +64,7 @@ The `a0` rows come from run `refx-a0` on the final `a0` (commit fb2c7d6), the `b
 | c0: returned lines | 2,000 per kcycle, four and three ports | 2,067 and 2,084 | refx-c0 | met |
 | c0: sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, frozen failed against the `a0` of commit 8121289 | refx-c0 | open |
 | c0: release run | SIGNOFF PASS with `--release` | not made on this layout | - | open |
-| d0: layout of the mended RTL | 1.2 GHz, and the d0 limits below | laid out from the RTL of commit 885f18d: setup +14.8 ps at SS, hold +7.8 ps (shift, FF), electrical limits met, by sign-off's timing checks alone; 19,821.7 um2 of cells at the ECO stage; SLVT 12.4% of 122,656 cells, 28,035 flops on 8 chains shift intact, 1.59% spares, routed netlist proved equal to the RTL; no whole sign-off run, so power, goals, mutants and the rest are not measured on it | tim-d0-par; make d0-checks, d0-equiv-final | open |
+| d0: layout of the mended RTL | 1.2 GHz, and the d0 limits below | laid out from the RTL of commit 885f18d: setup +14.8 ps at SS, hold +7.8 ps (shift, FF), electrical limits met, by sign-off's timing checks alone; 19,821.7 um2 of cells at the ECO stage; SLVT 12.4% of 122,656 cells, 28,035 flops on 8 chains shift intact, 1.59% spares, routed netlist proved equal to the RTL and equal to `c0`'s RTL and routed netlist at every port but `scan_out` over the 24 runs (but for `cfg_sts_valid` unknown in `d0` alone at cycles 3 and 2); hand-off views read back; no whole sign-off run, so power, goals, mutants and the rest are not measured on it, and `make d0-measure` stops for want of its power report | tim-d0-par; make d0-checks, d0-equiv-final, d0-compare, handoff-check | open |
 | d0, release 1.2: function | that of c0 at every port, hit latency 8 cycles | RTL of `c0` file for file (`designs/refx_d0.json`); the locked bench passes at `+period_ns=0.8333` with the `b0` function (12 runs); the routed `d0` netlist equals `c0`'s RTL and routed netlist at every port but `scan_out` in every cycle of the 24 runs of both design files, but for `cfg_sts_valid` unknown in `d0` at cycles 3 and 2 (Stepping d0, At the ports) | refx-d0; make d0-compare (b7a1a96) | met |
 | d0, release 1.2: setup at SS with 5% OCV | 1.2 GHz (833.3 ps, 30 ps uncertainty) and 800 MHz | +8.4 ps worst slack on `core_clk` (miss-unit address sum into a request FIFO word), +101.7 ps on `fab_clk`; TT +144.3, FF +198.0 | refx-d0 | met |
 | d0, release 1.2: hold, func / shift, SS / TT / FF | 8 ps uncertainty; goal: at least 6 ps everywhere | +23.8 / +21.0 / +7.1 ps; +24.5 / +18.3 / +7.1 ps | refx-d0 | met |
