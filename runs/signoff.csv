@@ -43,19 +43,19 @@ refx-c0,bench_paired_write_lines_per_kcycle,3440
 refx-c0,bench_return_lines_per_kcycle,2067
 refx-c0,bench_return_lines_per_kcycle_3port,2084
 refx-c0,bench_write_lines_per_kcycle,1000
-refx-c0,cell_area_um2,19707.4
+refx-c0,cell_area_um2,19521.5
 refx-c0,core_area_um2,63746.3
 refx-c0,die_area_um2,66469.6
 refx-c0,excepted_endpoints,9004
 refx-c0,exceptions,11
-refx-c0,hold_slack_ns,0.00242
+refx-c0,hold_slack_ns,0.007359
 refx-c0,max_delays_ns,2.25
 refx-c0,period_ns,1
-refx-c0,power_mw,85.2045
-refx-c0,setup_slack_ns,0.014852
-refx-c0,synth_cells,87712
-refx-c0,timed_endpoints,115288
-refx-c0,wire_length_um,1.84501e+06
+refx-c0,power_mw,85.0446
+refx-c0,setup_slack_ns,0.004469
+refx-c0,synth_cells,88056
+refx-c0,timed_endpoints,117408
+refx-c0,wire_length_um,1.70082e+06
 refx-d0,bench_hit_latency_cycles,8
 refx-d0,bench_lone_write_lines_per_kcycle,2013
 refx-d0,bench_paired_write_lines_per_kcycle,3440
