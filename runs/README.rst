@@ -645,6 +645,15 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (router)
      - 19,521.5
+   * - c0, run refx-c0, recorded
+     - b9addbf (layout of 885f18d)
+     - whole sign-off, recorded, SIGNOFF PASS (29 passed, six goals and frozen included), 81 minutes
+     - +15.6 / +4.5
+     - 0 / 0
+     - func +8.4 FF; shift +7.4 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 19,521.5
    * - d0 of that RTL
      - 885f18d
      - GDS; sign-off's timing and electrical checks alone (run ``tim-d0-par``) pass

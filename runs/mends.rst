@@ -301,4 +301,18 @@ Sign-off's timing and electrical checks alone (``--only parasitics,slack,electri
 
 Setup of ``c0`` keeps 4.5 ps on ``fab_clk``, from ``axi_arready`` into the AXI address registers, against +14.9 ps in the serial form (run ``refx-c0``).
 
-The bench passes on the new RTL of ``c0`` and ``d0`` (sign-off's lock, design and bench checks), with the figures of the RTL before the copies, and a run of both RTLs side by side compared all 47 outputs on every edge of both clocks in the twelve runs and found no difference. ``prot_live_next`` was proved equal to the OR of what ``pending`` loads. A proof of the whole block before and after the copies ran out of its budget, and so did one of the two tables with one bank. A mutant with ``prot_live`` one cycle late passed the bench and the side-by-side run, so the bench hardly exercises when protection takes effect. The 640 copies are clocked on every edge, and their power was not measured apart.
+Run ``refx-c0`` (``signoff run signoff/refx-c0.toml -D stepping=c0 -j 6 --record``, from a checkout of commit b9addbf on the ``c0`` layout of commit 885f18d, 81 minutes) then said SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed (pins, pin order, outline against the final a0)
+   PASS  slack        36 of 36 items passed
+     setup/func/SS     0.004469 ns, axi_arready to u_miss.u_axi_reader.ar_addr[8]$_DFFE_PP_/D
+     hold/shift/FF     0.007359 ns, u_miss.u_beat_fifo.g_word[5].word[26]$_DFF_P_/QN to u_miss.g_beat0[2].line[26]$_DFF_P_/D
+   PASS  mutants      all 29 of 30 caught (survivor 20), control 20 of 20 caught
+   PASS  goals        6 of 6 items passed: power_mw 85.045 (at most 97), cell_area_um2 19521 (at most 20000), ...
+   SIGNOFF PASS refx-c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Power is 85.04 mW against 85.20 mW in the serial form's layout, with the 640 copies included.
+
+The bench passes on the new RTL of ``c0`` and ``d0`` (sign-off's lock, design and bench checks), with the figures of the RTL before the copies, and a run of both RTLs side by side compared all 47 outputs on every edge of both clocks in the twelve runs and found no difference. ``prot_live_next`` was proved equal to the OR of what ``pending`` loads. A proof of the whole block before and after the copies ran out of its budget, and so did one of the two tables with one bank. A mutant with ``prot_live`` one cycle late passed the bench and the side-by-side run, so the bench hardly exercises when protection takes effect. The 640 copies are clocked on every edge, and their power was not measured apart from the block's.
