@@ -101,7 +101,7 @@ Each stepping was laid out from synthesis to GDS at its own settings. The flow's
      - -98.3 ps
      - stopped: the consumer table's protection into bank 3's macros
 
-At 1.2 GHz the read turn's second select in front of the lowest-first search made the grant loop too long. Finding the three picks side by side, and enabling the line gate (whose clock arrives ahead of its registers because it sits above its branch of the tree) by a write's or the fill's request instead of the grant, met ``d0``'s timing. With the same arbiter, ``c0``'s paths from the consumer table's protection registers into bank 3's macros missed by 98.3 ps, where the serial form meets timing. The table sits at the west end in every layout (the median x of its cells is 32 to 43 um in the routed ``a0``, ``c0`` and the trial ``d0``), about 300 um from bank 3's tag macro, so these paths are long in every layout, and repair closed them on some netlists and not on others. ``c0`` and ``d0`` share their RTL, so the serial form stays, ``c0`` keeps its closed layout, and ``d0`` is not laid out with the mends. The next step for ``d0`` is to shorten the table's broadcast to the east group, so that the parallel arbiter can be taken in both. A placement region that kept the table in the center was not the way: placement then missed by over 850 ps.
+At 1.2 GHz the read turn's second select in front of the lowest-first search made the grant loop too long. Finding the three picks side by side, and enabling the line gate (whose clock arrives ahead of its registers because it sits above its branch of the tree) by a write's or the fill's request instead of the grant, met ``d0``'s timing. With the same arbiter, ``c0``'s paths from the consumer table's protection registers into bank 3's macros missed by 98.3 ps, where the serial form meets timing. The table sits at the west end in every layout (the median x of its cells is 32 to 43 um in the routed ``a0``, ``c0`` and the trial ``d0``), about 300 um from bank 3's tag macro, so these paths are long in every layout, and repair closed them on some netlists and not on others. ``c0`` and ``d0`` share their RTL, so the serial form stays, ``c0`` keeps its closed layout, and ``d0`` is not laid out with the mends. The next step for ``d0`` was to shorten the table's broadcast to the east group, so that the parallel arbiter could be taken in both, and The protection table beside each bank below records it. A placement region that kept the table in the center was not the way: placement then missed by over 850 ps.
 
 Sign-off of a0
 --------------
