@@ -68,7 +68,7 @@
       "+test=gate +seed=5",
       "+test=collide +seed=6",
       "+test=scheduler +seed=7",
-      "+test=parser +seed=8",
+      "+test=parser,protect_edge +seed=8",
       "+test=resets +seed=9",
       "+test=reset_sweep +seed=10",
       "+test=unpaired +seed=11",

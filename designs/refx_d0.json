@@ -68,7 +68,7 @@
       "+test=gate +seed=5 +period_ns=0.8333 +stepping=b0",
       "+test=collide +seed=6 +period_ns=0.8333 +stepping=b0",
       "+test=scheduler +seed=7 +period_ns=0.8333 +stepping=b0",
-      "+test=parser +seed=8 +period_ns=0.8333 +stepping=b0",
+      "+test=parser,protect_edge +seed=8 +period_ns=0.8333 +stepping=b0",
       "+test=resets +seed=9 +period_ns=0.8333 +stepping=b0",
       "+test=reset_sweep +seed=10 +period_ns=0.8333 +stepping=b0",
       "+test=unpaired +seed=11 +period_ns=0.8333 +stepping=b0",

@@ -3000,6 +3000,123 @@ module refx_tb;
     tools.mark_complete(0, 1);
   endtask
 
+  // Slot 4 is a consumer of slot 2 on row 3, which leaves row 0 of slot 2 unprotected, and slot 3 has no consumer.
+  // A description that references both protects the row 0 pairs of both in the same cycle, slot 2 by its rows and
+  // slot 3 by its first consumer. Each round writes a pair of slot 4 into a set that holds a row 0 pair of each, a
+  // few cycles before or after such a description (the offset, negative when the write goes first). Placed before
+  // the description the write replaces the older pair, and placed after it the write is dropped, so the pair
+  // written last must hit whichever slot it belongs to.
+  task automatic test_protect_edge();
+    int first_offset = -7;
+    int last_offset = 2;
+    int rounds;
+    int used [$];
+    int older_slot [$];
+    int older_x [$];
+    int older_y [$];
+    int newer_x [$];
+    int newer_y [$];
+    int incoming_x [$];
+    int incoming_y [$];
+    bit older_lost [$];
+    request_gap_percent = 0;
+    write_gap_percent = 0;
+    write_period = 0;
+    cfg_gap_percent = 0;
+    for (int p = 0; p < port_count; p++)
+      job_ready_percent[p] = 100;
+
+    tools.describe(2, 0, 1, 16'h0000);
+    tools.describe(3, 1, 1, 16'h0000);
+    tools.describe(4, 2, 8, 16'h0004);
+    config_barrier(4);
+
+    // a set of its own for each round, the older pair of slot 2 and of slot 3 in turn
+    rounds = 2 * (last_offset - first_offset + 1);
+    for (int k = 0; k < rounds; k++) begin
+      int key;
+      int x;
+      int y;
+      do
+        key = tools.random_range(0, 255);
+      while (key inside {used});
+      used.push_back(key);
+      older_slot.push_back(2 + k % 2);
+      tools.find_pair(2 + k % 2, 0, key / 64, key % 64, 0, 79, 0, 15, x, y);
+      older_x.push_back(x);
+      older_y.push_back(y);
+      tools.find_pair(3 - k % 2, 0, key / 64, key % 64, 0, 79, 0, 15, x, y);
+      newer_x.push_back(x);
+      newer_y.push_back(y);
+      tools.find_pair(4, 0, key / 64, key % 64, 0, 79, 48, 63, x, y);
+      incoming_x.push_back(x);
+      incoming_y.push_back(y);
+      tools.write_pair(k % 4, 2 + k % 2, 0, older_x[k], older_y[k]);
+      tools.write_pair(k % 4, 3 - k % 2, 0, newer_x[k], newer_y[k]);
+    end
+    wait_writes();
+    wait_cycles(10);
+    tools.mark_complete(0, 2);
+    tools.mark_complete(0, 3);
+    tools.mark(0, 4, 3);
+    wait_quiet();
+    if (model.is_protected(2, 0, 0) || model.is_protected(3, 0, 0))
+      tools.fail("bench: row 0 of slots 2 and 3 is protected before the descriptions");
+
+    // Each round starts after the sweep of the last description has ended, because a sweep grant would move
+    // the write's grant. Slots 5 to 15 take turns as the consumer, to keep inside the description rate.
+    for (int k = 0; k < rounds; k++) begin
+      int offset;
+      int consumer;
+      int port;
+      int newer_slot;
+      int older_reads;
+      int newer_reads;
+      offset = first_offset + k / 2;
+      consumer = 5 + k % 11;
+      port = (k + 1) % 4;
+      newer_slot = 5 - older_slot[k];
+      older_reads = tools.reads_of(older_slot[k], 0, older_x[k], older_y[k]);
+      newer_reads = tools.reads_of(newer_slot, 0, newer_x[k], newer_y[k]);
+      wait_cycles(150);
+      fork
+        begin
+          wait_cycles((offset < 0) ? -offset : 0);
+          tools.describe(consumer, 3, 1, 16'h000c);
+        end
+        begin
+          wait_cycles((offset > 0) ? offset : 0);
+          tools.write_pair(port, 4, 0, incoming_x[k], incoming_y[k]);
+        end
+      join
+      wait_writes();
+      wait_config();
+      if (!model.is_protected(2, 0, 0) || !model.is_protected(3, 0, 0))
+        tools.fail($sformatf("bench: row 0 of slots 2 and 3 is not protected after the description of slot %0d", consumer));
+
+      tools.read(port, newer_slot, 0, newer_x[k], newer_y[k], 2, 1);
+      wait_reads();
+      tools.read(port, older_slot[k], 0, older_x[k], older_y[k], 2, 1);
+      wait_reads();
+      if (tools.reads_of(newer_slot, 0, newer_x[k], newer_y[k]) != newer_reads)
+        tools.fail($sformatf("pair x %0d y %0d of slot %0d, written into its set after pair x %0d y %0d of slot %0d, was replaced by a pair of slot 4 written at offset %0d from a description of slot %0d that references both",
+                             newer_x[k], newer_y[k], newer_slot, older_x[k], older_y[k], older_slot[k], offset, consumer));
+      older_lost.push_back(tools.reads_of(older_slot[k], 0, older_x[k], older_y[k]) != older_reads);
+      tools.mark_complete(port, consumer);
+      wait_quiet();
+    end
+
+    // the offsets must reach to either side of the description
+    for (int k = 0; k < 2; k++) begin
+      if (!older_lost[k])
+        tools.fail($sformatf("bench: a pair of slot 4 written at offset %0d from a description did not replace the older pair",
+                             first_offset));
+      if (older_lost[rounds - 2 + k])
+        tools.fail($sformatf("bench: a pair of slot 4 written at offset %0d from a description replaced a protected pair",
+                             last_offset));
+    end
+  endtask
+
   // one test of a run, which may chain several with a reset of both domains between them
   task automatic run_test(string name);
     case (name)
@@ -3016,6 +3133,7 @@ module refx_tb;
       "read_turns": test_read_turns();
       "redescribe": test_redescribe();
       "busy_bank": test_busy_bank();
+      "protect_edge": test_protect_edge();
       default: tools.fail($sformatf("unknown test %s", name));
     endcase
     wait_quiet();
