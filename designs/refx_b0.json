@@ -68,7 +68,7 @@
       "+test=gate +seed=5 +stepping=b0",
       "+test=collide +seed=6 +stepping=b0",
       "+test=scheduler +seed=7 +stepping=b0",
-      "+test=parser +seed=8 +stepping=b0",
+      "+test=parser,protect_edge +seed=8 +stepping=b0",
       "+test=resets +seed=9 +stepping=b0",
       "+test=reset_sweep +seed=10 +stepping=b0",
       "+test=unpaired +seed=11 +stepping=b0",
