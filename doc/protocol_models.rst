@@ -6,7 +6,7 @@ Two Murphi models check the ordering and replay rules of ``refx`` before the RTL
 Running
 -------
 
-``make model`` generates each verifier, compiles it with ``-O3 -mcx16``, runs it with 4 threads and a limit of 300 s, and fails on any error, on an uncovered scenario or on the time limit. ``MODEL_THREADS`` sets the threads and ``MODEL_BUILD`` the folder of the verifiers and their logs (``build/model`` by default). ``make model-bad`` runs the bad cases (Bad cases, below), each of which must stop on its own error. Neither target is part of CI. The times below were taken on a shared machine under load, with each run pinned to four cores.
+``make model`` generates each verifier, compiles it with ``-O3 -mcx16``, runs it with 4 threads and a limit of 300 s, and fails on any error, on an uncovered scenario or on the time limit. ``MODEL_THREADS`` sets the threads and ``MODEL_BUILD`` the folder of the verifiers and their logs (``build/model`` by default). ``make model-bad`` runs the bad cases (Bad cases, below), each of which must stop on its own error. ``make model-detour`` runs the detour model on one thread and passes only when its verifier stops on the wait limit and the trace holds a loop (What the models leave out), and ``make model-detour-bad`` shows it stopping on the model without the detour, where the limit is never reached. None of these targets is part of CI. The times below were taken on a shared machine under load, with each run pinned to four cores.
 
 .. list-table::
    :header-rows: 1
@@ -283,4 +283,8 @@ The bank pipeline model:
 * uses one set and the same data words for every operation and models no data values, only timing;
 * checks the grant of the bank, not how a port picks among the four operations in its buffer, and leaves out the offer's one-cycle detour to a one-line read while its bank is held.
 
-A copy of the bank pipeline model with the detour of port 0 did not finish within the limit, and it went past port 0's limit of 8 after 2,881,352 states (346 s on 2 threads). A fill that serves port 0 is granted and closes the bank, and in the held cycle another bank grants the detour read. That read allows a second fill for port 0, which holds the port back again, and the sweep is granted once more after its grant. The same steps can follow again, so this model gives the wait no bound once a detour read can be followed by a fill. In the block such a fill comes only after a miss has returned from memory, which the model does not contain, and how many holds one wait can meet in the block was not determined. The limits of 27 and 42 grants hold only while a port is held back at most once in a wait.
+The detour model (``model/bank_detour.m``, run by ``make model-detour``) follows the same bank and arbiter with the offer's detour and a memory round trip. Port 0 keeps a one-line read of another bank in its second offer register and shows it in the cycle after this bank closes on another requester while the read of port 0 waits. A read granted in that cycle may miss line 0 or line 1, and its fill is presented from one of two miss entries no earlier than three cycles after the grant. Another bank grants that fill in the cycle after its presentation or the one after, and from the cycle after its presentation through its grant the fill holds port 0 back in every bank, as ``fill_hold`` in ``bank_xbar`` does. A sweep, once started, requests again after every grant. The macro checks, misses of port 0 in this bank and its other reads of other banks are left out.
+
+No wait limit holds in this model. On one thread, which keeps the order of search the same in every run, the verifier stops on the limit of 16 grants after 510,656 states (103 s), and ``model/trace_loop.py`` finds in its trace that the state after cycle 5 comes back after cycle 13 with port 0 still waiting and four more grants counted, so those eight cycles can repeat without end. On 4 threads the trace changes with the threads' order of search (366,396 to 527,376 states, 18 s to 29 s), and it held loops of four, eight and twelve cycles, or none. In the shortest loop, of four cycles, port 1's two-line read is granted at the wrap of the pointer while port 0 is kept out by the return slot that line 1 of its last fill claimed. In the held cycle after it port 0 shows its detour read, which another bank grants and which misses. The write intake is then granted, and in the held cycle after that the fill of an earlier miss holds port 0 back and is granted by its own bank, so that its line 1 claims the slot again. With a round trip of 12 cycles the verifier found a loop of eight cycles with two misses in flight (2,562,096 states, 127 s on 4 threads).
+
+The same four cycles repeat in the block. A testbench probe on the RTL of ``c0`` and of ``a0`` had port 1 read two-line hits of bank 3, port 3 write pairs into bank 3, and port 0 send one read of bank 3 behind a stream of one-line misses at odd ``x`` in banks 0, 1 and 2 in turn. The memory returned beat 1 of each miss at a time set from the bank's grant to port 1. With both clocks at a period of 1.252 ns, so that the crossing keeps one phase, the read of port 0 waited 19,860 cycles (9,930 grants of bank 3) until the stream ended, and every line returned correctly. At the bench's clocks the phase moves, a fill then lands one cycle late and costs a detour, and the same probe held the read for at most 122 cycles (61 grants). Random traffic of this kind without the timed memory gave at most 107 cycles (53 grants) over memory latencies of 4 to 80 fabric cycles. The wait of a read is therefore not bounded by the arbiter once the port's own misses return in step with its bank's grants, and the limits of 27 and 42 grants hold only while a port is held back at most once in a wait.

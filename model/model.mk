@@ -4,7 +4,7 @@ MODEL_TIMEOUT = 300
 MODELS = messages bank_pipeline
 MODEL_CASES = model_read_wait_short model_stale_kept
 
-.PHONY: model model-bad $(addprefix model-,$(MODELS)) $(addprefix model-bad-,$(MODEL_CASES))
+.PHONY: model model-bad model-detour model-detour-bad $(addprefix model-,$(MODELS)) $(addprefix model-bad-,$(MODEL_CASES))
 
 model: $(addprefix model-,$(MODELS))
 
@@ -19,6 +19,33 @@ $(addprefix model-,$(MODELS)): model-%: model/%.m
 	cc -std=c11 -O3 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || { tail -n 40 $(MODEL_BUILD)/$*.log; exit 1; }
 	grep -A 3 'State Space Explored' $(MODEL_BUILD)/$*.log
+
+# No wait limit holds in the detour model, so it passes when the checker stops on the limit and the trace comes back
+# to a state with more grants. One thread keeps the order of search, and so the trace, the same in every run.
+DETOUR_MODEL ?= model/bank_detour.m
+DETOUR_BUILD ?= $(MODEL_BUILD)
+DETOUR_THREADS = 1
+
+model-detour: $(DETOUR_MODEL) model/trace_loop.py
+	mkdir -p $(DETOUR_BUILD)
+	rumur --threads $(DETOUR_THREADS) --output $(DETOUR_BUILD)/bank_detour.c $<
+	cc -std=c11 -O3 -mcx16 -o $(DETOUR_BUILD)/bank_detour $(DETOUR_BUILD)/bank_detour.c -lpthread
+	timeout $(MODEL_TIMEOUT) $(DETOUR_BUILD)/bank_detour > $(DETOUR_BUILD)/bank_detour.log 2>&1; \
+	    test $$? = 1 || { tail -n 40 $(DETOUR_BUILD)/bank_detour.log; exit 1; }
+	grep -m 1 'a requester is passed over too often' $(DETOUR_BUILD)/bank_detour.log
+	grep -A 3 'State Space Explored' $(DETOUR_BUILD)/bank_detour.log
+	python3 model/trace_loop.py $(DETOUR_BUILD)/bank_detour.log
+
+# without the detour the limit is never reached, and model-detour must stop
+DETOUR_BAD = $(MODEL_BUILD)/model_detour_none
+
+model-detour-bad: tests/cases/model_detour_none/change.sed
+	mkdir -p $(DETOUR_BAD)
+	sed -f $< model/bank_detour.m > $(DETOUR_BAD)/bank_detour.m
+	! cmp -s model/bank_detour.m $(DETOUR_BAD)/bank_detour.m
+	! $(MAKE) --no-print-directory model-detour DETOUR_MODEL=$(DETOUR_BAD)/bank_detour.m DETOUR_BUILD=$(DETOUR_BAD) \
+	    > $(DETOUR_BAD)/make.log 2>&1
+	grep -m 1 'cover "port 0 waits its limit" not hit' $(DETOUR_BAD)/bank_detour.log
 
 # bad cases: each edits one model, which must then stop on the error named
 model-bad: $(addprefix model-bad-,$(MODEL_CASES))
