@@ -189,11 +189,14 @@ module refx_tb;
   // the bench places
   initial begin
     int phase_seed;
+    real fab_period_ns;
     fab_clk = 1'b0;
-    fab_half_ns = 0.626;
+    if (!$value$plusargs("fab_period_ns=%f", fab_period_ns))
+      fab_period_ns = 1.252;
+    fab_half_ns = fab_period_ns / 2.0;
     if (!$value$plusargs("seed=%d", phase_seed))
       phase_seed = 1;
-    fab_phase_ns = ((phase_seed * 7919) % 1252) / 1000.0 + 0.0005;
+    fab_phase_ns = ((phase_seed * 7919) % int'(fab_period_ns * 1000.0)) / 1000.0 + 0.0005;
     #(fab_phase_ns);
     forever
       #(fab_half_ns) fab_clk = ~fab_clk;
@@ -233,6 +236,8 @@ module refx_tb;
   bit memory_hold_beat1;
   int memory_hold_id;
   bit memory_beat0_first;
+  bit memory_paced;
+  bit beat1_release;
   bit core_flush;
   bit lone_writes_allowed;
   int status_entries [$];
@@ -1038,8 +1043,17 @@ module refx_tb;
         eligible.delete();
         foreach (memory_reads[i])
           if (memory_reads[i].ready_cycle <= fab_cycle && !(memory_hold_beat1 && memory_reads[i].beat == 1)
-              && memory_reads[i].id != memory_hold_id)
+              && memory_reads[i].id != memory_hold_id && !(memory_paced && memory_reads[i].beat == 1))
             eligible.push_back(i);
+        // a paced beat 1 goes out alone at the first free edge after its release
+        if (memory_paced && beat1_release) begin
+          beat1_release = 0;
+          foreach (memory_reads[i])
+            if (memory_reads[i].ready_cycle <= fab_cycle && memory_reads[i].beat == 1) begin
+              eligible = '{i};
+              break;
+            end
+        end
         // beat 0 of every read first, so that the fills then queue up behind each other
         if (memory_beat0_first && eligible.find_first(k) with (memory_reads[k].beat == 0).size() > 0)
           eligible = eligible.find(k) with (memory_reads[k].beat == 0);
@@ -3000,6 +3014,163 @@ module refx_tb;
     tools.mark_complete(0, 1);
   endtask
 
+  // reads of bank 3 timed on port 0
+  int held_reads;
+  longint longest_wait;
+  int longest_grants;
+  int waits_over;
+
+  // Port 0 reads pairs of bank 3 beside port 1, which reads pairs there, and port 3, which writes pairs there. Between
+  // them port 0 streams one-line misses at odd x through banks 0, 1 and 2, which it shows in the cycles after bank 3
+  // closes on another requester. Memory returns beat 1 of a miss only after port 1 receives a pair, which keeps
+  // the fills in step with the grants of bank 3.
+  task automatic test_detour_wait();
+    int limit = 42;
+    int rounds = 50;
+    int detour_misses;
+    bit [47:0] pairs [$];
+    bit [47:0] misses [3][$];
+    int sent = 0;
+    int reads_before;
+    if (!$value$plusargs("detour_misses=%d", detour_misses))
+      detour_misses = 40;
+    memory_latency_min = 4;
+    memory_latency_max = 4;
+
+    // slot 0 is protected by slot 1, and slot 2 is unreferenced, so every read of it misses
+    tools.describe(0, 0, 1, 16'h0000);
+    tools.describe(1, 1, 4, 16'h0001);
+    tools.describe(2, 2, 8, 16'h0000);
+    config_barrier(2);
+    tools.write_region(0, 0, 0, 15, 0, 15);
+    wait_writes();
+    tools.mark_complete(0, 0);
+    tools.mark_complete(0, 2);
+    wait_quiet();
+    for (int y = 0; y < 16; y++)
+      for (int x = 0; x < 16; x += 2)
+        if (tools.bank_of(0, 0, x, y) == 3)
+          pairs.push_back(tools.request_word(0, 0, x, y, 2, 1));
+    for (int y = 0; y < 64; y++)
+      for (int x = 1; x < 64; x += 2)
+        if (tools.bank_of(2, 0, x, y) != 3)
+          misses[tools.bank_of(2, 0, x, y)].push_back(tools.request_word(2, 0, x, y, 1, 1));
+
+    held_reads = 0;
+    longest_wait = 0;
+    longest_grants = 0;
+    waits_over = 0;
+    traffic_on = 1;
+    memory_paced = 1;
+    fork
+      keep_reading(1, 3, pairs);
+      write_bank_pairs(3, 1, 3);
+      pace_memory();
+      time_held_reads(limit);
+    join_none
+
+    // Each read of bank 3 goes out once every earlier miss has reached memory, so that it is the only operation
+    // in the block walker when it is taken, and its wait starts three cycles after that.
+    reads_before = ar_total;
+    for (int r = 0; r <= rounds; r++) begin
+      for (int k = 0; k < detour_misses; k++) begin
+        while (request_queue[0].size() >= 2)
+          @(posedge core_clk);
+        request_queue[0].push_back(misses[sent % 3][(sent / 3) % misses[sent % 3].size()]);
+        sent++;
+        @(posedge core_clk);
+      end
+      if (r == rounds)
+        break;
+      while (ar_total < reads_before + sent || request_queue[0].size() > 0 || held_reads < r)
+        @(posedge core_clk);
+      request_queue[0].push_back(pairs[tools.random_range(0, pairs.size() - 1)]);
+    end
+    while (!tools.port_idle(0))
+      @(posedge core_clk);
+    traffic_on = 0;
+    wait_cycles(2);
+    memory_paced = 0;
+    wait_quiet();
+
+    $display("%0d reads of bank 3 on port 0, the longest waited %0d cycles for %0d grants of the bank to others, %0d waited over %0d grants",
+             held_reads, longest_wait, longest_grants, waits_over, limit);
+    $display("FIGURE detour_wait_cycles %0d", longest_wait);
+    $display("FIGURE detour_wait_grants %0d", longest_grants);
+    if (held_reads != rounds)
+      tools.fail($sformatf("bench: %0d of %0d reads of bank 3 on port 0 were timed", held_reads, rounds));
+    if (waits_over > 0)
+      tools.fail($sformatf("a read of port 0 waited %0d cycles, %0d grants of bank 3 to others, over the limit of %0d grants of the bank (round robin with one fill hold)",
+                           longest_wait, longest_grants, limit));
+    tools.mark_complete(3, 1);
+  endtask
+
+  // pairs of one slot in one bank, written by one port for as long as the traffic runs
+  task automatic write_bank_pairs(int port, int slot, int bank);
+    int x;
+    int y;
+    while (traffic_on) begin
+      while (write_queue[port].size() < 8) begin
+        x = 2 * tools.random_range(0, 39);
+        y = tools.random_range(16, 63);
+        if (tools.bank_of(slot, 0, x, y) == bank)
+          tools.write_pair(port, slot, 0, x, y);
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // one beat 1 of memory for each pair that port 1 receives
+  task automatic pace_memory();
+    while (traffic_on) begin
+      @(posedge core_clk);
+      if (cp_ret_valid[1] === 1'b1 && cp_ret_index[1] == 0)
+        beat1_release = 1;
+    end
+  endtask
+
+  // A read of slot 0 on port 0 can be granted three cycles after it is taken, and its first line comes five cycles
+  // after its grant. Every grant of bank 3 to another requester meanwhile is seen at a port: port 1 receives the
+  // first line of a pair five cycles after its grant, and port 3, whose intake is kept full, has its next even line
+  // taken in the cycle after each grant.
+  task automatic time_held_reads(int limit);
+    int cycle = 0;
+    int start [16];
+    bit open [16];
+    int pair_lines [$];
+    int even_writes [$];
+    int grants;
+    while (traffic_on) begin
+      @(posedge core_clk);
+      cycle++;
+      if (cp_ret_valid[1] === 1'b1 && cp_ret_index[1] == 0)
+        pair_lines.push_back(cycle);
+      if (cp_wr_valid[3] && cp_wr_ready[3] === 1'b1 && !cp_wr_mark[3] && !cp_wr_addr[3][0])
+        even_writes.push_back(cycle);
+      if (cp_req_valid[0] && cp_req_ready[0] === 1'b1 && cp_req_data[0][26:23] == 0) begin
+        start[cp_req_data[0][35:32]] = cycle + 3;
+        open[cp_req_data[0][35:32]] = 1;
+      end
+      if (cp_ret_valid[0] === 1'b1 && open[cp_ret_tag[0]]) begin
+        int first = start[cp_ret_tag[0]];
+        open[cp_ret_tag[0]] = 0;
+        grants = pair_lines.find(c) with (c >= first + 5 && c < cycle).size()
+                 + even_writes.find(c) with (c >= first + 1 && c < cycle - 4).size();
+        held_reads++;
+        if (grants > limit)
+          waits_over++;
+        if (grants > longest_grants || (grants == longest_grants && cycle - 5 - first > longest_wait)) begin
+          longest_grants = grants;
+          longest_wait = cycle - 5 - first;
+        end
+        while (pair_lines.size() > 0 && pair_lines[0] < first)
+          void'(pair_lines.pop_front());
+        while (even_writes.size() > 0 && even_writes[0] < first)
+          void'(even_writes.pop_front());
+      end
+    end
+  endtask
+
   // Slot 4 is a consumer of slot 2 on row 3, which leaves row 0 of slot 2 unprotected, and slot 3 has no consumer.
   // A description that references both protects the row 0 pairs of both in the same cycle, slot 2 by its rows and
   // slot 3 by its first consumer. Each round writes a pair of slot 4 into a set that holds a row 0 pair of each, a
@@ -3133,6 +3304,7 @@ module refx_tb;
       "read_turns": test_read_turns();
       "redescribe": test_redescribe();
       "busy_bank": test_busy_bank();
+      "detour_wait": test_detour_wait();
       "protect_edge": test_protect_edge();
       default: tools.fail($sformatf("unknown test %s", name));
     endcase
@@ -3166,6 +3338,8 @@ module refx_tb;
     memory_hold_beat1 = 0;
     memory_hold_id = -1;
     memory_beat0_first = 0;
+    memory_paced = 0;
+    beat1_release = 0;
     lone_writes_allowed = 0;
     request_gap_percent = 0;
     write_gap_percent = 0;
