@@ -189,14 +189,16 @@ module refx_tb;
   // the bench places
   initial begin
     int phase_seed;
+    int fab_period_ps;
     real fab_period_ns;
     fab_clk = 1'b0;
     if (!$value$plusargs("fab_period_ns=%f", fab_period_ns))
       fab_period_ns = 1.252;
     fab_half_ns = fab_period_ns / 2.0;
+    fab_period_ps = $rtoi(fab_period_ns * 1000.0 + 0.5);
     if (!$value$plusargs("seed=%d", phase_seed))
       phase_seed = 1;
-    fab_phase_ns = ((phase_seed * 7919) % int'(fab_period_ns * 1000.0)) / 1000.0 + 0.0005;
+    fab_phase_ns = ((phase_seed * 7919) % fab_period_ps) / 1000.0 + 0.0005;
     #(fab_phase_ns);
     forever
       #(fab_half_ns) fab_clk = ~fab_clk;
