@@ -663,3 +663,30 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (router)
      - 19,821.7
+   * - d0, run refx-d0, recorded
+     - e45a3f7 (layout of 885f18d)
+     - whole sign-off, recorded, SIGNOFF PASS (29 passed, seven goals and frozen included), 81 minutes
+     - +14.8 / +72.4
+     - 0 / 0
+     - func +10.2 FF; shift +7.8 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 19,821.7
+   * - bench with ``protect_edge`` and ``detour_wait``, runs tb-a0 and tb-b0
+     - 769ac16
+     - sign-off's bench checks alone (``--only design,bench,coverage,mutants,gatesim``): the bench did not build, an internal error of sign-off's simulator on the cast ``int'()`` of a real in the fabric clock's phase
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - the same, runs tb-a0, tb-b0, tb-c0 and tb-d0
+     - 2e36d80
+     - sign-off's bench checks alone: design, bench, coverage, gate-level simulation and mutants pass on all four layouts; mutants 29 of 30 and 20 of 20 in each
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -315,4 +315,62 @@ Run ``refx-c0`` (``signoff run signoff/refx-c0.toml -D stepping=c0 -j 6 --record
 
 Power is 85.04 mW against 85.20 mW in the serial form's layout, with the 640 copies included.
 
-The bench passes on the new RTL of ``c0`` and ``d0`` (sign-off's lock, design and bench checks), with the figures of the RTL before the copies, and a run of both RTLs side by side compared all 47 outputs on every edge of both clocks in the twelve runs and found no difference. ``prot_live_next`` was proved equal to the OR of what ``pending`` loads. A proof of the whole block before and after the copies ran out of its budget, and so did one of the two tables with one bank. A mutant with ``prot_live`` one cycle late passed the bench and the side-by-side run, so the bench hardly exercises when protection takes effect. The 640 copies are clocked on every edge, and their power was not measured apart from the block's.
+Run ``refx-d0`` (``signoff run signoff/refx-d0.toml -D stepping=d0 -j 6 --record``, from a checkout of commit e45a3f7 on the ``d0`` layout of commit 885f18d, 81 minutes) said SIGNOFF PASS as well. The lines below are from its log and its report:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 321 s (pins, pin order, outline against the final a0)
+   PASS  slack        36 of 36 items passed, 670 s
+     setup/func/SS     0.014812 ns, u_miss.sum_x[0]$_DFF_P_/QN to u_miss.u_request_fifo.g_word[2].word[21]$_DFF_P_/D
+     hold/shift/FF     0.007773 ns, u_miss.u_beat_fifo.g_word[6].word[52]$_DFF_P_/QN to u_miss.g_beat0[13].line[52]$_DFF_P_/D
+   PASS  mutants      all 29 of 30 caught (survivor 20), control 20 of 20 caught
+   PASS  goals        7 of 7 items passed: power_mw 102.27 (at most 110), cell_area_um2 19822 (at most 21000),
+                      hold_slack_ns 0.007773 (at least 0.006), ...
+   SIGNOFF PASS refx-d0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make d0-measure`` then read the routed stages and the run's power report. Against the released ``d0`` (layout 2 of release 1.2, runs/d0_speed.rst):
+
+=====================================  ==========================  ==========================
+Figure                                 release 1.2, layout 2       layout of 885f18d
+=====================================  ==========================  ==========================
+setup, func, SS, ``core_clk`` (ps)     +8.4                        +14.8
+hold, func / shift, FF (ps)            +7.1 / +7.1                 +10.2 / +7.8
+power on the workload, TT (mW)         104.92                      102.27
+standard-cell area (um2)               20,064                      19,821.7
+cells synthesized, placed              86,812, 124,068             87,658, 122,656
+SLVT share of cells                    10.5%                       12.4%
+HB hold cells (um2)                    15,031 (1,017.2)            15,002 (999.7)
+``core_clk`` arrival, SS (ps, mean)    378.7                       338.6
+port-register gap, SS, core / fab      26.7 / 8.7                  32.8 / 6.0 (limit 41.7 / 62.5)
+=====================================  ==========================  ==========================
+
+The hold cells and the SLVT share come from ``make layout-tables STEPPING=d0`` and ``make d0-checks``, and slack, clock arrival (the sign-off mean), skew and power from the two runs' reports.
+
+The bench passes on the new RTL of ``c0`` and ``d0`` (sign-off's lock, design and bench checks), with the figures of the RTL before the copies, and a run of both RTLs side by side compared all 47 outputs on every edge of both clocks in the twelve runs and found no difference. ``prot_live_next`` was proved equal to the OR of what ``pending`` loads. A proof of the whole block before and after the copies ran out of its budget, and so did one of the two tables with one bank. A copy of ``prot_live`` loaded one cycle late passed this bench and the side-by-side run. The bench's ``protect_edge`` test, chained behind the parser run (``+test=parser,protect_edge +seed=8``), now fails on it and on a copy of ``prot_row`` loaded one cycle late, in ``c0`` and ``d0`` at seeds 8, 21, 37 and 53, always at an offset of -2 cycles. Slot 4 is a consumer of slot 2 on row 3, which leaves row 0 of slot 2 unprotected, and slot 3 has no consumer. Each round writes a pair of slot 4 into a set that holds a row 0 pair of each, from 7 cycles before to 2 cycles after a description that references both. That description protects both pairs in its own cycle, so the pair written last must hit in every round:
+
+.. code-block:: text
+
+   prot_live late: pair x 4 y 13 of slot 3, written into its set after pair x 2 y 13 of slot 2, was replaced
+                   by a pair of slot 4 written at offset -2 from a description of slot 15 that references both
+   prot_row late:  pair x 12 y 2 of slot 2, written into its set after pair x 10 y 2 of slot 3, was replaced
+                   by a pair of slot 4 written at offset -2 from a description of slot 5 that references both
+
+A copy of ``slot_gen`` loaded one cycle late still passes, and no test at the ports can fail it. In the bank the generations serve only protection and the sweep. In the cycle after a description of a slot, the late copy takes the slot's lines of the earlier generation as current. They can then be protected for one more cycle, which is allowed, since a stale value may only protect more. A sweep visit in that cycle leaves them to the next visit of the same set, which comes within the 64 sweep grants that follow the description. The test passes on the RTL of all four steppings at those seeds, and sign-off's design, bench, coverage, gate-level and mutant checks pass with it on all four layouts (runs ``tb-a0`` to ``tb-d0`` at commit 2e36d80, mutants 29 of 30 and 20 of 20 in each). The 640 copies are clocked on every edge, and their power was not measured apart from the block's.
+
+A read kept out by its own port's fills
+---------------------------------------
+
+The detour model of the Protocol models (What the models leave out) found a loop that the five mends leave in every stepping. A fill that has a port as a waiter holds that port out of every bank from the cycle after it is presented through its grant, and a grant of line 1 claims the port's return slot for the next cycle. While a read of the port waits for a busy bank, the offer's detour shows a one-line read of another bank in each cycle after that bank closes on another requester. When those reads miss, their fills can return in step with the busy bank's grants, and the read is then never eligible in a cycle that the round robin could give it.
+
+The bench's ``detour_wait`` test builds that traffic. Port 1 reads two-line hits of bank 3, port 3 writes pairs into it, and port 0 streams one-line misses at odd ``x`` through banks 0 to 2, with 50 reads of bank 3 among them. The memory returns beat 1 of a miss only after port 1 receives a pair. Grants of bank 3 to others are counted at the ports, and the limit is 42 grants, the Protocol models' bound with one fill hold. ``make bench-detour`` runs it on the RTL of ``a0`` and ``c0`` and gave the same figures on both:
+
+.. code-block:: text
+
+   bench-detour: design.json, detour, bench clocks: longest waited 70 cycles for 35 grants, BENCH PASS (exit 0, 0.4 s)
+   bench-detour: design.json, control, bench clocks: longest waited 0 cycles for 0 grants, BENCH PASS (exit 0, 0.1 s)
+   bench-detour: design.json, detour, equal clocks: longest waited 195 cycles for 97 grants, BENCH FAIL (exit 1, 0.4 s)
+   bench-detour: design.json, control, equal clocks: longest waited 0 cycles for 0 grants, BENCH PASS (exit 0, 0.1 s)
+   bench-detour: designs/refx_c0.json, detour, equal clocks: longest waited 195 cycles for 97 grants, BENCH FAIL (exit 1, 0.4 s)
+   bench-detour: FAIL
+
+With both clocks at 1.252 ns the crossing keeps one phase, and 25 of the 50 reads waited over 42 grants. The 97 grants are capped by the 40 misses between reads: one read followed by 2,000 misses waited 8,038 cycles (4,019 grants). At the bench's clocks the phase moves, a fill lands a cycle late now and then and costs the loop its detour, and the test passes. The fault is not mended, and the target stays outside sign-off's bench and CI until it is.
