@@ -355,7 +355,7 @@ The bench passes on the new RTL of ``c0`` and ``d0`` (sign-off's lock, design an
    prot_row late:  pair x 12 y 2 of slot 2, written into its set after pair x 10 y 2 of slot 3, was replaced
                    by a pair of slot 4 written at offset -2 from a description of slot 5 that references both
 
-A copy of ``slot_gen`` loaded one cycle late still passes, and no test at the ports can fail it. In the bank the generations serve only protection and the sweep. In the cycle after a description of a slot, the late copy takes the slot's lines of the earlier generation as current. They can then be protected for one more cycle, which is allowed, since a stale value may only protect more. A sweep visit in that cycle leaves them to the next visit of the same set, which comes within the 64 sweep grants that follow the description. The test passes on the RTL of all four steppings at those seeds, and sign-off's design, bench, coverage, gate-level and mutant checks pass with it on all four layouts (runs ``tb-a0`` to ``tb-d0`` at commit 2e36d80, mutants 29 of 30 and 20 of 20 in each). The 640 copies are clocked on every edge, and their power was not measured apart from the block's.
+A copy of ``slot_gen`` loaded one cycle late still passes, and no test at the ports can fail it. In the bank the generations serve only protection and the sweep. In the cycle after a description of a slot, the late copy takes the slot's lines of the earlier generation as current. They can then be protected for one more cycle, which is allowed, since a stale value may only protect more. A sweep visit in that cycle leaves them to the next visit of the same set, which comes within the 64 sweep grants that follow the description. The test passes on the RTL of all four steppings at those seeds, and sign-off's design, bench, coverage, gate-level and mutant checks pass with it on all four layouts (runs ``tb-a0`` to ``tb-d0`` at commit 2e36d80, mutants 29 of 30 and 20 of 20 in each). The 640 copies are clocked on every edge. ``make layout-tables`` counts them apart from the rest of the banks (Flip-flops by unit, bank copies of the tables): on the power reports of runs ``refx-c0`` and ``refx-d0`` they draw 0.81 mW of ``c0``'s 85.04 mW and 0.98 mW of ``d0``'s 102.27 mW, nearly all of it internal power, with the clock buffers that drive them counted with the tree.
 
 A read kept out by its own port's fills
 ---------------------------------------
