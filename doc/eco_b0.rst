@@ -214,4 +214,4 @@ Open items
 
 * The wires of untouched nets are not held, and the route of this build moved 19 of them. Routing only the rewired nets needs the held nets turned into special nets in a session read from the DEF, and the routed nets spliced back into the DEF of the edit.
 * Before the generator read the components that repair adds (``+ SOURCE TIMING``), it placed their nets at the origin. On the ``a0`` laid out with the agreed pins it then chose a copy of the fill grant about 390 um from the flag's group, and the ECO stage stopped on four pins over their limits (``rebuffer14910/Y`` at 70.1 fF and 915.7 ps). The ``b0`` of the ``a0`` of commit 8121289 came from the same generator and passed the stage's limits there.
-* The clear bit (``_009981_``, the QN of ``u_parser.payload_low[8]``) takes an 86.5 um branch to group 9, the longest tap on an ``a0`` net. It passes the stage's limits, and its margin was not read.
+* The clear bit (``_009981_``, the QN of ``u_parser.payload_low[8]``) takes an 86.5 um branch to group 9, the longest tap on an ``a0`` net. It passes the stage's limits. On the slow corner's parasitics of run ``refx-b0``, ``scripts/net_slew.tcl`` (run by hand under OpenROAD) reads 207.0 ps of slew at the spare's pin against 320 ps, and 15.8 fF at the driver against 46.08 fF.

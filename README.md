@@ -94,7 +94,7 @@ The `a0` rows come from run `refx-a0` on the final `a0` (commit fb2c7d6), the `b
 - In `c0` and `d0` each bank's copy of the protection table is shown equal to the tables by construction, by a proof of `prot_live_next` against what `pending` loads, and by a run of the RTL before and after side by side with no difference at any output. A proof of the whole block before and after ran out of its budget. A copy of `prot_live` or `prot_row` loaded one cycle late now fails the bench's `protect_edge` test, but one of `slot_gen` loaded one cycle late passes, since it can only protect more, for one cycle, and delay one sweep visit (runs/mends.rst). The copies' 640 flops are clocked on every edge and draw 0.81 mW of `c0`'s 85.04 mW and 0.98 mW of `d0`'s 102.27 mW (their own internal, output and leakage power in the power report of runs `refx-c0` and `refx-d0`, by `make layout-tables`); the clock buffers that drive them are counted with the tree.
 - The new tests have limits that they state: `redescribe`'s round for mutant 23 relies on the banks' clearing after a core reset to hold the old pair in its intake, and guards that only by a 60-cycle bound; the beat-0 error phase covers one pattern of errors; the merge into a bank's last miss entry checks only that a merge is not lost; `read_turns` does not check the streaming port's own reads; `busy_bank` failed before the mend at 396 cycles against its bound of 150, not at the thousands of cycles of the fault report; the reference model takes a description at its last beat while the block takes it a cycle or two later, and the tests keep lines and marks out of that window. `protect_edge` tries offsets of -7 to +2 cycles around the description only, and a copy of `slot_gen` loaded one cycle late passes it. `detour_wait` paces the memory from what the ports show, so at the bench's clocks it reaches 35 grants and passes (a timing from bank 3's own grants reached 61); its control run, without the misses, waits no grant at all, so it shows only that the check can pass; the bench's fabric clock runs at 1.252 ns, where the design files state 1.25.
 - Known and left as they are in `c0` and `d0`: the bench's `unpaired` test hangs with `+stepping=b0` at seeds 102 and 114, which the configured seed does not draw (design review C3); mutant 20 (tag bit 31 of way 0, written but never read, so no port can see it) survives; 32 of 27,878 registers' next states in sign-off's RTL check rest on random cycles (31 of 27,874 in `d0`); `c0` keeps a chain of six BUFx4 ahead of the fabric tree to match the core tree in shift; hold repair still pads ends that meet hold narrowly.
-- Known and left as they are in `a0` and `b0`: mutant 19 (the same tag bit) survives; 39 of 27,331 registers' next states in sign-off's RTL check rest on random cycles; a status request sent straight behind a description may show a referenced slot's pending count from before it, as the interface states (design review S7); the bench describes a slot again during a fetch only against the firmware rule, to see the flag, and leaves that read's data unchecked; the `b0` route also moves 19 nets beyond the 26 it rewires, and its clear-bit tap is an 86.5 um branch whose slew margin was not read (doc/eco_b0.rst); the `a0` runs keep the configuration's name `refx` while `b0` runs as `refx-b0`.
+- Known and left as they are in `a0` and `b0`: mutant 19 (the same tag bit) survives; 39 of 27,331 registers' next states in sign-off's RTL check rest on random cycles; a status request sent straight behind a description may show a referenced slot's pending count from before it, as the interface states (design review S7); the bench describes a slot again during a fetch only against the firmware rule, to see the flag, and leaves that read's data unchecked; the `b0` route also moves 19 nets beyond the 26 it rewires, and its clear-bit tap is an 86.5 um branch, with 207.0 ps of slew against 320 ps at the slow corner (doc/eco_b0.rst); the `a0` runs keep the configuration's name `refx` while `b0` runs as `refx-b0`.
 - Known in the released `d0` (layout 2 of release 1.2), whose items are those of its release: the port comparison with `c0` lets a bit that is unknown in one design alone pass in the first 8 cycles of its clock (`cfg_sts_valid` at cycles 3 and 2, before the reset synchronizer's third edge), and runs each netlist from the unknown state only; setup at SS keeps 8.4 ps on the miss unit's address sum, where two hold cells of the clock-tree stage sit; spares are 1.55% of the cell area; `core_clk` reaches the flops 14.7 ps later than in `c0` of layout 3 (Stepping d0, d0 against c0).
 - The router's own extraction reads the routed block's setup 30 to 40 ps better than sign-off, so the flow's stage reports are judged against sign-off's figures.
 
