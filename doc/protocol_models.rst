@@ -287,4 +287,4 @@ The detour model (``model/bank_detour.m``, run by ``make model-detour``) follows
 
 No wait limit holds in this model. On one thread, which keeps the order of search the same in every run, the verifier stops on the limit of 16 grants after 510,656 states (103 s), and ``model/trace_loop.py`` finds in its trace that the state after cycle 5 comes back after cycle 13 with port 0 still waiting and four more grants counted, so those eight cycles can repeat without end. On 4 threads the trace changes with the threads' order of search (366,396 to 527,376 states, 18 s to 29 s), and it held loops of four, eight and twelve cycles, or none. In the shortest loop, of four cycles, port 1's two-line read is granted at the wrap of the pointer while port 0 is kept out by the return slot that line 1 of its last fill claimed. In the held cycle after it port 0 shows its detour read, which another bank grants and which misses. The write intake is then granted, and in the held cycle after that the fill of an earlier miss holds port 0 back and is granted by its own bank, so that its line 1 claims the slot again. With a round trip of 12 cycles the verifier found a loop of eight cycles with two misses in flight (2,562,096 states, 127 s on 4 threads).
 
-The same four cycles repeat in the block. A testbench probe on the RTL of ``c0`` and of ``a0`` had port 1 read two-line hits of bank 3, port 3 write pairs into bank 3, and port 0 send one read of bank 3 behind a stream of one-line misses at odd ``x`` in banks 0, 1 and 2 in turn. The memory returned beat 1 of each miss at a time set from the bank's grant to port 1. With both clocks at a period of 1.252 ns, so that the crossing keeps one phase, the read of port 0 waited 19,860 cycles (9,930 grants of bank 3) until the stream ended, and every line returned correctly. At the bench's clocks the phase moves, a fill then lands one cycle late and costs a detour, and the same probe held the read for at most 122 cycles (61 grants). Random traffic of this kind without the timed memory gave at most 107 cycles (53 grants) over memory latencies of 4 to 80 fabric cycles. The wait of a read is therefore not bounded by the arbiter once the port's own misses return in step with its bank's grants, and the limits of 27 and 42 grants hold only while a port is held back at most once in a wait.
+The same four cycles repeat in the block. The bench's ``detour_wait`` test has port 1 read two-line hits of bank 3, port 3 write pairs into bank 3, and port 0 stream one-line misses at odd ``x`` through banks 0, 1 and 2, with 50 reads of bank 3 among them. The memory returns beat 1 of a miss only after port 1 receives a pair, and the grants of bank 3 to others are counted at the ports. ``make bench-detour`` runs it on the RTL of ``a0`` and ``c0``, with the same figures on both. With both clocks at a period of 1.252 ns, so that the crossing keeps one phase, the longest wait is 195 cycles (97 grants of bank 3), capped by the 40 misses between reads, and every line returns correctly. With ``+detour_misses=400`` it is 1,635 cycles (817 grants). At the bench's clocks the phase moves, a fill then lands one cycle late now and then and costs the loop its detour, and the longest wait is 70 cycles (35 grants). The wait of a read is therefore not bounded by the arbiter once the port's own misses return in step with its bank's grants, and the limits of 27 and 42 grants hold only while a port is held back at most once in a wait.

@@ -373,4 +373,4 @@ The bench's ``detour_wait`` test builds that traffic. Port 1 reads two-line hits
    bench-detour: designs/refx_c0.json, detour, equal clocks: longest waited 195 cycles for 97 grants, BENCH FAIL (exit 1, 0.4 s)
    bench-detour: FAIL
 
-With both clocks at 1.252 ns the crossing keeps one phase, and 25 of the 50 reads waited over 42 grants. The 97 grants are capped by the 40 misses between reads: one read followed by 2,000 misses waited 8,038 cycles (4,019 grants). At the bench's clocks the phase moves, a fill lands a cycle late now and then and costs the loop its detour, and the test passes. The fault is not mended, and the target stays outside sign-off's bench and CI until it is.
+With both clocks at 1.252 ns the crossing keeps one phase, and 25 of the 50 reads waited over 42 grants. The 97 grants are capped by the 40 misses between reads: with ``+detour_misses=400`` at equal clocks the longest wait was 1,635 cycles (817 grants). At the bench's clocks the phase moves, a fill lands a cycle late now and then and costs the loop its detour, and the test passes. The fault is not mended, and the target stays outside sign-off's bench and CI until it is.

@@ -87,7 +87,7 @@ The `a0` rows come from run `refx-a0` on the final `a0` (commit fb2c7d6), the `b
 
 ## Open items
 
-- A read can be kept out of its bank by its own port's fills, in the RTL of every stepping. A fill that has the port as a waiter holds the port out of every bank from the cycle after it is presented through its grant, and a grant of line 1 claims the port's return slot for the next cycle. While a read waits for a busy bank, the offer's detour sends a one-line read of another bank in each held cycle, and when those reads miss, their fills can return in step with the bank's grants, so the same four cycles repeat. The detour model gives the wait no bound (`make model-detour`). `make bench-detour` runs the bench's `detour_wait` test on the RTL of `a0` and `c0`, with a limit of 42 grants of the bank: at the bench's clocks the longest wait is 70 cycles (35 grants), and with both clocks at 1.252 ns it is 195 cycles (97 grants) with 25 of 50 reads over the limit, so the target fails. A longer stream of the same kind kept a read waiting 19,860 cycles. The derived read waits of 27 and 42 grants therefore do not hold in the block (Protocol models, What the models leave out). The mend needs new RTL and another layout of every stepping.
+- A read can be kept out of its bank by its own port's fills, in the RTL of every stepping. A fill that has the port as a waiter holds the port out of every bank from the cycle after it is presented through its grant, and a grant of line 1 claims the port's return slot for the next cycle. While a read waits for a busy bank, the offer's detour sends a one-line read of another bank in each held cycle, and when those reads miss, their fills can return in step with the bank's grants, so the same four cycles repeat. The detour model gives the wait no bound (`make model-detour`). `make bench-detour` runs the bench's `detour_wait` test on the RTL of `a0` and `c0`, with a limit of 42 grants of the bank: at the bench's clocks the longest wait is 70 cycles (35 grants), and with both clocks at 1.252 ns it is 195 cycles (97 grants) with 25 of 50 reads over the limit, so the target fails. With 400 misses between the reads (`+detour_misses=400`) one read waited 1,635 cycles (817 grants). The derived read waits of 27 and 42 grants therefore do not hold in the block (Protocol models, What the models leave out). The mend needs new RTL and another layout of every stepping.
 - The release runs of the new layouts have not been made, and `make signoff` has not been run end to end on this RTL. `make handoff` and `make handoff-check` pass on all four (the models within +5.5 and -0.6 ps of flat timing in `a0` and `b0`, +1.0 and -0.7 in `c0`, +0.8 and -0.5 in `d0`), but the views are not released, and the integration notes' figures are those of the released layouts.
 - The three-port return rate meets 2,000 lines a kcycle at the bench's seed at both depths, but the simulator gives 1,949 for `a0` and `c0` at `WAIT_DEPTH` 8 with seed 6 (runs/mends.rst). The held offer waits on its bank, and a one-line detour serves only the cycle in which the bank is closed, so the figure depends on how the three ports' block reads fall on the banks.
 - Setup of `c0` keeps 4.5 ps at SS on `fab_clk`, from `axi_arready` into the AXI address registers, which the tree clocks early (+14.9 ps in the serial arbiter's layout). Hold inside the block at FF is +1.4 ps in `a0` and `b0` (a bank's lookup register into its tag macro) and +7.4 ps in `c0`, and flat timing at a top level has been reported to read hold inside a block 4 to 6 ps worse than the block alone. That was not measured here, since this project has no top level (Integration notes, Port budgets).
