@@ -198,7 +198,7 @@ The specification leaves the following open. The models use the choice given, an
    * - Offer register
      - keeps its read until granted, and can take the next read in the grant cycle. The block also shows another one-line read for the one cycle in which the bank of the waiting read is held by another requester, which the models do not contain.
    * - Ports held back by a fill
-     - from the cycle of presentation through the cycle of the grant
+     - from the cycle after the presentation through the cycle of the grant (``fill_hold`` is a register); the models hold them from the cycle of presentation, one cycle earlier, and in the block the return-slot claims keep a read granted in the presentation cycle from meeting the fill's lines
    * - Next fill after a grant
      - presented no earlier than 2 cycles after the grant, because the bus still carries line 1 in the cycle after the grant
 
