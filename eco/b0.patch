@@ -1,6 +1,6 @@
 --- a/rtl/core_port.v
 +++ b/rtl/core_port.v
-@@ -108,7 +108,7 @@
+@@ -109,7 +109,7 @@
          .y      (request_y),
          .height (request_height),
          .plane  (request_plane),
@@ -29,7 +29,7 @@
      assign fill_wait_tag    = wait_tag[fill_entry];
 --- a/rtl/refx.v
 +++ b/rtl/refx.v
-@@ -542,6 +542,7 @@
+@@ -545,6 +545,7 @@
  
      // miss unit and memory reads
      wire         read_error;
@@ -37,7 +37,7 @@
      wire [4:0]   miss_in_use;
  
      miss_unit u_miss (
-@@ -587,6 +588,7 @@
+@@ -590,6 +591,7 @@
          .lookup_base      (lookup_base),
          .lookup_stride    (lookup_stride),
          .read_error       (read_error),
@@ -45,7 +45,7 @@
          .miss_in_use      (miss_in_use),
          .axi_arvalid      (axi_arvalid),
          .axi_arready      (axi_arready),
-@@ -615,6 +617,7 @@
+@@ -618,6 +620,7 @@
          .cfg_sts_ready    (cfg_sts_ready),
          .cfg_sts_data     (cfg_sts_data),
          .read_error       (read_error),

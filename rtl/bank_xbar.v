@@ -18,6 +18,7 @@ module bank_xbar (
     input  wire [19:0]   offer_index1,
     output wire [3:0]    offer_grant,
     output wire [3:0]    bank_closing,
+    output wire [3:0]    offer_passed,
     input  wire [3:0]    write_valid,
     input  wire [7:0]    write_bank,
     input  wire [23:0]   write_set,
@@ -221,12 +222,30 @@ module bank_xbar (
         end
     endgenerate
 
+    // passed offers
+    // The flag is raised one cycle late, from registered copies of the hold and of the offer's bank and from
+    // op_valid, which is the bank's grant of the cycle before. Taken from this cycle's grants, it loaded the
+    // arbitration nets enough for the line gates' enables to miss setup.
+    reg  [3:0] held_back;
+    reg  [7:0] held_bank;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            held_back <= 4'd0;
+            held_bank <= 8'd0;
+        end else begin
+            held_back <= offer_valid & ~read_ok;
+            held_bank <= offer_bank;
+        end
+    end
+
     // grants back to the ports
     genvar p;
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_port
             assign offer_grant[p] = read_granted[p] | read_granted[4+p] | read_granted[8+p] | read_granted[12+p];
             assign write_grant[p] = write_granted[p] | write_granted[4+p] | write_granted[8+p] | write_granted[12+p];
+            assign offer_passed[p] = held_back[p] & op_valid[held_bank[2*p +: 2]];
             for (b = 0; b < 4; b = b + 1) begin : g_bus
                 assign ret_bus_valid[4*p+b]            = port_valid[4*b+p];
                 assign ret_bus_tag[16*p+4*b +: 4]      = port_tag[16*b+4*p +: 4];

@@ -18,7 +18,8 @@ module block_walker (
     output wire [4:0]  offer_index0,
     output wire [4:0]  offer_index1,
     input  wire        offer_grant,
-    input  wire [3:0]  bank_closing
+    input  wire [3:0]  bank_closing,
+    input  wire        offer_passed
 );
 
     integer i;
@@ -134,9 +135,17 @@ module block_walker (
     // a two-cycle operation grants nothing in the next cycle, so for that
     // cycle the other entry is shown if it is a one-line operation. A
     // two-line detour would claim the return slot that the held operation
-    // needs.
+    // needs. After the bank grants another requester while the port is held
+    // back for its own fill or return slot, no detour is shown until the
+    // current entry is granted. Each detour that misses brings another fill
+    // that can hold the port back, and the wait would have no bound. The
+    // crossbar reports such a grant one cycle late, so one more detour can
+    // start in the cycle of the grant, and a report that covers a cycle in
+    // which the detour was shown is ignored.
     reg         current;
     reg         detour;
+    reg         passed_over;
+    reg         last_detour;
     reg  [1:0]  held_valid;
     reg  [3:0]  held_entry;
     wire        shown = current ^ detour;
@@ -164,7 +173,8 @@ module block_walker (
 
     wire granted      = offer_valid & offer_grant;
     wire other_load   = ~held_valid[other] & (candidate_found | emit);
-    wire detour_start = ~detour & held_valid[current] & ~granted & bank_closing[current_op[51:50]]
+    wire no_detour    = passed_over | (~last_detour & offer_passed);
+    wire detour_start = ~detour & ~no_detour & held_valid[current] & ~granted & bank_closing[current_op[51:50]]
                       & held_valid[other] & ~(&other_op[15:14]);
     wire flip         = ~detour & (~held_valid[current] | granted);
 
@@ -177,6 +187,8 @@ module block_walker (
             held_entry  <= 4'd0;
             current     <= 1'b0;
             detour      <= 1'b0;
+            passed_over <= 1'b0;
+            last_detour <= 1'b0;
         end else begin
             for (i = 0; i < 4; i = i + 1) begin
                 if (emit & (free_entry == i[1:0])) begin
@@ -186,6 +198,8 @@ module block_walker (
                 end
             end
             detour <= detour_start;
+            passed_over <= no_detour & ~flip;
+            last_detour <= detour;
             if (flip) begin
                 current <= other;
             end

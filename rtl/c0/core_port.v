@@ -36,6 +36,7 @@ module core_port #(
     output wire [4:0]    offer_index1,
     input  wire          offer_grant,
     input  wire [3:0]    bank_closing,
+    input  wire          offer_passed,
     output wire          write_valid,
     output wire [1:0]    write_bank,
     output wire [5:0]    write_set,
@@ -171,7 +172,8 @@ module core_port #(
         .offer_index0  (offer_index0),
         .offer_index1  (offer_index1),
         .offer_grant   (offer_grant),
-        .bank_closing  (bank_closing)
+        .bank_closing  (bank_closing),
+        .offer_passed  (offer_passed)
     );
 
     // lines due for the tag

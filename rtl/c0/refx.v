@@ -186,6 +186,7 @@ module refx #(
     wire [19:0]   offer_index1;
     wire [3:0]    offer_grant;
     wire [3:0]    bank_closing;
+    wire [3:0]    offer_passed;
     wire [3:0]    write_valid;
     wire [7:0]    write_bank;
     wire [23:0]   write_set;
@@ -281,6 +282,7 @@ module refx #(
                 .offer_index1    (offer_index1[5*port +: 5]),
                 .offer_grant     (offer_grant[port]),
                 .bank_closing    (bank_closing),
+                .offer_passed    (offer_passed[port]),
                 .write_valid     (write_valid[port]),
                 .write_bank      (write_bank[2*port +: 2]),
                 .write_set       (write_set[6*port +: 6]),
@@ -348,6 +350,7 @@ module refx #(
         .offer_index1     (offer_index1),
         .offer_grant      (offer_grant),
         .bank_closing     (bank_closing),
+        .offer_passed     (offer_passed),
         .write_valid      (write_valid),
         .write_bank       (write_bank),
         .write_set        (write_set),
