@@ -36,3 +36,8 @@ set shift_setup_repair 1
 # margin is the 6 ps plus that gap, rounded up.
 set extracted_hold_margin 9
 set shift_hold_margin 14
+
+# The function-mode repairs on the extracted route keep 5 ps of setup. Without it the shift hold repair's delay
+# cells on cp1_wr_mark left a write intake's line-gate enable 0.1 ps short in this stage, which sign-off read
+# as 2.0 ps short at SS.
+set extracted_setup_margin 5

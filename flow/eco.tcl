@@ -71,11 +71,14 @@ foreach bterm [$block getBTerms] {
     incr again
 }
 puts "eco: $again input ports buffered again"
+# The function-mode repairs keep the setup margin of the settings, where one is set, so that hold buffers
+# are not put on a path that sign-off reads as failing.
+set setup_margin_args [expr {$extracted_setup_margin > 0 ? [list -setup_margin $extracted_setup_margin] : {}}]
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$setup_margin_args
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $extracted_hold_margin
+repair_timing -hold -hold_margin $extracted_hold_margin {*}$setup_margin_args
 
 # In shift both clock ports carry the test clock, so each synchronizer's first stage gets a hold check from the
 # other domain's flop that function mode does not make, and the repair above does not see it. A delay cell in
@@ -139,10 +142,10 @@ unset_case_analysis [get_ports scan_en]
 # The shift repair saw setup against the test clock's 10 ns, so a delay cell on a net that a functional path
 # shares can take that path's slack (d0, beat FIFO read into the fill lines). Where function mode then misses,
 # setup is repaired once more with every delay cell held.
-if {$shift_setup_repair && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+if {$shift_setup_repair && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $extracted_setup_margin} {
     set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
     set_dont_touch $delay_cells
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 {*}$setup_margin_args
     unset_dont_touch $delay_cells
 }
 

@@ -47,6 +47,9 @@ set shift_hold_margin 10
 # setup repair in function mode once more after the shift hold repair, where setup then misses
 set shift_setup_repair 0
 
+# setup margin in ps of the function-mode repairs on the extracted route; 0 repairs to zero slack
+set extracted_setup_margin 0
+
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 }
