@@ -62,7 +62,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency,busy_bank +seed=2",
+      "+test=latency,busy_bank,detour_wait +seed=2",
       "+test=misses +seed=3",
       "+test=misses,read_turns +seed=4",
       "+test=gate +seed=5",

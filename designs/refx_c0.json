@@ -62,7 +62,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1 +stepping=b0",
-      "+test=latency,busy_bank +seed=2 +stepping=b0",
+      "+test=latency,busy_bank,detour_wait +seed=2 +stepping=b0",
       "+test=misses +seed=3 +stepping=b0",
       "+test=misses,read_turns +seed=4 +stepping=b0",
       "+test=gate +seed=5 +stepping=b0",

@@ -62,7 +62,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1 +period_ns=0.8333 +stepping=b0",
-      "+test=latency,busy_bank +seed=2 +period_ns=0.8333 +stepping=b0",
+      "+test=latency,busy_bank,detour_wait +seed=2 +period_ns=0.8333 +stepping=b0",
       "+test=misses +seed=3 +period_ns=0.8333 +stepping=b0",
       "+test=misses,read_turns +seed=4 +period_ns=0.8333 +stepping=b0",
       "+test=gate +seed=5 +period_ns=0.8333 +stepping=b0",

@@ -3018,6 +3018,10 @@ module refx_tb;
 
   // reads of bank 3 timed on port 0
   int held_reads;
+  int detoured_reads;
+  // The one-line misses of banks 0 to 2, with an entry for each bank: with three entries, sign-off's simulator
+  // pushed a word given to one entry into the others as well, so that every queue held misses of every bank.
+  bit [47:0] misses [4][$];
   longint longest_wait;
   int longest_grants;
   int waits_over;
@@ -3025,17 +3029,27 @@ module refx_tb;
   // Port 0 reads pairs of bank 3 beside port 1, which reads pairs there, and port 3, which writes pairs there. Between
   // them port 0 streams one-line misses at odd x through banks 0, 1 and 2, which it shows in the cycles after bank 3
   // closes on another requester. Memory returns beat 1 of a miss only after port 1 receives a pair, which keeps
-  // the fills in step with the grants of bank 3.
+  // the fills in step with the grants of bank 3. For the test the fabric clock runs at the core clock's period, so
+  // that the crossing keeps one phase; it is restored at the end. The agent settings that the test relies on are
+  // set here, since a test chained before it may have changed them. Some reads must see a miss of port 0 reach
+  // memory while they wait, or the misses did not pass the held read and the wait was not tried.
   task automatic test_detour_wait();
     int limit = 42;
     int rounds = 50;
     int detour_misses;
     bit [47:0] pairs [$];
-    bit [47:0] misses [3][$];
     int sent = 0;
     int reads_before;
+    real fab_half_before = fab_half_ns;
     if (!$value$plusargs("detour_misses=%d", detour_misses))
       detour_misses = 40;
+    fab_half_ns = period_ns / 2.0;
+    request_gap_percent = 0;
+    write_gap_percent = 0;
+    write_period = 0;
+    memory_gap_percent = 0;
+    arready_percent = 100;
+    memory_error_percent = 0;
     memory_latency_min = 4;
     memory_latency_max = 4;
 
@@ -3053,12 +3067,15 @@ module refx_tb;
       for (int x = 0; x < 16; x += 2)
         if (tools.bank_of(0, 0, x, y) == 3)
           pairs.push_back(tools.request_word(0, 0, x, y, 2, 1));
+    for (int b = 0; b < 4; b++)
+      misses[b].delete();
     for (int y = 0; y < 64; y++)
       for (int x = 1; x < 64; x += 2)
         if (tools.bank_of(2, 0, x, y) != 3)
           misses[tools.bank_of(2, 0, x, y)].push_back(tools.request_word(2, 0, x, y, 1, 1));
 
     held_reads = 0;
+    detoured_reads = 0;
     longest_wait = 0;
     longest_grants = 0;
     waits_over = 0;
@@ -3095,12 +3112,15 @@ module refx_tb;
     memory_paced = 0;
     wait_quiet();
 
-    $display("%0d reads of bank 3 on port 0, the longest waited %0d cycles for %0d grants of the bank to others, %0d waited over %0d grants",
-             held_reads, longest_wait, longest_grants, waits_over, limit);
+    fab_half_ns = fab_half_before;
+    $display("%0d reads of bank 3 on port 0, the longest waited %0d cycles for %0d grants of the bank to others, %0d waited over %0d grants, %0d saw a miss of port 0 reach memory meanwhile",
+             held_reads, longest_wait, longest_grants, waits_over, limit, detoured_reads);
     $display("FIGURE detour_wait_cycles %0d", longest_wait);
     $display("FIGURE detour_wait_grants %0d", longest_grants);
     if (held_reads != rounds)
       tools.fail($sformatf("bench: %0d of %0d reads of bank 3 on port 0 were timed", held_reads, rounds));
+    if (detour_misses > 0 && detoured_reads == 0)
+      tools.fail($sformatf("bench: no miss of port 0 reached memory while one of its %0d reads of bank 3 waited", held_reads));
     if (waits_over > 0)
       tools.fail($sformatf("a read of port 0 waited %0d cycles, %0d grants of bank 3 to others, over the limit of %0d grants of the bank (round robin with one fill hold)",
                            longest_wait, longest_grants, limit));
@@ -3138,6 +3158,7 @@ module refx_tb;
   task automatic time_held_reads(int limit);
     int cycle = 0;
     int start [16];
+    int reads_at_start [16];
     bit open [16];
     int pair_lines [$];
     int even_writes [$];
@@ -3151,6 +3172,7 @@ module refx_tb;
         even_writes.push_back(cycle);
       if (cp_req_valid[0] && cp_req_ready[0] === 1'b1 && cp_req_data[0][26:23] == 0) begin
         start[cp_req_data[0][35:32]] = cycle + 3;
+        reads_at_start[cp_req_data[0][35:32]] = ar_total;
         open[cp_req_data[0][35:32]] = 1;
       end
       if (cp_ret_valid[0] === 1'b1 && open[cp_ret_tag[0]]) begin
@@ -3159,6 +3181,8 @@ module refx_tb;
         grants = pair_lines.find(c) with (c >= first + 5 && c < cycle).size()
                  + even_writes.find(c) with (c >= first + 1 && c < cycle - 4).size();
         held_reads++;
+        if (ar_total > reads_at_start[cp_ret_tag[0]])
+          detoured_reads++;
         if (grants > limit)
           waits_over++;
         if (grants > longest_grants || (grants == longest_grants && cycle - 5 - first > longest_wait)) begin
