@@ -12,9 +12,18 @@ const
   -- cycles for which another bank can keep a fill for port 0 waiting
   FAR_WAIT: 1;
 
-  -- no wait limit holds for the read of port 0, and this one is high
-  -- enough for the trace to come back to a state
-  PORT0_WAIT_LIMIT: 16;
+  -- 1 for the passed-over flag of the block walker: once this bank grants
+  -- another requester while port 0 is held back for its own fill or
+  -- return slot, no detour is shown until the read is granted. The
+  -- crossbar reports such a grant a cycle late, and a report that covers
+  -- a cycle in which the detour was shown is ignored. With 0 the model is
+  -- the walker without the flag, in which no wait limit holds.
+  MENDED: 1;
+
+  -- the longest wait of port 0 in grants to others, which the verifier
+  -- must reach and not pass; without the flag the limit is only high enough
+  -- for the trace to come back to a state
+  PORT0_WAIT_LIMIT: 19;
 
 type
   port_t: 0..PORTS-1;
@@ -76,6 +85,12 @@ var
 
   -- misses of port 0, kept sorted
   miss: array [entry_t] of miss_t;
+
+  -- the passed-over flag, the crossbar's report of the cycle before, and
+  -- whether the detour was shown in the cycle before
+  passed_over: boolean;
+  passed_report: boolean;
+  last_detour: boolean;
 
   -- fairness watch of port 0
   waited: wait_t;
@@ -276,6 +291,9 @@ begin
     miss[e].age := 0;
     miss[e].line := 0;
   end;
+  passed_over := false;
+  passed_report := false;
+  last_detour := false;
   waited := 0;
   win := REQUESTERS;
 end;
@@ -308,11 +326,15 @@ ruleset port0_in: 0..3; o0: offer_t; o1: boolean; write_arrives: boolean; sweep_
   var held_back: boolean;
   var waiting: boolean;
   var shown_detour: boolean;
+  var kept_out: boolean;
+  var no_detour: boolean;
   begin
     fill_before := fill_state;
     held_back := suppressed(0);
     waiting := requesting(0);
     shown_detour := detour;
+    kept_out := held_back | !slots_free(0, offer[0] = offer_here_two);
+    no_detour := MENDED = 1 & (passed_over | (!last_detour & passed_report));
 
     -- grant of this bank
     chosen := win;
@@ -363,7 +385,12 @@ ruleset port0_in: 0..3; o0: offer_t; o1: boolean; write_arrives: boolean; sweep_
     -- clock edge, with the detour set for the cycle after this bank closes
     -- on another requester while the read of port 0 waits
     held := holds(kind) = 2;
-    detour := !shown_detour & held & chosen != 0 & waiting & spare;
+    detour := !shown_detour & held & chosen != 0 & waiting & spare & !no_detour;
+    if MENDED = 1 then
+      passed_over := no_detour & (shown_detour | (chosen != 0 & waiting));
+      passed_report := waiting & kept_out & chosen < REQUESTERS;
+      last_detour := shown_detour;
+    end;
     for p: port_t do
       claim[p][FIRST_RETURN] := claim[p][FIRST_RETURN + 1];
       due[p][FIRST_RETURN] := due[p][FIRST_RETURN + 1];

@@ -4,7 +4,7 @@ MODEL_TIMEOUT = 300
 MODELS = messages bank_pipeline
 MODEL_CASES = model_read_wait_short model_stale_kept
 
-.PHONY: model model-bad model-detour model-detour-bad $(addprefix model-,$(MODELS)) $(addprefix model-bad-,$(MODEL_CASES))
+.PHONY: model model-bad model-detour model-detour-unmended model-detour-bad $(addprefix model-,$(MODELS)) $(addprefix model-bad-,$(MODEL_CASES))
 
 model: $(addprefix model-,$(MODELS))
 
@@ -20,21 +20,36 @@ $(addprefix model-,$(MODELS)): model-%: model/%.m
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || { tail -n 40 $(MODEL_BUILD)/$*.log; exit 1; }
 	grep -A 3 'State Space Explored' $(MODEL_BUILD)/$*.log
 
-# No wait limit holds in the detour model, so it passes when the checker stops on the limit and the trace comes back
-# to a state with more grants. One thread keeps the order of search, and so the trace, the same in every run.
+# The detour model with the walker's passed-over flag: the verifier must reach port 0's wait limit of 19 grants
+# (its cover) and never pass it (its assertion), over the whole state space.
 DETOUR_MODEL ?= model/bank_detour.m
 DETOUR_BUILD ?= $(MODEL_BUILD)
+
+model-detour: $(DETOUR_MODEL)
+	mkdir -p $(DETOUR_BUILD)
+	rumur --threads $(MODEL_THREADS) --output $(DETOUR_BUILD)/bank_detour.c $<
+	cc -std=c11 -O3 -mcx16 -o $(DETOUR_BUILD)/bank_detour $(DETOUR_BUILD)/bank_detour.c -lpthread
+	timeout $(MODEL_TIMEOUT) $(DETOUR_BUILD)/bank_detour > $(DETOUR_BUILD)/bank_detour.log 2>&1 \
+	    || { tail -n 40 $(DETOUR_BUILD)/bank_detour.log; exit 1; }
+	grep -A 3 'State Space Explored' $(DETOUR_BUILD)/bank_detour.log
+
+# Without the flag no wait limit holds, so the copy passes when the verifier stops on the limit of 16 grants and
+# its trace comes back to a state with more grants. One thread keeps the order of search, and so the trace, the
+# same in every run.
+DETOUR_UNMENDED = $(MODEL_BUILD)/model_detour_unmended
 DETOUR_THREADS = 1
 
-model-detour: $(DETOUR_MODEL) model/trace_loop.py
-	mkdir -p $(DETOUR_BUILD)
-	rumur --threads $(DETOUR_THREADS) --output $(DETOUR_BUILD)/bank_detour.c $<
-	cc -std=c11 -O3 -mcx16 -o $(DETOUR_BUILD)/bank_detour $(DETOUR_BUILD)/bank_detour.c -lpthread
-	timeout $(MODEL_TIMEOUT) $(DETOUR_BUILD)/bank_detour > $(DETOUR_BUILD)/bank_detour.log 2>&1; \
-	    test $$? = 1 || { tail -n 40 $(DETOUR_BUILD)/bank_detour.log; exit 1; }
-	grep -m 1 'a requester is passed over too often' $(DETOUR_BUILD)/bank_detour.log
-	grep -A 3 'State Space Explored' $(DETOUR_BUILD)/bank_detour.log
-	python3 model/trace_loop.py $(DETOUR_BUILD)/bank_detour.log
+model-detour-unmended: tests/cases/model_detour_unmended/change.sed model/trace_loop.py
+	mkdir -p $(DETOUR_UNMENDED)
+	sed -f $< model/bank_detour.m > $(DETOUR_UNMENDED)/bank_detour.m
+	! cmp -s model/bank_detour.m $(DETOUR_UNMENDED)/bank_detour.m
+	rumur --threads $(DETOUR_THREADS) --output $(DETOUR_UNMENDED)/bank_detour.c $(DETOUR_UNMENDED)/bank_detour.m
+	cc -std=c11 -O3 -mcx16 -o $(DETOUR_UNMENDED)/bank_detour $(DETOUR_UNMENDED)/bank_detour.c -lpthread
+	timeout $(MODEL_TIMEOUT) $(DETOUR_UNMENDED)/bank_detour > $(DETOUR_UNMENDED)/bank_detour.log 2>&1; \
+	    test $$? = 1 || { tail -n 40 $(DETOUR_UNMENDED)/bank_detour.log; exit 1; }
+	grep -m 1 'a requester is passed over too often' $(DETOUR_UNMENDED)/bank_detour.log
+	grep -A 3 'State Space Explored' $(DETOUR_UNMENDED)/bank_detour.log
+	python3 model/trace_loop.py $(DETOUR_UNMENDED)/bank_detour.log
 
 # without the detour the limit is never reached, and model-detour must stop
 DETOUR_BAD = $(MODEL_BUILD)/model_detour_none

@@ -1,0 +1,2 @@
+s/^  MENDED: 1;$/  MENDED: 0;/
+s/^  PORT0_WAIT_LIMIT: 19;$/  PORT0_WAIT_LIMIT: 16;/
