@@ -2,6 +2,7 @@ import argparse
 import collections
 import glob
 import gzip
+import itertools
 import math
 import random
 import re
@@ -278,6 +279,19 @@ def main():
             pairs = [(first, second) for index, first in enumerate(parts) for second in parts[index + 1:]
                      if free[first] | free[second] == target]
             unreferenced = pairs
+        if not unreferenced:
+            # or three nets whose AND is its complement, where repair merged it with the nets that it meets into
+            # one gate (fill_alloc, with fill_error): the NAND of two of them and the inverse of the third are two
+            # nets whose OR it is. The three are sought behind the net that stands for the gate it drove.
+            complement = ~target & design.mask
+            merged = [net for load, _ in reference.loads.get(UNREFERENCED, [])
+                      for pin, out in reference.insts[load][1].items() if out in seen and pin in ("Y", "CON", "SN")
+                      for net, _ in matches(design, seen[out], [free])]
+            factors = sorted({net for each in merged for net in design.cone(each, 2)
+                              if net in free and net in design.driver and free[net] & complement == complement
+                              and free[net] != design.mask})
+            unreferenced = [(first, second, third) for first, second, third in itertools.combinations(factors, 3)
+                            if free[first] & free[second] & free[third] == complement]
 
     # Status take of word 0 (status_valid, word register empty, index 0), from the registers that form it: one net,
     # or two nets of the word 0 mux whose AND it is.
@@ -385,13 +399,16 @@ def main():
     # The fill grant comes late in the cycle, so the flag's flop and set logic sit beside the grant and the
     # unreferenced driver. Only the sticky clear (from registers) and the flag itself cross the block.
     single = isinstance(unreferenced[0][1], int)
+    factored = not single and len(unreferenced[0]) == 3
     if single:
         unreferenced_nets = [unreferenced[0][0]]
     else:
-        unreferenced_nets = list(min(unreferenced, key=lambda pair: distance(where(pair[0]), where(pair[1]))))
+        unreferenced_nets = list(min(unreferenced, key=lambda nets: sum(distance(where(nets[0]), where(net))
+                                                                      for net in nets[1:])))
     unreferenced_at = where(unreferenced_nets[0])
     core_flops = {g for g in groups if any(design.clock_root(name) == "core_clk" for name in groups[g]["sdfhx1"])}
-    need = {"nand2x1": int(single), "oai21x1": 2 - int(single), "invx2": 1, "nor2x1": 1, "bufx2": 1, "sdfhx1": 1}
+    need = {"nand2x1": int(single or factored), "oai21x1": 2 - int(single), "invx2": 1 + int(factored), "nor2x1": 1,
+            "bufx2": 1, "sdfhx1": 1}
 
     # Repair can carry a copy of the grant across the block through buffers to a far load. The copy and the group
     # are therefore chosen together, for the shortest branches to the grant and unreferenced nets.
@@ -449,6 +466,15 @@ def main():
     ]
     if single:
         edits += [("connect", fill_gate, "A", grant_net), ("connect", fill_gate, "B", unreferenced_nets[0])]
+    elif factored:
+        part_gate = take_spare(fill_group, "nand2x1")
+        last_inverter = take_spare(fill_group, "invx2")
+        edits += [("connect", part_gate, "A", unreferenced_nets[0]), ("connect", part_gate, "B", unreferenced_nets[1]),
+                  ("connect", part_gate, "Y", "b0_unreferenced_part"),
+                  ("connect", last_inverter, "A", unreferenced_nets[2]),
+                  ("connect", last_inverter, "Y", "b0_unreferenced_last"),
+                  ("connect", fill_gate, "A1", "b0_unreferenced_part"), ("connect", fill_gate, "A2", "b0_unreferenced_last"),
+                  ("connect", fill_gate, "B", grant_net)]
     else:
         edits += [("connect", fill_gate, "A1", unreferenced_nets[0]), ("connect", fill_gate, "A2", unreferenced_nets[1]),
                   ("connect", fill_gate, "B", grant_net)]
@@ -468,7 +494,7 @@ def main():
         ("connect", WORD_BIT1, "D", "b0_word_bit1"),
     ]
 
-    lines.append(f"fill grant {grant_net} (of {len(grants)}), unreferenced {' or '.join(unreferenced_nets)} (of {len(unreferenced)}), reset {reset_net} (of {len(resets)}); "
+    lines.append(f"fill grant {grant_net} (of {len(grants)}), unreferenced {('not all of ' + ', '.join(unreferenced_nets)) if factored else ' or '.join(unreferenced_nets)} (of {len(unreferenced)}), reset {reset_net} (of {len(resets)}); "
                  f"group {fill_group} at {centers[fill_group][0]:.1f} {centers[fill_group][1]:.1f}, "
                  f"{distance(centers[fill_group], grant_at):.1f} um and {distance(centers[fill_group], unreferenced_at):.1f} um from grant and unreferenced; "
                  f"flop {flop}, QN {flop_qn}")

@@ -1,1 +1,1 @@
-s/{spare_g5_invx2_5}/{spare_g22_invx2_5}/g
+s/{spare_g13_invx2_5}/{spare_g26_invx2_5}/g
