@@ -14,7 +14,7 @@ SCAN_PINS = ("CLK", "SE", "SI")
 
 CARRY_LINE = re.compile(r"carry (\d+): (\S+) loads (.+); (\S+)/(\w+) off, (\S+)/(\w+) on; "
                         r"group (\d+) ([\d.]+) um from the tie$")
-FILL_LINE = re.compile(r"fill grant (\S+) \(of \d+\), unreferenced (\S+(?: or \S+)?) \(of \d+\), "
+FILL_LINE = re.compile(r"fill grant (\S+) \(of \d+\), unreferenced (\S+(?: or \S+)?|not all of \S+, \S+, \S+) \(of \d+\), "
                        r"reset (\S+) \(of \d+\); group (\d+) at ([\d.]+) ([\d.]+), ([\d.]+) um and ([\d.]+) um "
                        r"from grant and unreferenced; flop (\S+), QN (\S+)$")
 STATUS_LINE = re.compile(r"status clear bit (\S+), word 0 take (\S+(?: and \S+)?)( \(inverted\))? \(of \d+\), "
@@ -36,6 +36,8 @@ PARTS = (
     ("b0_status_clear_n", "sticky clear"),
     ("b0_sticky_clear", "sticky clear"),
     ("b0_sticky_clear_far", "sticky clear"),
+    ("b0_unreferenced_part", "set"),
+    ("b0_unreferenced_last", "set"),
     ("b0_late_fill_n", "set"),
     ("b0_late_fill_hold", "hold"),
     ("b0_late_fill_hold_n", "hold"),
@@ -488,9 +490,12 @@ def report(args):
     fill, status = summary["fill"], summary["status"]
     roles = {fill.group(1): "grant", fill.group(3): "reset", status.group(1): "clear bit",
              status.group(4): "word bit 1 in a0"}
-    unreferenced = fill.group(2).split(" or ")
-    for net in unreferenced:
-        roles[net] = "unreferenced"
+    if fill.group(2).startswith("not all of "):
+        for net in fill.group(2)[len("not all of "):].split(", "):
+            roles[net] = "unreferenced, a factor of its inverse"
+    else:
+        for net in fill.group(2).split(" or "):
+            roles[net] = "unreferenced"
     for factor in status.group(2).split(" and "):
         roles[factor.lstrip("~")] = "take, inverted" if factor.startswith("~") else "take"
     flop, flop_qn = fill.group(9), fill.group(10)
