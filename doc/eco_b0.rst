@@ -23,7 +23,7 @@ The gate netlist of ``a0`` keeps register names but not the names of combination
    * - fill grant
      - a net equal to the D input of ``u_xbar.fill_second`` (``~rst & fill_grant``), or to ``fill_grant`` itself
    * - fill unreferenced
-     - the kept net ``u_miss.fill_unreferenced``, or where repair has rebuilt its cone, one net or two nets whose OR equals it in the synthesized netlist under the same register states
+     - the kept net ``u_miss.fill_unreferenced``, or where repair has rebuilt its cone, one net or two nets whose OR equals it in the synthesized netlist under the same register states, or three nets behind the gate that it drove whose AND equals its inverse
    * - status clear bit
      - the output of ``u_parser.payload_low[8]``
    * - word 0 take
@@ -49,7 +49,7 @@ The flag's flip-flop keeps the flag inverted on QN (``Fn``), and the logic is
    D           = ~(rst | ~hold)
    word_bit1   = ~((take_n | Fn) & ~word_bit1_a0)    a0 mux, or flag read in word 0
 
-Where repair has split the unreferenced net in two, the set gate is an OAI21 of both nets and the grant.
+Where repair has split the unreferenced net in two, the set gate is an OAI21 of both nets and the grant. Where repair has merged it with ``fill_error`` into one gate (``fill_alloc``), the generator takes the three nets whose AND is its inverse: a NAND2 of two of them and an inverter of the third give two nets whose OR it is, and an OAI21 of those and the grant is the set gate. The ``a0`` of the mended RTL is laid out so, and its ``b0`` takes two spares more of the flag's group than a kept net would (a NAND2, an inverter and an OAI21 in place of one NAND2).
 
 The fill grant arrives late in the cycle, about 740 ps after the clock of its launching register at the slow corner. The flip-flop and the set logic therefore use the spares of the group nearest the grant, and the take, the clear and the word bit those of the group nearest the status register. Only two nets cross between the groups, the sticky clear (which comes from registers) and the flag, and each of them starts at a buffer. An inverter that reads an ``a0`` net is taken from the spare group nearest that net's pins, so that the ``a0`` net gains only a short branch and the inverter drives the long wire. The first build on layout 6f took the take's inverter from the status group, 89.5 um from its net, and sign-off found five pins of that net at 0.345 to 0.349 ns of slew at the slow corner, against 0.32.
 

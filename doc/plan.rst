@@ -164,7 +164,7 @@ The claim check closes the case in which a hit to one bank and a fill to another
 Core port
 ~~~~~~~~~
 
-Every accepted request enters the wait queue with its needed row. The queue issues the oldest entry that may proceed to the block walker, one a cycle. An entry that may proceed in the cycle of its arrival bypasses the queue, which gives the 8-cycle latency. The walker turns a request into pair operations, row by row, each with its line mask and the indexes of its lines, into an operation buffer of four entries. The walker has two offer registers that take turns. The one shown keeps its operation until the bank grants it, while the other is loaded with the next valid entry of the buffer after it, or with the walker's new operation if there is none, so a grant only switches which register is shown. The one exception follows a cycle in which the bank of the held operation grants a two-cycle operation to another requester (the arbiter's ``closing`` output). The bank grants nothing in the next cycle, so for that cycle the other register is shown if it holds a one-line operation, and then the held one again. A one-line operation claims no return slot that the held one needs, and the bank's round robin therefore sees the held operation in every cycle in which the bank can grant. The return path keeps, for each of the 16 tags, the number of lines still due, and sets ``last`` on the line that brings it to zero.
+Every accepted request enters the wait queue with its needed row. The queue issues the oldest entry that may proceed to the block walker, one a cycle. An entry that may proceed in the cycle of its arrival bypasses the queue, which gives the 8-cycle latency. The walker turns a request into pair operations, row by row, each with its line mask and the indexes of its lines, into an operation buffer of four entries. The walker has two offer registers that take turns. The one shown keeps its operation until the bank grants it, while the other is loaded with the next valid entry of the buffer after it, or with the walker's new operation if there is none, so a grant only switches which register is shown. The one exception follows a cycle in which the bank of the held operation grants a two-cycle operation to another requester (the arbiter's ``closing`` output). The bank grants nothing in the next cycle, so for that cycle the other register is shown if it holds a one-line operation, and then the held one again. A one-line operation claims no return slot that the held one needs, and the bank's round robin therefore sees the held operation in every cycle in which the bank can grant. A port is not eligible while a fill that serves it is held or a return slot that it needs is claimed, and a detour that misses brings another such fill, so detours could keep the held operation out without end. Once the bank grants another requester while the port is held back for such a reason, which the crossbar reports a cycle later from the bank's registered grant, the walker shows no detour until the held operation is granted; a report that covers a cycle in which the detour was shown is ignored. The return path keeps, for each of the 16 tags, the number of lines still due, and sets ``last`` on the line that brings it to zero.
 
 The write intake holds four lines and marks in arrival order. Two lines at its head that form a pair become one two-line write operation; a lone line becomes a one-line write operation. Operations of one intake are granted in order. A mark at the head goes to the gate once every earlier entry has been granted or dropped, and is then removed. Each entry has a stale bit, which is set at the clock edge at which a description of its slot is taken, the same edge at which the slot table takes the new generation. An entry taken in the cycle of the description belongs to the new picture. A stale line is removed at the head without a write operation, and a stale mark without reaching the gate.
 

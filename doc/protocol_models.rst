@@ -283,8 +283,10 @@ The bank pipeline model:
 * uses one set and the same data words for every operation and models no data values, only timing;
 * checks the grant of the bank, not how a port picks among the four operations in its buffer, and leaves out the offer's one-cycle detour to a one-line read while its bank is held.
 
-The detour model (``model/bank_detour.m``, run by ``make model-detour``) follows the same bank and arbiter with the offer's detour and a memory round trip. Port 0 keeps a one-line read of another bank in its second offer register and shows it in the cycle after this bank closes on another requester while the read of port 0 waits. A read granted in that cycle may miss line 0 or line 1, and its fill is presented from one of two miss entries no earlier than three cycles after the grant. Another bank grants that fill in the cycle after its presentation or the one after, and from the cycle after its presentation through its grant the fill holds port 0 back in every bank, as ``fill_hold`` in ``bank_xbar`` does. A sweep, once started, requests again after every grant. The macro checks, misses of port 0 in this bank and its other reads of other banks are left out.
+The detour model (``model/bank_detour.m``, run by ``make model-detour``) follows the same bank and arbiter with the offer's detour and a memory round trip. Port 0 keeps a one-line read of another bank in its second offer register and shows it in the cycle after this bank closes on another requester while the read of port 0 waits. A read granted in that cycle may miss line 0 or line 1, and its fill is presented from one of two miss entries no earlier than three cycles after the grant. Another bank grants that fill in the cycle after its presentation or the one after, and from the cycle after its presentation through its grant the fill holds port 0 back in every bank, as ``fill_hold`` in ``bank_xbar`` does. A sweep, once started, requests again after every grant. The model has the block walker's passed-over flag (``MENDED``): once this bank grants another requester while port 0 is held back by its own fill or return slot, which the crossbar reports a cycle later, no detour is shown until the read of port 0 is granted, and a report that covers a cycle in which the detour was shown is ignored. The macro checks, misses of port 0 in this bank and its other reads of other banks are left out.
 
-No wait limit holds in this model. On one thread, which keeps the order of search the same in every run, the verifier stops on the limit of 16 grants after 510,656 states (103 s), and ``model/trace_loop.py`` finds in its trace that the state after cycle 5 comes back after cycle 13 with port 0 still waiting and four more grants counted, so those eight cycles can repeat without end. On 4 threads the trace changes with the threads' order of search (366,396 to 527,376 states, 18 s to 29 s), and it held loops of four, eight and twelve cycles, or none. In the shortest loop, of four cycles, port 1's two-line read is granted at the wrap of the pointer while port 0 is kept out by the return slot that line 1 of its last fill claimed. In the held cycle after it port 0 shows its detour read, which another bank grants and which misses. The write intake is then granted, and in the held cycle after that the fill of an earlier miss holds port 0 back and is granted by its own bank, so that its line 1 claims the slot again. With a round trip of 12 cycles the verifier found a loop of eight cycles with two misses in flight (2,562,096 states, 127 s on 4 threads).
+With the flag the wait of port 0 is bounded. ``make model-detour`` passes only when the verifier reaches the limit of 19 grants (its cover) and never passes it, and it explored 421,184 states in 23 s on 4 threads. On one thread the same model with limits of 20 to 24 left the cover unhit, and with 16 it stopped on the assertion, so 19 is the longest wait in the model. Runs with a round trip of 12 cycles or three miss entries were not made with the flag.
 
-The same four cycles repeat in the block. The bench's ``detour_wait`` test has port 1 read two-line hits of bank 3, port 3 write pairs into bank 3, and port 0 stream one-line misses at odd ``x`` through banks 0, 1 and 2, with 50 reads of bank 3 among them. The memory returns beat 1 of a miss only after port 1 receives a pair, and the grants of bank 3 to others are counted at the ports. ``make bench-detour`` runs it on the RTL of ``a0`` and ``c0``, with the same figures on both. With both clocks at a period of 1.252 ns, so that the crossing keeps one phase, the longest wait is 195 cycles (97 grants of bank 3), capped by the 40 misses between reads, and every line returns correctly. With ``+detour_misses=400`` it is 1,635 cycles (817 grants). At the bench's clocks the phase moves, a fill then lands one cycle late now and then and costs the loop its detour, and the longest wait is 70 cycles (35 grants). The wait of a read is therefore not bounded by the arbiter once the port's own misses return in step with its bank's grants, and the limits of 27 and 42 grants hold only while a port is held back at most once in a wait.
+Without the flag no wait limit holds. ``make model-detour-unmended`` sets ``MENDED`` to 0 and the limit to 16, and passes only when the verifier stops on the limit and ``model/trace_loop.py`` finds in its trace a state that comes back with port 0 still waiting and more grants counted. On one thread, which keeps the order of search the same in every run, it stops after 510,656 states (104 s), and the state after cycle 5 comes back after cycle 13 with four more grants, so those eight cycles can repeat without end. On 4 threads the trace changed with the threads' order of search, and it held loops of four, eight and twelve cycles, or none. In the shortest loop, of four cycles, port 1's two-line read is granted at the wrap of the pointer while port 0 is kept out by the return slot that line 1 of its last fill claimed. In the held cycle after it port 0 shows its detour read, which another bank grants and which misses. The write intake is then granted, and in the held cycle after that the fill of an earlier miss holds port 0 back and is granted by its own bank, so that its line 1 claims the slot again. With a round trip of 12 cycles the verifier found a loop of eight cycles with two misses in flight (2,562,096 states, 127 s on 4 threads). ``make model-detour-bad`` takes the detour out of the model with the flag, and ``make model-detour`` must then stop with the cover of the limit unhit.
+
+The same loop forms in the block without the flag, and the flag ends it there too. The bench's ``detour_wait`` test has port 1 read two-line hits of bank 3, port 3 write pairs into bank 3, and port 0 stream one-line misses at odd ``x`` through banks 0, 1 and 2, with 50 reads of bank 3 among them. The test runs the fabric clock at the core clock's period, so that the crossing keeps one phase, and the memory returns beat 1 of a miss only after port 1 receives a pair; the grants of bank 3 to others are counted at the ports. It runs in every design file behind ``busy_bank``, with a limit of 42 grants, and it also fails when no miss of port 0 reaches memory while a read of bank 3 waits, which is what happens without the detour. On the RTL without the flag the longest wait was 195 cycles (97 grants of bank 3), capped by the 40 misses between reads, with 25 of 50 reads over the limit, at core periods of 1.0, 0.8333 and 1.252 ns, in both the project's simulator and sign-off's. With ``+detour_misses=400`` it was 1,635 cycles (817 grants). With the flag it is 39 cycles (19 grants) in both, with 400 misses too, which is the model's limit. ``make bench-detour`` runs the test on the RTL of ``a0`` and ``c0`` with the project's simulator, at core periods of 1.0 and 1.252 ns, each with a control run without the misses.

@@ -1,7 +1,7 @@
 Read turns, stale intake entries and the offer registers
 ========================================================
 
-Five faults were found in the RTL of every stepping and in the four-state check of ``b0``, and each stepping is laid out again with the mends. This record gives each fault's cause and mend, the trials that decided the offer stage and the arbiter, and the layouts that followed. The mends are in ``rtl/`` for ``a0`` and ``b0`` and in ``rtl/c0/`` for ``c0`` and ``d0``.
+Five faults were found in the RTL of every stepping and in the four-state check of ``b0``, and a sixth, a read kept out by its own port's fills, in the RTL of every stepping; each stepping is laid out again with the mends. This record gives each fault's cause and mend, the trials that decided the offer stage and the arbiter, and the layouts that followed. The mends are in ``rtl/`` for ``a0`` and ``b0`` and in ``rtl/c0/`` for ``c0`` and ``d0``.
 
 Faults and mends
 ----------------
@@ -362,7 +362,7 @@ A read kept out by its own port's fills
 
 The detour model of the Protocol models (What the models leave out) found a loop that the five mends leave in every stepping. A fill that has a port as a waiter holds that port out of every bank from the cycle after it is presented through its grant, and a grant of line 1 claims the port's return slot for the next cycle. While a read of the port waits for a busy bank, the offer's detour shows a one-line read of another bank in each cycle after that bank closes on another requester. When those reads miss, their fills can return in step with the busy bank's grants, and the read is then never eligible in a cycle that the round robin could give it.
 
-The bench's ``detour_wait`` test builds that traffic. Port 1 reads two-line hits of bank 3, port 3 writes pairs into it, and port 0 streams one-line misses at odd ``x`` through banks 0 to 2, with 50 reads of bank 3 among them. The memory returns beat 1 of a miss only after port 1 receives a pair. Grants of bank 3 to others are counted at the ports, and the limit is 42 grants, the Protocol models' bound with one fill hold. ``make bench-detour`` runs it on the RTL of ``a0`` and ``c0`` and gave the same figures on both:
+The bench's ``detour_wait`` test builds that traffic. Port 1 reads two-line hits of bank 3, port 3 writes pairs into it, and port 0 streams one-line misses at odd ``x`` through banks 0 to 2, with 50 reads of bank 3 among them. The memory returns beat 1 of a miss only after port 1 receives a pair. Grants of bank 3 to others are counted at the ports, and the limit is 42 grants, the Protocol models' bound with one fill hold. Run first by ``make bench-detour`` on the RTL of ``a0`` and ``c0``, with the project's simulator, it gave the same figures on both:
 
 .. code-block:: text
 
@@ -373,4 +373,38 @@ The bench's ``detour_wait`` test builds that traffic. Port 1 reads two-line hits
    bench-detour: designs/refx_c0.json, detour, equal clocks: longest waited 195 cycles for 97 grants, BENCH FAIL (exit 1, 0.4 s)
    bench-detour: FAIL
 
-With both clocks at 1.252 ns the crossing keeps one phase, and 25 of the 50 reads waited over 42 grants. The 97 grants are capped by the 40 misses between reads: with ``+detour_misses=400`` at equal clocks the longest wait was 1,635 cycles (817 grants). At the bench's clocks the phase moves, a fill lands a cycle late now and then and costs the loop its detour, and the test passes. The fault is not mended, and the target stays outside sign-off's bench and CI until it is.
+With both clocks at 1.252 ns the crossing keeps one phase, and 25 of the 50 reads waited over 42 grants. The 97 grants are capped by the 40 misses between reads: with ``+detour_misses=400`` at equal clocks the longest wait was 1,635 cycles (817 grants). At the bench's clocks the phase moved, a fill landed a cycle late now and then and cost the loop its detour, and the test passed.
+
+The mend
+~~~~~~~~
+
+The block walker of both copies now stops detouring once the read that it holds has been passed over while its own port was held back. The crossbar registers, for each port, that the shown offer was held back by the port's own hold (``offer_valid & ~read_ok``) and for which bank. In the next cycle that bank's ``op_valid``, its registered grant, raises ``offer_passed``, and the walker then shows no detour until the held operation is granted. A report that covers a cycle in which the detour was shown is ignored, so one more detour can start in the cycle of the grant. The round robin and the return-slot rules are unchanged, and ``eco/b0.patch`` moves by its line offsets only.
+
+A first form took the flag from the current cycle's grants. It loaded the arbitration nets, and ``a0`` then missed by 52.3 ps after global-route repair, on the arbiters' line-gate enables, which the tree clocks about 250 ps early. ``c0`` and ``d0`` passed sign-off's timing checks with it (setup +16.8 and +18.3 ps, hold +2.1 and +7.1 ps), and sign-off's function checks on ``c0`` passed, but control mutants 104 (no detour) and 108 (no mend) survived, since ``detour_wait`` was in no design file's runs. Both lessons went into the registered form and its test.
+
+The test in sign-off's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``detour_wait`` now runs the fabric clock at the core clock's period for its own length, sets the agent settings that it relies on, and is chained behind ``busy_bank`` in every design file (``+test=latency,busy_bank,detour_wait +seed=2``). It also fails when no miss of port 0 reaches memory while one of its reads of bank 3 waits; with the detour start tied low it failed so, with 0 of 50 reads.
+
+Chained so, it first passed on the RTL before the mend in sign-off's bench, at 9 grants, while the project's simulator gave 97. The misses of each bank were kept in a task-local array of three queues, and sign-off's simulator pushed a word given to one entry into the others too. A small test of that simulator showed the same for any three-entry array of queues with a variable index, and none for four entries. The array is now a four-entry module variable, and both simulators give the same figures:
+
+===========================================  ===========================  =============================
+Run                                          RTL before the mend          RTL with the passed-over flag
+===========================================  ===========================  =============================
+core period 1.0 ns (``a0``, ``b0``, ``c0``)  195 cycles, 97 grants, FAIL  39 cycles, 19 grants, PASS
+core period 0.8333 ns (``d0``)               195 cycles, 97 grants, FAIL  39 cycles, 19 grants, PASS
+core period 1.252 ns, alone                  195 cycles, 97 grants, FAIL  39 cycles, 19 grants, PASS
+``+detour_misses=400``                       1,635 cycles, 817 grants     39 cycles, 19 grants
+===========================================  ===========================  =============================
+
+The detour model with the flag reaches a wait of 19 grants and no more (Protocol models, What the models leave out), the same figure as the bench. ``make bench-detour`` now runs the test at core periods of 1.0 and 1.252 ns on the RTL of ``a0`` and ``c0`` and passes.
+
+Layouts of the mend
+~~~~~~~~~~~~~~~~~~~
+
+Every stepping was laid out again from synthesis. ``a0`` and ``c0`` came out byte for byte as in trial layouts of the same RTL made before the flow changes below, whose timing sign-off's checks alone had passed (``--only parasitics,slack,electrical``: ``a0`` setup +10.5 ps and hold +7.4 ps, ``c0`` +17.1 and +4.0 ps).
+
+``d0``'s trial failed slack by 2.0 ps at SS on one endpoint, ``cp1_wr_mark`` into a write intake's line-gate enable. The shift hold repair of the ECO stage had put two delay cells on the port's net, which also feeds the enable, and the setup repair after it could only resize (delay cells held), leaving -0.1 ps by the router's extraction. The ECO stage's function-mode repairs now keep a setup margin where the settings give one, 5 ps in ``d0``. On the trial's routed database that gave +6.5 ps at the stage at no cost in cell area (19,526.4 um2), and 10 ps gave +7.0 ps for 179 more buffers. ``a0``, ``b0`` and ``c0`` keep no margin and run the same commands as before.
+
+On the new ``a0`` repair at placement rebuilt ``u_miss.fill_unreferenced`` and ``fill_error`` into one AND4 (``fill_alloc``), and ``b0``'s edit generator found neither the kept net nor two nets whose OR it is. Holding the net as ``dont_touch`` through the flow left ``a0`` 61.5 ps short of setup on global routes, so the layout stays as repair made it, and the generator now also finds three nets behind that gate whose AND is the net's inverse. The set gate then takes a NAND2 of two of them, an inverter of the third and an OAI21 with the grant, two spares more than before (Second stepping b0, Logic of the changes). ``make b0-equiv`` proved the routed ``b0`` equal to the patched RTL in 37 s, ``make b0-xor`` found the layers below M1 and M1 equal, and ``make b0-checks`` passed.
