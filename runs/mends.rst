@@ -408,3 +408,19 @@ Every stepping was laid out again from synthesis. ``a0`` and ``c0`` came out byt
 ``d0``'s trial failed slack by 2.0 ps at SS on one endpoint, ``cp1_wr_mark`` into a write intake's line-gate enable. The shift hold repair of the ECO stage had put two delay cells on the port's net, which also feeds the enable, and the setup repair after it could only resize (delay cells held), leaving -0.1 ps by the router's extraction. The ECO stage's function-mode repairs now keep a setup margin where the settings give one, 5 ps in ``d0``. On the trial's routed database that gave +6.5 ps at the stage at no cost in cell area (19,526.4 um2), and 10 ps gave +7.0 ps for 179 more buffers. ``a0``, ``b0`` and ``c0`` keep no margin and run the same commands as before.
 
 On the new ``a0`` repair at placement rebuilt ``u_miss.fill_unreferenced`` and ``fill_error`` into one AND4 (``fill_alloc``), and ``b0``'s edit generator found neither the kept net nor two nets whose OR it is. Holding the net as ``dont_touch`` through the flow left ``a0`` 61.5 ps short of setup on global routes, so the layout stays as repair made it, and the generator now also finds three nets behind that gate whose AND is the net's inverse. The set gate then takes a NAND2 of two of them, an inverter of the third and an OAI21 with the grant, two spares more than before (Second stepping b0, Logic of the changes). ``make b0-equiv`` proved the routed ``b0`` equal to the patched RTL in 37 s, ``make b0-xor`` found the layers below M1 and M1 equal, and ``make b0-checks`` passed.
+
+Return rates with the flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's workload at seeds 1 to 8, with the project's simulator, on the RTL with the flag; returned lines a kcycle with four and three ports reading, lowest over the seeds:
+
+========================  ================  =================  ==========================
+RTL and ``WAIT_DEPTH``    Four ports        Three ports        Below 2,000
+========================  ================  =================  ==========================
+``a0`` and ``c0``, 8      2,048             2,065              none
+``d0``, 8                 2,045             2,007              none
+``a0`` and ``c0``, 16     2,050             1,993              three ports at seed 2
+``d0``, 16                2,050             1,992              three ports at seed 6
+========================  ================  =================  ==========================
+
+``a0`` and ``c0`` give the same figures at every seed. Before the flag, depth 8 gave 1,949 with three ports at seed 6 for ``a0`` and ``c0``; with it seed 6 gives 2,111. At depth 16 the workload fails its own three-port check at the seeds named. ``make bench-depth`` runs seed 1 at depth 16 (``a0`` and ``c0`` 2,060 and 2,060, ``d0`` 2,093 and 2,166).
