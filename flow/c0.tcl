@@ -32,3 +32,6 @@ set scan_restitch 1
 
 # setup repaired again behind the shift hold repair
 set shift_setup_repair 1
+
+# no clock gate is hung again at the ECO stage
+set tree_rehang_gates {}

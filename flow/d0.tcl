@@ -41,3 +41,6 @@ set shift_hold_margin 14
 # cells on cp1_wr_mark left a write intake's line-gate enable 0.1 ps short in this stage, which sign-off read
 # as 2.0 ps short at SS.
 set extracted_setup_margin 5
+
+# no clock gate is hung again at the ECO stage
+set tree_rehang_gates {}

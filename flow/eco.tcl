@@ -40,6 +40,44 @@ foreach inst [$block getInsts] {
 # repair on the extracted routes
 global_route -start_incremental
 
+# clock gates hung again
+# The tree builder can hang a clock gate on a leaf far from it. In a0 the line gate of port 0's write intake
+# entry 3 sat 72.7 um from its leaf, behind a detour through a second leaf, while the other fifteen line gates
+# hang within a few um of theirs, and that entry's line registers, which take the port's write data, reached
+# 59.4 ps past the mean arrival of core_clk at SS in sign-off, against the port registers' limit of 50. Each gate
+# that the settings name moves to the nearest buffer of its clock's ungated tree, whose names end in the clock's.
+set rehung 0
+foreach pair $tree_rehang_gates {
+    lassign $pair gate_name clock_name
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        error "eco: no clock gate $gate_name"
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    set best_distance 1e12
+    foreach inst [$block getInsts] {
+        if {![string match "clkbuf_*_$clock_name" [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no buffer of the $clock_name tree for $gate_name"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set new_net [[$best findITerm Y] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $new_net
+    puts [format "eco: %s moved from %s to %s, %.1f um away" $gate_name [$old_net getName] [$new_net getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr rehung
+}
+
 # SRAM clock leaves
 # Each SRAM's clock pin and its wire load the leaf that the clock tree stage hung it on, and the worst such leaf
 # reached 60.2 ps of clock slew at TT against the limit of 60 (layout 6e). Their drivers take the largest buffer.
@@ -161,7 +199,7 @@ set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $changed
 puts "eco: $changed cells new or resized, $removed cells removed"
 
 # A route with nothing changed costs as much as a full one, so it runs only after edits.
-if {$changed || $removed} {
+if {$changed || $removed || $rehung} {
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
     global_connect

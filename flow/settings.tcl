@@ -35,6 +35,9 @@ set tree_hang_macros 1
 set tree_macro_gate ""
 set tree_gate_above_leaf 0
 
+# clock gates that the ECO stage hangs on the nearest buffer of their clock's ungated tree, as {gate clock}
+set tree_rehang_gates {{g_port[0].u_port.u_write_intake.g_entry[3].u_line_gate.u_icg core_clk}}
+
 # scan chains stitched again along the clock leaves once the tree stands
 set scan_restitch 0
 
