@@ -690,3 +690,111 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - -
      - -
+   * - a0 of the passed-over flag, first form: flag from the current cycle's grants (scratch checkout)
+     - 68a944d
+     - global route with repair; stopped
+     - -52.3 (arbiters' line-gate enables)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - a0, c0 and d0 of the registered flag (scratch checkout)
+     - e5074ff
+     - GDS; sign-off's timing and electrical checks alone: a0 and c0 pass, d0 fails slack by 2.0 ps at SS (``cp1_wr_mark`` into a write intake's line-gate enable)
+     - a0 +10.5, c0 +17.1, d0 -2.0 (sign-off)
+     - 0 / 0
+     - a0 +7.4, c0 +4.0, d0 +6.6 (sign-off)
+     - -
+     - 0 (router)
+     - a0 21,122.4, c0 19,697.5, d0 19,526.4
+   * - d0, ECO stage with 5 ps of setup margin, on that trial's routed database
+     - 249b6fa
+     - ECO stage
+     - +6.5 (router)
+     - 0 / 0
+     - +10.3 (router)
+     - -
+     - -
+     - 19,526.4
+   * - a0 with ``u_miss.fill_unreferenced`` held ``dont_touch`` through the flow
+     - 0c9710c and that hold
+     - global route, stopped
+     - -61.5
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - a0, c0 and d0 of the flag, built by the flow
+     - 249b6fa to d1bb206
+     - GDS; a0 and c0 byte for byte as their trials; d0 as the margin's ECO stage
+     - 0 / 0 (ECO stage)
+     - 0 / 0
+     - a0 +8.1, c0 +10.4, d0 +10.3 (router)
+     - -
+     - 0 (router)
+     - a0 21,122.4, c0 19,697.5, d0 19,526.4
+   * - d0 of the flag, run tim-d0
+     - d1bb206
+     - sign-off's timing and electrical checks alone (``--only parasitics,slack,electrical``) pass
+     - +11.7 (sign-off)
+     - 0 / 0
+     - +6.8 FF (sign-off)
+     - -
+     - -
+     - 19,526.4
+   * - c0 of the flag, run tim-c0
+     - 0a1cc16
+     - sign-off's timing and electrical checks alone pass
+     - +17.1 (sign-off)
+     - 0 / 0
+     - +4.0 FF (sign-off)
+     - -
+     - -
+     - 19,697.5
+   * - b0 on that a0, edits with the three-net unreferenced term
+     - d1bb206
+     - GDS; XOR equal below M1 and on M1, proved equal to the patched RTL, own checks pass
+     - 0 / 0 (ECO stage)
+     - 0 / 0
+     - -
+     - -
+     - 0 (router)
+     - -
+   * - a0, run refx-a0, recorded
+     - 244312f
+     - whole sign-off, recorded, SIGNOFF FAIL (27 passed; clocks: port registers 59.4 ps past the mean of ``core_clk`` at SS and 52.7 at TT, limit 50), 88 minutes
+     - +10.5 (sign-off)
+     - 0 / 0
+     - +7.4 (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,122
+   * - a0 with the line gate of port 0's write intake entry 3 hung on the nearest core tree buffer
+     - c891e05
+     - GDS; on sign-off's extraction read with OpenSTA, the entry's line registers 363.8 to 391.1 ps against a mean of 402.7
+     - 0 / 0 (ECO stage)
+     - 0 / 0
+     - +2.7 (router)
+     - -
+     - 0 (router)
+     - 21,159.1
+   * - b0 on that a0
+     - 0c8fe39
+     - GDS; XOR, equivalence, own checks and both bad cases pass; the same spares
+     - 0 / 0 (ECO stage)
+     - 0 / 0
+     - -
+     - -
+     - 0 (router)
+     - -
+   * - a0, run refx-a0, recorded
+     - 0c8fe39
+     - whole sign-off, recorded, SIGNOFF PASS (28 passed), 89 minutes; port registers within 38.8 ps of the mean of ``core_clk`` at SS
+     - +11.8 / +50.2
+     - 0 / 0
+     - func +2.3 FF; shift +2.3 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,159.1

@@ -1,23 +1,25 @@
 name,figure,value
+refx,bench_detour_wait_cycles,39
+refx,bench_detour_wait_grants,19
 refx,bench_hit_latency_cycles,8
 refx,bench_lone_write_lines_per_kcycle,2013
 refx,bench_paired_write_lines_per_kcycle,3440
-refx,bench_return_lines_per_kcycle,2067
-refx,bench_return_lines_per_kcycle_3port,2084
+refx,bench_return_lines_per_kcycle,2069
+refx,bench_return_lines_per_kcycle_3port,2122
 refx,bench_write_lines_per_kcycle,1000
-refx,cell_area_um2,21119.5
+refx,cell_area_um2,21159.1
 refx,core_area_um2,63746.3
 refx,die_area_um2,66469.6
 refx,excepted_endpoints,9004
 refx,exceptions,11
-refx,hold_slack_ns,0.001395
+refx,hold_slack_ns,0.002273
 refx,max_delays_ns,2.25
 refx,period_ns,1
-refx,power_mw,104.415
-refx,setup_slack_ns,0.032699
-refx,synth_cells,91021
-refx,timed_endpoints,115018
-refx,wire_length_um,1.87771e+06
+refx,power_mw,104.257
+refx,setup_slack_ns,0.01179
+refx,synth_cells,91516
+refx,timed_endpoints,115098
+refx,wire_length_um,1.86861e+06
 refx-b0,bench_hit_latency_cycles,8
 refx-b0,bench_lone_write_lines_per_kcycle,2013
 refx-b0,bench_paired_write_lines_per_kcycle,3440
