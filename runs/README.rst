@@ -798,3 +798,12 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 21,159.1
+   * - b0, run refx-b0, stopped
+     - 5386b66
+     - whole sign-off, stopped after 80 minutes with the slow-corner timing audits of both modes about half done: no verdict, nothing recorded; the 24 checks finished by then passed (frozen, slack, equivalence, RTL, gate-level simulation, mutants, DRC and LVS among them)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
