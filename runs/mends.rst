@@ -416,12 +416,12 @@ Run ``refx-a0`` on that ``a0`` (from a checkout of commit 244312f, 88 minutes) s
    fail port_skew/func/SS/core_clk: 0.059388 ns (at most 0.05), g_port[0].u_port.u_write_intake.g_entry[3].line[50]$_DFF_P_/CLK at 0.437, mean 0.3776; 61 of 6123 port registers over
    fail port_skew/func/TT/core_clk: 0.052677 ns (at most 0.05), ...; 30 of 6123 port registers over
 
-The tree builder had hung the line gate of port 0's write intake entry 3 on ``clkbuf_leaf_4_core_clk``, 72.7 um away and fed through a second leaf at x = 440 um, while the other fifteen line gates hang within a few um of leaves under ``clkbuf_2_1__f_core_clk``. The ECO stage now moves the gates that the settings name to the nearest buffer of their clock's ungated tree; ``a0`` names that one, which moved 4.5 um, to ``clknet_leaf_2_core_clk``. The next run ``refx-a0`` (from a checkout of commit 0c8fe39, 89 minutes) said SIGNOFF PASS with 28 checks passed:
+The tree builder had hung the line gate of port 0's write intake entry 3 on ``clkbuf_leaf_4_core_clk``, 72.7 um away and fed through a second leaf at x = 440 um, while the other fifteen line gates hang within a few um of leaves under ``clkbuf_2_1__f_core_clk``. The ECO stage now moves the gates that the settings name to the nearest buffer of their clock's ungated tree; ``a0`` names that one, which moved 4.5 um, to ``clknet_leaf_2_core_clk``. The next run ``refx-a0`` (from a checkout of commit 0c8fe39, 89 minutes) said SIGNOFF PASS with 28 checks passed. The clocks item of its report and lines of its log:
 
 .. code-block:: text
 
-   PASS  clocks: port_skew/func/SS/core_clk 0.038788 ns (at most 0.05), g_port[0].u_port.request[6]$_DFFE_PP_/CLK at 0.3379, mean 0.3766; 0 of 6123 port registers over
-   figures: setup_slack_ns=0.01179 hold_slack_ns=0.002273 power_mw=104.26 cell_area_um2=21159.1 bench_detour_wait_grants=19
+   port_skew/func/SS/core_clk: 0.038788 ns (at most 0.05), g_port[0].u_port.request[6]$_DFFE_PP_/CLK at 0.3379, mean 0.3766; 0 of 6123 port registers over
+   figures: ... bench_detour_wait_grants=19 ... cell_area_um2=21159 ... power_mw=104.26 ... setup_slack_ns=0.01179 hold_slack_ns=0.002273 ...
    SIGNOFF PASS refx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ``b0`` was built on that ``a0`` with the same spares. Its whole run, from a checkout of commit 5386b66, was stopped after 80 minutes with its slow-corner timing audits about half done; the 24 checks finished by then passed, and it reached no verdict. ``c0`` and ``d0`` were rebuilt by make after the settings changed, and their ECO databases came out byte for byte as before.
