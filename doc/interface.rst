@@ -224,7 +224,7 @@ Line writes and marks
 
 A line write offers the line to the cache. It is written there if a way can take it (see Replacement), and dropped otherwise. The memory copy is the core's own. The cores must keep three rules:
 
-* Pair rule. Both lines of a pair are sent on consecutive transfers of one write link, the line with even ``x`` first. The block then writes them as one operation. A line sent without its partner costs the bank as much as a pair, so a stream of single lines gets half the write rate.
+* Pair rule. Both lines of a pair are sent on consecutive transfers of one write link, the line with even ``x`` first and the odd line valid from the cycle after the even line's transfer. The block then writes them as one operation. An odd line that comes later is written alone, and a line written alone costs the bank as much as a pair, so a stream of single lines gets half the write rate.
 * Write-before-mark rule. A mark for rows 0 to ``rows - 1`` is sent only after every line of those rows has been written to memory and sent on the write link. The block applies a mark only after every earlier line write of the same link has been granted by its bank or dropped, so a read that the mark releases sees those lines.
 * Marks of a slot only increase, and a line is not written again after its rows are marked. A mark whose ``rows`` is not greater than the slot's rows done has no effect. Rows done is clamped to the height.
 
@@ -500,4 +500,4 @@ Outcomes where requests meet
 Throughput
 ~~~~~~~~~~
 
-With hits spread evenly over the banks and writes that keep the pair rule, the block returns two lines a cycle in aggregate over the four return links while it takes one written line a cycle spread over two or more write links, at any ``WAIT_DEPTH`` from 8 to 16. A return link carries at most one line a cycle, so the figure needs at least three ports reading.
+With hits spread evenly over the banks and writes that keep the pair rule, the block returns two lines a cycle in aggregate over the four return links while it takes one written line a cycle spread over two or more write links, at any ``WAIT_DEPTH`` from 8 to 16. A return link carries at most one line a cycle, so the figure needs at least three ports reading. The figure is the average over 40,000 cycles of such traffic. Over a few thousand cycles it can be a few percent lower.

@@ -242,6 +242,9 @@ module refx_tb;
   bit beat1_release;
   bit core_flush;
   bit lone_writes_allowed;
+  // with a write period, a pair waits for two tokens and its odd line is valid from the cycle after the even line's
+  // transfer, as the pair rule asks
+  bit pairs_together;
   int status_entries [$];
 
   // agent queues
@@ -265,6 +268,8 @@ module refx_tb;
   bit [7:0] cfg_bytes [$];
   bit [288:0] previous_write [4];
   bit previous_write_open [4];
+  longint even_taken_cycle [4];
+  longint late_odd_lines;
   bit lone_pairs [bit [31:0]];
   int marks_sent [16];
   longint description_cycles [16][$];
@@ -551,6 +556,7 @@ module refx_tb;
       if (!address[0]) begin
         previous_write[port] = {1'b0, address, 256'b0};
         previous_write_open[port] = 1;
+        even_taken_cycle[port] = core_cycle;
       end else begin
         if (!lone_writes_allowed)
           fail($sformatf("port %0d: bench sent odd line %s without its partner first", port, pair_name(address)));
@@ -933,10 +939,21 @@ module refx_tb;
         busy = 0;
       end
       if (!busy) begin
-        if (write_queue[p].size() > 0 && !tools.chance(write_gap_percent)
-            && (write_period == 0 || write_tokens[p] > 0 || write_queue[p][0][288])) begin
+        bit odd_next;
+        bit tokens_ok;
+        // the head is the odd line of the pair whose even line went last on this link
+        odd_next = write_queue[p].size() > 0 && previous_write_open[p] && !write_queue[p][0][288]
+                   && write_queue[p][0][287:256] == (previous_write[p][287:256] ^ 32'h1);
+        if (pairs_together)
+          tokens_ok = odd_next || write_tokens[p] > 1;
+        else
+          tokens_ok = write_tokens[p] > 0;
+        if (write_queue[p].size() > 0 && (pairs_together && odd_next || !tools.chance(write_gap_percent))
+            && (write_period == 0 || tokens_ok || write_queue[p][0][288])) begin
           bit [288:0] item;
           item = write_queue[p].pop_front();
+          if (odd_next && core_cycle != even_taken_cycle[p])
+            late_odd_lines++;
           if (!item[288] && write_period > 0)
             write_tokens[p]--;
           cp_wr_valid[p] <= 1'b1;
@@ -1241,6 +1258,8 @@ module refx_tb;
 
   // workload
   bit traffic_on;
+  // The interface gives the return rate as the average over 40,000 cycles of such traffic.
+  int rate_window = 40000;
 
   task automatic read_traffic(int port, int slot, int x_lines, int y_lines);
     int width;
@@ -1277,6 +1296,7 @@ module refx_tb;
     longint writes_start;
     longint window_start;
     longint window;
+    longint late_start;
     int return_rate;
     int write_rate;
     tools.describe(0, 0, 1, 16'h0000);
@@ -1300,11 +1320,13 @@ module refx_tb;
     wait_cycles(600);
     lines_start = returned_lines;
     writes_start = written_lines;
+    late_start = late_odd_lines;
     window_start = core_cycle;
-    wait_cycles(8000);
+    wait_cycles(rate_window);
     window = core_cycle - window_start;
     return_rate = ((returned_lines - lines_start) * 1000 + window / 2) / window;
     write_rate = ((written_lines - writes_start) * 1000 + window / 2) / window;
+    $display("four ports reading: %0d odd lines valid later than the cycle after their even line", late_odd_lines - late_start);
     $display("FIGURE return_lines_per_kcycle %0d", return_rate);
     $display("FIGURE write_lines_per_kcycle %0d", write_rate);
     if (return_rate < 2000 || write_rate < 1000)
@@ -1327,6 +1349,7 @@ module refx_tb;
     longint writes_start;
     longint window_start;
     longint window;
+    longint late_start;
     int reads_before;
     int return_rate;
     int write_rate;
@@ -1336,6 +1359,7 @@ module refx_tb;
     reads_before = ar_total;
     traffic_on = 1;
     write_period = 8;
+    pairs_together = 1;
     for (int p = 0; p < port_count; p++)
       fork
         automatic int port = p;
@@ -1346,11 +1370,16 @@ module refx_tb;
     wait_cycles(600);
     lines_start = returned_lines;
     writes_start = written_lines;
+    late_start = late_odd_lines;
     window_start = core_cycle;
-    wait_cycles(4000);
+    wait_cycles(rate_window);
     window = core_cycle - window_start;
     return_rate = ((returned_lines - lines_start) * 1000 + window / 2) / window;
     write_rate = ((written_lines - writes_start) * 1000 + window / 2) / window;
+    $display("three ports reading: %0d odd lines valid later than the cycle after their even line", late_odd_lines - late_start);
+    if (late_odd_lines != late_start)
+      tools.fail($sformatf("three ports reading: %0d odd lines were valid later than the cycle after their even line",
+                           late_odd_lines - late_start));
     $display("FIGURE return_lines_per_kcycle_3port %0d", return_rate);
     if (return_rate < 2000 || write_rate < 1000)
       tools.fail($sformatf("three ports reading: %0d lines returned and %0d written a kcycle, below two and one a cycle",
@@ -1358,6 +1387,7 @@ module refx_tb;
     traffic_on = 0;
     wait_cycles(2);
     write_period = 0;
+    pairs_together = 0;
     wait_quiet();
     if (ar_total != reads_before)
       tools.fail($sformatf("%0d memory reads while three ports read cached blocks", ar_total - reads_before));
@@ -3367,6 +3397,8 @@ module refx_tb;
     memory_paced = 0;
     beat1_release = 0;
     lone_writes_allowed = 0;
+    pairs_together = 0;
+    late_odd_lines = 0;
     request_gap_percent = 0;
     write_gap_percent = 0;
     write_period = 0;
