@@ -12,6 +12,7 @@ include tools/tools.mk
 -include scripts/port_compare.mk
 -include scripts/bench_depth.mk
 -include scripts/bench_detour.mk
+-include scripts/bench_seeds.mk
 
 CONFIG = signoff/refx.toml
 C0_CONFIG = signoff/refx-c0.toml
