@@ -807,3 +807,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - -
      - -
+   * - bench with the pair rule's timing and 40,000-cycle rate windows, a0, run bench (``make bench``)
+     - 53dfb51
+     - sign-off's lock, design and bench checks alone: pass; 2,068 and 2,139 returned lines a kcycle with four and three ports reading, 1,000 written; without the three-port phase's pair setting (a scratch copy) seed 12 fails its check with 4,923 odd lines late on link 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - workload at seeds 1 to 16, both depths, every stepping's RTL (``make bench-seeds-record``)
+     - d4e5893
+     - the simulator's 128 runs pass; lowest 2,057 with four ports and 2,095 with three (``d0``, depth 16, seed 6); runs/bench_seeds.rst
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -429,7 +429,7 @@ The tree builder had hung the line gate of port 0's write intake entry 3 on ``cl
 Return rates with the flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench's workload at seeds 1 to 8, with the project's simulator, on the RTL with the flag; returned lines a kcycle with four and three ports reading, lowest over the seeds:
+The bench's workload at seeds 1 to 8, with the project's simulator, on the RTL with the flag, as the workload then stood (rates over 8,000 cycles with four ports and 4,000 with three, and odd lines in the three-port phase that could follow their even line by eight cycles); returned lines a kcycle with four and three ports reading, lowest over the seeds:
 
 ========================  ================  =================  ==========================
 RTL and ``WAIT_DEPTH``    Four ports        Three ports        Below 2,000
@@ -441,3 +441,10 @@ RTL and ``WAIT_DEPTH``    Four ports        Three ports        Below 2,000
 ========================  ================  =================  ==========================
 
 ``a0`` and ``c0`` give the same figures at every seed. Before the flag, depth 8 gave 1,949 with three ports at seed 6 for ``a0`` and ``c0``; with it seed 6 gives 2,111. At depth 16 the workload fails its own three-port check at the seeds named. ``make bench-depth`` runs seed 1 at depth 16 (``a0`` and ``c0`` 2,060 and 2,060, ``d0`` 2,093 and 2,166).
+
+Return rates as the interface defines them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface's Throughput gives the figure as the average over 40,000 cycles, for writes that keep the pair rule, whose odd line is valid from the cycle after the even line's transfer. The workload's three-port phase kept neither: a write link whose tokens were left odd by the phase before sent each even line on one token and its odd line on the next grant, eight cycles later. At seed 12, ``WAIT_DEPTH`` 8, 4,923 odd lines of link 0 came late in the window, which the intake writes alone. The phase now sends each pair on two tokens with the odd line in the next cycle, and fails if an odd line comes later (commit 53dfb51); the four-port phase sent none late. Both windows are 40,000 cycles.
+
+On the RTL of every stepping, at seeds 1 to 16 and both depths, no run returns fewer than 2,000 lines a kcycle: four ports 2,057 or more and three ports 2,095 or more (runs/bench_seeds.rst, ``make bench-seeds-record`` at commit d4e5893). Sign-off's bench gives 2,068 and 2,139 for ``a0`` at seed 1 (``make bench`` at commit 53dfb51).

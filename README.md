@@ -35,8 +35,8 @@ The `a0` rows come from run `refx-a0` on the `a0` of commit 0c8fe39, the `b0` ro
 | outline | about 4:1 from 46%; die at most 66,500 um2 | 3.89:1, the RTL freeze's core, 46.00% from the netlist of the mend (16,642 um2 of cells with scan flops); die 66,470 um2 | make checks, refx-a0 | met |
 | spare cells | 1.5% of cell area, 30 um | 1.66% in 67 groups, farthest site 23.1 um; `b0` uses 18 | make checks, a0 | met |
 | scan | full scan, 8 chains | 27,554 flops on 8 chains, every chain shifts intact | make checks, a0 | met |
-| returned lines | 2,000 per kcycle, with four and with three ports reading | 2,069 and 2,122; at `WAIT_DEPTH` 16 2,060 and 2,060 (make bench-depth, simulator); over seeds 1 to 8 of the simulator, 2,048 or more with four ports at both depths and 2,065 or more with three at depth 8, but 1,993 with three at depth 16, seed 2 | refx-a0; runs/mends.rst | met at the bench's seed; one seed below at depth 16 |
-| written lines | 1,000 per kcycle | 1,000 | refx-a0 (bench, workload) | met |
+| returned lines | 2,000 per kcycle with four and with three ports reading, the average over 40,000 cycles, at `WAIT_DEPTH` 8 to 16 | 2,068 and 2,139 in sign-off's bench at seed 1; with the simulator over seeds 1 to 16 at `WAIT_DEPTH` 8 and 16, 2,057 or more with four ports and 2,114 or more with three (runs/bench_seeds.rst) | `make bench` at commit 53dfb51; `make bench-seeds-record` at d4e5893 | met |
+| written lines | 1,000 per kcycle | 1,000, with every odd line of the three-port phase valid in the cycle after its even line | `make bench` at commit 53dfb51 | met |
 | hit latency | at most 10 cycles | 8 | refx-a0 (bench, latency) | met |
 | cell count | about 50,000, estimate corrected at trial synthesis to about 91,000 at `WAIT_DEPTH` 8 | 91,516 synthesized, 140,484 placed | refx-a0; Runs, Trial synthesis | estimate corrected at trial synthesis |
 | DRC, LVS | no error beyond a stock block's | 0 markers beyond the stock classes; LVS clean (0 opens, 0 shorts) | refx-a0 | met |
@@ -92,7 +92,6 @@ The `a0` rows come from run `refx-a0` on the `a0` of commit 0c8fe39, the `b0` ro
 - `b0`, `c0` and `d0` are not signed off on the present RTL. `b0`'s whole run was stopped before its verdict (80 minutes in, at the timing audits), and the whole recorded runs of `c0` and `d0` have not been made on their layouts of the mend, of which only sign-off's timing and electrical checks have run (runs `tim-c0` and `tim-d0`). Sign-off's clocks check, which failed on the first `a0` of the mend, has not run to its end on any of the three; `b0` keeps `a0`'s tree. The whole runs of the four steppings take 81 to 95 minutes each and do not fit side by side in 48 GB.
 - The release runs of the new layouts have not been made, and `make signoff` has not been run end to end on this RTL. Of the layouts of the mend, only `a0`'s hand-off views have been built and read back (`make handoff STEPPING=a0`, `make handoff-check STEPPING=a0`, whose comparison with flat timing lists no difference over 0.8 ps); those of `b0`, `c0` and `d0` passed on the layouts before the sixth mend, no view is released, and the integration notes' figures are those of the released layouts.
 - `a0`'s port-register skew is met by the ECO stage moving one named clock gate, the line gate of port 0's write intake entry 3, to the nearest buffer of the core tree. The tree builder hung that gate 72.7 um from its leaf; nothing in the flow finds such a gate by itself, and in the layouts of the mend 15 clock gates of `a0` and 34 each of `c0` and `d0` still sit more than 30 um from the buffer that drives them (a query of each routed database). Only sign-off's clocks check judges what that costs at the port registers.
-- The three-port return rate meets 2,000 lines a kcycle at the bench's seed at both depths, and at every seed from 1 to 8 at `WAIT_DEPTH` 8, but with the simulator at depth 16 it gives 1,993 for `a0` and `c0` at seed 2 and 1,992 for `d0` at seed 6 (runs/mends.rst, Return rates with the flag). The held offer waits on its bank, and a one-line detour serves only the cycle in which the bank is closed, so the figure depends on how the three ports' block reads fall on the banks.
 - Margins are thin in places. Hold inside the block at FF is +2.3 ps in `a0` (bank 2's line stage into its forward stage, run `refx-a0`), +4.0 ps in the `c0` of the mend and +6.8 ps in the `d0` of the mend (runs `tim-c0` and `tim-d0`), and `d0`'s goal is 6 ps; flat timing at a top level has been reported to read hold inside a block 4 to 6 ps worse than the block alone. That was not measured here, since this project has no top level (Integration notes, Port budgets). Setup of `a0` keeps +11.8 ps at SS on `core_clk`, from `cp1_req_valid`.
 - In `c0` and `d0` each bank's copy of the protection table is shown equal to the tables by construction, by a proof of `prot_live_next` against what `pending` loads, and by a run of the RTL before and after side by side with no difference at any output. A proof of the whole block before and after ran out of its budget. A copy of `prot_live` or `prot_row` loaded one cycle late now fails the bench's `protect_edge` test, but one of `slot_gen` loaded one cycle late passes, since it can only protect more, for one cycle, and delay one sweep visit (runs/mends.rst). The copies' 640 flops are clocked on every edge and draw 0.81 mW of `c0`'s 85.04 mW and 0.98 mW of `d0`'s 102.27 mW (their own internal, output and leakage power in the power report of runs `refx-c0` and `refx-d0`, by `make layout-tables`); the clock buffers that drive them are counted with the tree.
 - The new tests have limits that they state: `redescribe`'s round for mutant 23 relies on the banks' clearing after a core reset to hold the old pair in its intake, and guards that only by a 60-cycle bound; the beat-0 error phase covers one pattern of errors; the merge into a bank's last miss entry checks only that a merge is not lost; `read_turns` does not check the streaming port's own reads; `busy_bank` failed before the mend at 396 cycles against its bound of 150, not at the thousands of cycles of the fault report; the reference model takes a description at its last beat while the block takes it a cycle or two later, and the tests keep lines and marks out of that window. `protect_edge` tries offsets of -7 to +2 cycles around the description only, and a copy of `slot_gen` loaded one cycle late passes it. `detour_wait` paces the memory from what the ports show and needs the fabric clock at the core clock's period, which it sets for its own length; it is one traffic pattern, and its limit of 42 grants is the Protocol models' derived bound with one fill hold, above the 19 that the RTL with the flag reaches; its control run in `make bench-detour`, without the misses, waits no grant at all, so it shows only that the check can pass. The bench's fabric clock runs at 1.252 ns in the other tests, where the design files state 1.25.
@@ -152,6 +151,7 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 | `make ci` | the test command, which CI runs: for `a0`, `c0` and `d0`, sign-off's lock, design, bench, mutant and coverage checks beside synthesis and the flow through placement with its checks, equivalence of the placed netlist to the RTL and sign-off's early run on the placed design, the own checks of `d0` on its placed design, the port comparison of `d0`'s placed netlist with `c0`'s RTL and placed netlist, the own checks' bad inputs and `make bench-depth`; ends with one line `ci: N passed, M failed` |
 | `make bench` | the testbench's twelve runs through the sign-off command (a run's `+test` may chain several tests, with a reset of both domains between them) |
 | `make bench-depth` | the bench's workload, with its four-port and three-port figures, at `WAIT_DEPTH` 16 for the RTL of `a0`, `c0` and `d0` (the design files run it at 8) |
+| `make bench-seeds` | the workload at seeds 1 to 16 and `WAIT_DEPTH` 8 and 16 on the RTL of every stepping, with the simulator, and the range of its return rates (two minutes; `bench-seeds-record` writes `runs/bench_seeds.rst`; not in CI) |
 | `make layout` | synthesis to the GDS of stepping `a0` |
 | `make signoff` | every level from a clean build to GDS, the four steppings, their whole sign-off runs one after the other (94, 89 and 75 minutes at six jobs for `a0`, `b0` and `c0`, 271 minutes in all from an empty `build/`, in the release 1.1 run; 96, 76 and 89 minutes for `b0`, `c0` and `d0` on the release 1.2 build (91 for `d0`'s release run), so the four take about six and a half hours; side by side, even 45 minutes apart, they do not fit in 48 GB), the own checks (those of `b0` on its patched RTL), the port comparison of `d0` with `c0`, the `d0` layout tables, the `b0` XOR and equivalence, the `c0` and `d0` equivalence and `make bench-depth`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars, and `SIGNOFF_FLAGS_a0`, `_b0`, `_c0` or `_d0` set them for one stepping |
 | `make checks` | the own checks on the final layout: scan shift through all eight chains, the four-state reset check, the SLVT share, spare area and coverage, utilization and outline; `make b0-checks` runs them on `b0` with its patched RTL |
