@@ -825,3 +825,12 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - -
      - -
+   * - hand-off views of the b0, c0 and d0 of the mend (``make handoff`` and ``make handoff-check``, ``STEPPING=c0``, ``d0`` and ``b0``)
+     - 243cdfa
+     - views built, one corner a session, and read back: LEF pins as the pin order, the bad LEF case fails as it must, and the model within +1.1 and -0.5 ps of flat timing for ``c0``, +0.9 and -0.6 for ``d0``, +1.0 and -0.6 for ``b0``; two minutes each
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
