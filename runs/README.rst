@@ -834,3 +834,12 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - -
      - -
+   * - b0, run refx-b0, recorded
+     - 53dfb51
+     - whole sign-off, recorded, SIGNOFF PASS (29 passed, frozen against the ``a0`` of the mend included), 92 minutes; port registers within 36.6 ps of the mean of ``core_clk`` at SS; 31 nets rerouted
+     - +13.1 / +50.2
+     - 0 / 0
+     - func +2.3 FF; shift +2.3 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 21,159.1

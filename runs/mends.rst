@@ -426,6 +426,17 @@ The tree builder had hung the line gate of port 0's write intake entry 3 on ``cl
 
 ``b0`` was built on that ``a0`` with the same spares. Its whole run, from a checkout of commit 5386b66, was stopped after 80 minutes with its slow-corner timing audits about half done; the 24 checks finished by then passed, and it reached no verdict. ``c0`` and ``d0`` were rebuilt by make after the settings changed, and their ECO databases came out byte for byte as before.
 
+Run ``refx-b0`` on the same ``b0`` (from a checkout of commit 53dfb51, with the bench's 40,000-cycle windows, 92 minutes) said SIGNOFF PASS with 29 checks passed. Lines of its log and items of its report:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 487 s
+   PASS  clocks       13 of 13 items passed, 5492 s
+   frozen: placement, base_layers, pins, pin_order, outline, clock_tree, layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
+   port_skew/func/SS/core_clk: 0.036628 ns (at most 0.05), g_port[0].u_port.u_write_intake.g_entry[3].line[230]$_DFF_P_/CLK at 0.3414, mean 0.3781; 0 of 6123 port registers over
+   figures: bench_return_lines_per_kcycle=2068 ... bench_return_lines_per_kcycle_3port=2139 ... cell_area_um2=21159 ... power_mw=104.67 ... setup_slack_ns=0.013148 hold_slack_ns=0.002273 ...
+   SIGNOFF PASS refx-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Return rates with the flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

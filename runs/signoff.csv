@@ -20,25 +20,27 @@ refx,setup_slack_ns,0.01179
 refx,synth_cells,91516
 refx,timed_endpoints,115098
 refx,wire_length_um,1.86861e+06
+refx-b0,bench_detour_wait_cycles,39
+refx-b0,bench_detour_wait_grants,19
 refx-b0,bench_hit_latency_cycles,8
 refx-b0,bench_lone_write_lines_per_kcycle,2013
 refx-b0,bench_paired_write_lines_per_kcycle,3440
-refx-b0,bench_return_lines_per_kcycle,2067
-refx-b0,bench_return_lines_per_kcycle_3port,2084
+refx-b0,bench_return_lines_per_kcycle,2068
+refx-b0,bench_return_lines_per_kcycle_3port,2139
 refx-b0,bench_write_lines_per_kcycle,1000
-refx-b0,cell_area_um2,21119.5
+refx-b0,cell_area_um2,21159.1
 refx-b0,core_area_um2,63746.3
 refx-b0,die_area_um2,66469.6
 refx-b0,excepted_endpoints,9004
 refx-b0,exceptions,11
-refx-b0,hold_slack_ns,0.001397
+refx-b0,hold_slack_ns,0.002273
 refx-b0,max_delays_ns,2.25
 refx-b0,period_ns,1
-refx-b0,power_mw,104.415
-refx-b0,setup_slack_ns,0.032699
-refx-b0,synth_cells,91177
-refx-b0,timed_endpoints,115020
-refx-b0,wire_length_um,1.87839e+06
+refx-b0,power_mw,104.671
+refx-b0,setup_slack_ns,0.013148
+refx-b0,synth_cells,91263
+refx-b0,timed_endpoints,115100
+refx-b0,wire_length_um,1.86926e+06
 refx-c0,bench_hit_latency_cycles,8
 refx-c0,bench_lone_write_lines_per_kcycle,2013
 refx-c0,bench_paired_write_lines_per_kcycle,3440
