@@ -843,3 +843,12 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - 0 (deck, beyond stock)
      - 21,159.1
+   * - CI (``make ci``) from a fresh clone with an empty HOME
+     - eacd6e6
+     - 17 passed, 0 failed, 30 minutes; the bench with the 40,000-cycle windows in the function checks of ``a0``, ``c0`` and ``d0`` (392, 636 and 622 s) and in ``bench-depth``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
