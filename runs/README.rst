@@ -852,3 +852,21 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - -
      - -
+   * - d0, run refx-d0, recorded
+     - eacd6e6
+     - whole sign-off, recorded, SIGNOFF PASS (29 passed, 7 of 7 goals and frozen included), 89 minutes; port registers within 19.8 ps of the mean of ``core_clk`` at SS (limit 41.7); control mutant 110 survives (19 of 20)
+     - +11.7 / +78.9
+     - 0 / 0
+     - func +9.4 FF; shift +6.8 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 19,526.4
+   * - d0 port comparison and layout tables (``make d0-compare``, ``make d0-measure``)
+     - 6d81df3
+     - 48 comparisons equal at every port but ``scan_out`` with the bench's 40,000-cycle windows, ``cfg_sts_valid`` unknown in ``d0`` alone up to cycle 3; 13,127 HB cells (897.2 um2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

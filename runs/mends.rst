@@ -459,3 +459,17 @@ Return rates as the interface defines them
 The interface's Throughput gives the figure as the average over 40,000 cycles, for writes that keep the pair rule, whose odd line is valid from the cycle after the even line's transfer. The workload's three-port phase kept neither: a write link whose tokens were left odd by the phase before sent each even line on one token and its odd line on the next grant, eight cycles later. At seed 12, ``WAIT_DEPTH`` 8, 4,923 odd lines of link 0 came late in the window, which the intake writes alone. The phase now sends each pair on two tokens with the odd line in the next cycle, and fails if an odd line comes later (commit 53dfb51); the four-port phase sent none late. Both windows are 40,000 cycles.
 
 On the RTL of every stepping, at seeds 1 to 16 and both depths, no run returns fewer than 2,000 lines a kcycle: four ports 2,057 or more and three ports 2,095 or more (runs/bench_seeds.rst, ``make bench-seeds-record`` at commit d4e5893). Sign-off's bench gives 2,068 and 2,139 for ``a0`` at seed 1 (``make bench`` at commit 53dfb51).
+
+Sign-off of the d0 of the mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``refx-d0`` on the ``d0`` laid out again at commit 0c8fe39 (from a checkout of commit eacd6e6, 89 minutes) said SIGNOFF PASS with 29 checks passed and 7 of 7 goals. Lines of its log and items of its report:
+
+.. code-block:: text
+
+   port_skew/func/SS/core_clk: 0.019845 ns (at most 0.041665), g_port[0].u_port.u_write_intake.g_entry[1].stale$_DFF_P_/CLK at 0.3403, mean 0.3601; 0 of 6127 port registers over
+   goals: bench_return_lines_per_kcycle 2061 (at least 2000), power_mw 103.15 (at most 110), cell_area_um2 19526 (at most 21000), hold_slack_ns 0.006794 (at least 0.006), ...
+   note: survivor 110 (control): rtl/c0/block_walker.v:192: u_core_reset.third_n stuck at 0 in 'if (rst) begin', in the logic of g_port[3].u_port.u_block_walker.passed_over
+   SIGNOFF PASS refx-d0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Survivor 110 takes the passed-over flag out of the block walker's reset. The flag only keeps a detour from starting, and a detour needs both held operations valid. The reset clears both and the detour register, so in the first cycle after a reset of any length no detour can start and the walker's flip clears the flag, whatever the reset left in it. No input can therefore show the mutant; this is reasoning on the RTL, and no proof of it was run. The a0 and c0 copies have the same logic.

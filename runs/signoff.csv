@@ -60,22 +60,24 @@ refx-c0,setup_slack_ns,0.004469
 refx-c0,synth_cells,88056
 refx-c0,timed_endpoints,117408
 refx-c0,wire_length_um,1.70082e+06
+refx-d0,bench_detour_wait_cycles,39
+refx-d0,bench_detour_wait_grants,19
 refx-d0,bench_hit_latency_cycles,8
 refx-d0,bench_lone_write_lines_per_kcycle,2013
 refx-d0,bench_paired_write_lines_per_kcycle,3440
-refx-d0,bench_return_lines_per_kcycle,2073
-refx-d0,bench_return_lines_per_kcycle_3port,2069
+refx-d0,bench_return_lines_per_kcycle,2061
+refx-d0,bench_return_lines_per_kcycle_3port,2146
 refx-d0,bench_write_lines_per_kcycle,1000
-refx-d0,cell_area_um2,19821.7
+refx-d0,cell_area_um2,19526.4
 refx-d0,core_area_um2,63746.3
 refx-d0,die_area_um2,66469.6
 refx-d0,excepted_endpoints,9004
 refx-d0,exceptions,11
-refx-d0,hold_slack_ns,0.007773
+refx-d0,hold_slack_ns,0.006794
 refx-d0,max_delays_ns,3.0833
 refx-d0,period_ns,0.8333
-refx-d0,power_mw,102.272
-refx-d0,setup_slack_ns,0.014812
-refx-d0,synth_cells,87658
-refx-d0,timed_endpoints,117408
-refx-d0,wire_length_um,1.69383e+06
+refx-d0,power_mw,103.147
+refx-d0,setup_slack_ns,0.011673
+refx-d0,synth_cells,87992
+refx-d0,timed_endpoints,117490
+refx-d0,wire_length_um,1.67526e+06
