@@ -870,3 +870,12 @@ One row for each run that decided something. Slack figures are at the slow corne
      - -
      - -
      - -
+   * - c0, run refx-c0, recorded
+     - 6d81df3
+     - whole sign-off, recorded, SIGNOFF PASS (29 passed, goals and frozen included), 89 minutes; port registers within 22.8 ps of the mean of ``core_clk`` at SS; control mutant 110 survives (19 of 20)
+     - +28.8 / +17.1
+     - 0 / 0
+     - func +9.2 FF; shift +4.0 FF (sign-off)
+     - -
+     - 0 (deck, beyond stock)
+     - 19,697.5

@@ -472,4 +472,13 @@ Run ``refx-d0`` on the ``d0`` laid out again at commit 0c8fe39 (from a checkout 
    note: survivor 110 (control): rtl/c0/block_walker.v:192: u_core_reset.third_n stuck at 0 in 'if (rst) begin', in the logic of g_port[3].u_port.u_block_walker.passed_over
    SIGNOFF PASS refx-d0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+Run ``refx-c0`` on the ``c0`` laid out again at commit 0c8fe39 (from a checkout of commit 6d81df3, 89 minutes) said SIGNOFF PASS with 29 checks passed, goals and frozen included, and drew the same survivor 110:
+
+.. code-block:: text
+
+   port_skew/func/SS/core_clk: 0.022789 ns (at most 0.05), g_port[0].u_port.u_write_intake.g_entry[1].stale$_DFF_P_/CLK at 0.3826, mean 0.4054; 0 of 6125 port registers over
+   goals: bench_return_lines_per_kcycle 2068 (at least 2000), power_mw 86.736 (at most 97), cell_area_um2 19698 (at most 20000), ...
+   figures: ... setup_slack_ns=0.017107 hold_slack_ns=0.003997 ...
+   SIGNOFF PASS refx-c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Survivor 110 takes the passed-over flag out of the block walker's reset. The flag only keeps a detour from starting, and a detour needs both held operations valid. The reset clears both and the detour register, so in the first cycle after a reset of any length no detour can start and the walker's flip clears the flag, whatever the reset left in it. No input can therefore show the mutant; this is reasoning on the RTL, and no proof of it was run. The a0 and c0 copies have the same logic.

@@ -41,25 +41,27 @@ refx-b0,setup_slack_ns,0.013148
 refx-b0,synth_cells,91263
 refx-b0,timed_endpoints,115100
 refx-b0,wire_length_um,1.86926e+06
+refx-c0,bench_detour_wait_cycles,39
+refx-c0,bench_detour_wait_grants,19
 refx-c0,bench_hit_latency_cycles,8
 refx-c0,bench_lone_write_lines_per_kcycle,2013
 refx-c0,bench_paired_write_lines_per_kcycle,3440
-refx-c0,bench_return_lines_per_kcycle,2067
-refx-c0,bench_return_lines_per_kcycle_3port,2084
+refx-c0,bench_return_lines_per_kcycle,2068
+refx-c0,bench_return_lines_per_kcycle_3port,2139
 refx-c0,bench_write_lines_per_kcycle,1000
-refx-c0,cell_area_um2,19521.5
+refx-c0,cell_area_um2,19697.5
 refx-c0,core_area_um2,63746.3
 refx-c0,die_area_um2,66469.6
 refx-c0,excepted_endpoints,9004
 refx-c0,exceptions,11
-refx-c0,hold_slack_ns,0.007359
+refx-c0,hold_slack_ns,0.003997
 refx-c0,max_delays_ns,2.25
 refx-c0,period_ns,1
-refx-c0,power_mw,85.0446
-refx-c0,setup_slack_ns,0.004469
-refx-c0,synth_cells,88056
-refx-c0,timed_endpoints,117408
-refx-c0,wire_length_um,1.70082e+06
+refx-c0,power_mw,86.7358
+refx-c0,setup_slack_ns,0.017107
+refx-c0,synth_cells,87853
+refx-c0,timed_endpoints,117486
+refx-c0,wire_length_um,1.6987e+06
 refx-d0,bench_detour_wait_cycles,39
 refx-d0,bench_detour_wait_grants,19
 refx-d0,bench_hit_latency_cycles,8
